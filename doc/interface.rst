@@ -1,0 +1,449 @@
+Peridotite-DBF interface
+========================
+
+This page defines what you see at the ports and in the registers of the
+beamformer slice ``dbf_slice``. It is the reference for the testbench and
+the reference model. Sizes, floorplan and clocking are in the
+specification.
+
+Cycles are counted in rising edges of ``core_clk``. An edge "samples" an
+input when the slice registers it at that edge. An output that a register
+loads at edge *t* is seen by the next block at edge *t+1*, so latencies are
+counted between the edges that sample the two ports.
+
+The slice is built with ``LANES`` beam lanes per tile (2, or 1 as a
+variant). A vector then takes ``G = 16 / LANES`` cycles, one beam group a
+cycle. Beam group *g* carries beams ``LANES*g`` to ``LANES*g + LANES - 1``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 150 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ctrl_clk``
+     - in
+     - 1
+     -
+     - control clock, 50 MHz, asynchronous to ``core_clk``
+   * - ``ctrl_rst_n``
+     - in
+     - 1
+     - async
+     - control reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - core
+     - a sample vector is present
+   * - ``smp_sync``
+     - in
+     - 1
+     - core
+     - the vector starts a frame
+   * - ``smp_subband``
+     - in
+     - 4
+     - core
+     - subband of the vector
+   * - ``smp_data``
+     - in
+     - 256
+     - core
+     - element *e* in ``[16e+15:16e]``, I in the low byte, signed
+   * - ``psi_valid``
+     - in
+     - 2
+     - core
+     - partial sum from upstream valid, one bit per lane
+   * - ``psi_beam``
+     - in
+     - 4
+     - core
+     - beam in lane 0 of ``psi_data``
+   * - ``psi_data``
+     - in
+     - 96
+     - core
+     - lane *l* in ``[48l+47:48l]``, I in the low 24 bits, signed
+   * - ``pso_valid``
+     - out
+     - 2
+     - core
+     - partial sum to downstream valid, one bit per lane
+   * - ``pso_beam``
+     - out
+     - 4
+     - core
+     - beam in lane 0 of ``pso_data``
+   * - ``pso_data``
+     - out
+     - 96
+     - core
+     - same layout as ``psi_data``
+   * - ``ctl_req``
+     - in
+     - 1
+     - ctrl
+     - request
+   * - ``ctl_we``
+     - in
+     - 1
+     - ctrl
+     - write (1) or read (0)
+   * - ``ctl_addr``
+     - in
+     - 16
+     - ctrl
+     - word address
+   * - ``ctl_wdata``
+     - in
+     - 32
+     - ctrl
+     - write data
+   * - ``ctl_ack``
+     - out
+     - 1
+     - ctrl
+     - request done, high for one cycle
+   * - ``ctl_err``
+     - out
+     - 1
+     - ctrl
+     - request refused, valid with ``ctl_ack``
+   * - ``ctl_rdata``
+     - out
+     - 32
+     - ctrl
+     - read data, valid with ``ctl_ack``
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - shift
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - shift
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - shift
+     - scan chain outputs, not defined in functional mode
+
+Every output other than ``scan_out`` is defined in every cycle once its
+reset has acted. Data outputs are zero while their valid is low:
+``pso_beam`` and ``pso_data`` are zero when ``pso_valid`` is zero, and
+``ctl_err`` and ``ctl_rdata`` are zero when ``ctl_ack`` is low. With
+``LANES`` = 1, lane 1 of ``pso`` is always zero and ``pso_valid[1]`` is
+always low.
+
+Sample vectors
+--------------
+
+The source drives ``smp_valid`` high for one cycle with the vector, its
+subband and its frame sync. An edge that samples ``smp_valid`` high sees one
+of four outcomes, decided in this order:
+
+1. Ignored while the core is in reset. Nothing is counted.
+2. Ignored while the slice is not running (``STATUS.RUN`` = 0), unless the
+   vector has ``smp_sync`` set and a swap is pending. Only the frame-sync
+   counter counts it.
+3. Dropped when it comes less than ``G`` cycles after the last accepted
+   vector (edge *t* with *t* - *a* < ``G``, where *a* is the edge that
+   accepted the last vector). ``DROPPED`` counts it and ``STATUS.OVERRUN``
+   is set. A dropped vector does not restart the spacing.
+4. Accepted otherwise. ``ACCEPTED`` counts it.
+
+The edge that accepts a vector is edge 0 of that vector. The vector's
+subband, its bank and the ``FIRST`` and ``LAST`` settings are fixed at
+edge 0 and hold for all its beams, whatever the control port writes later.
+After a core reset there is no last accepted vector, so the first eligible
+vector is accepted.
+
+Every vector with ``smp_sync`` set that is not ignored by rule 1 counts in
+``FRAMES.SYNCS``, whether it is then ignored, dropped or accepted.
+
+Partial sums and latency
+------------------------
+
+For a vector accepted at edge 0 and beam group *g* (0 to ``G``-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - upstream partial sum sampled on ``psi``
+     - 7 + *g*
+   * - ``pso`` register loaded
+     - 13 + *g*
+   * - ``pso`` sampled downstream
+     - 14 + *g*
+
+The partial-sum latency is therefore 7 cycles and the vector latency 14
+cycles. A downstream slice must accept the same vector 7 cycles after this
+one, so that its ``psi`` sampling edge 7 + *g* is this slice's edge
+14 + *g*.
+
+In the cycle before edge 14 + *g*, ``pso`` holds beam group *g*:
+
+- ``pso_valid`` is ``2'b11`` (``2'b01`` with ``LANES`` = 1).
+- ``pso_beam`` is ``LANES * g``.
+- Lane *l* of ``pso_data`` holds beam ``LANES*g + l``. Its I and Q fields
+  are the upstream fields of that lane plus the sum over the 16 elements of
+  the sample times the weight, as defined below.
+
+The slice expects the upstream ``psi`` of a vector at edge 7 + *g* with
+``psi_valid`` equal to the ``pso_valid`` above and ``psi_beam`` equal to
+``LANES * g``. It adds ``psi_data`` as it is, whatever ``psi_valid`` says,
+unless the vector was accepted with ``FIRST`` set, in which case the
+upstream sum is taken as zero.
+
+Alignment check
+~~~~~~~~~~~~~~~
+
+``STATUS.ALIGN_ERROR`` is set at an edge where either holds:
+
+- a beam group of a vector accepted with ``FIRST`` = 0 is due on ``psi``
+  and ``psi_valid`` or ``psi_beam`` differs from the expected value;
+- no such beam group is due, ``CTRL.FIRST`` is 0, and ``psi_valid`` is not
+  zero.
+
+Arithmetic
+----------
+
+A sample element is ``x = xi + j*xq`` and its weight for a beam
+``w = wi + j*wq``, all signed 8-bit. The product is exact:
+``pi = xi*wi - xq*wq`` and ``pq = xi*wq + xq*wi`` (17 bits). A slice adds
+the 16 products of a beam to the upstream 24-bit field in two's
+complement, modulo 2^24.
+
+When the vector was accepted with ``LAST`` set, each 24-bit field *v* is
+rounded before it leaves: *q* = floor(*v* / 256), *r* = *v* mod 256; *q* is
+incremented when *r* > 128, or when *r* = 128 and *q* is odd (round half to
+even); *q* is then saturated to the range -2048 to 2047 and placed
+sign-extended in the 24-bit field. Rounding and plain mode have the same
+latency.
+
+Weights
+-------
+
+Weights live in 16 SRAMs of 256 words by 32 bits, one per element. The word
+at ``{bank, subband[3:0], pair[2:0]}`` of SRAM *e* holds beam ``2*pair`` in
+bits [15:0] and beam ``2*pair+1`` in bits [31:16], each with I in the low
+byte and Q in the high byte.
+
+Bank 0 is active after a control reset. The controller writes the other
+bank, the shadow bank, and arms a swap. The swap takes effect at the next
+accepted vector with ``smp_sync`` set: that vector and all after it read the
+new active bank, the pending flag clears, and ``STATUS.RUN`` is set.
+Vectors accepted before it keep the bank they were accepted with.
+
+Control port
+------------
+
+The port runs on ``ctrl_clk``. The master starts a request by driving
+``ctl_req`` high with ``ctl_we``, ``ctl_addr`` and ``ctl_wdata``, and holds
+all four until it samples ``ctl_ack`` high. ``ctl_ack`` is high for exactly
+one cycle, with ``ctl_err`` and ``ctl_rdata``. At the edge that samples
+``ctl_ack`` high the request ends; at that edge the master may drop
+``ctl_req`` or present the next request. The port takes one request at a
+time and answers each with one ``ctl_ack``.
+
+The registers live in the core domain. The request crosses by a
+four-phase handshake, so an access takes about six ``ctrl_clk`` cycles,
+and a weight write can take up to 14 core cycles longer while vectors in
+flight still read the bank that it writes. The testbench should allow 40
+``ctrl_clk`` cycles before it calls a request lost.
+
+A request completes with ``ctl_err`` = 1 and no effect when:
+
+- the core is seen in reset when the request starts (see Resets);
+- the address is not in the map;
+- it writes a read-only register;
+- it writes a weight while a swap is pending.
+
+Register map
+------------
+
+Addresses are word addresses. Unused bits read 0 and writes to them are
+ignored. "Control" registers are reset by the control reset alone and keep
+their value through a core reset. "Core" registers are reset by the core
+reset alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Class
+     - Contents
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x44424601
+     -
+     - identification
+   * - 0x0001
+     - ``CTRL``
+     - RW
+     - 0
+     - control
+     - [0] ``FIRST``: ignore upstream sums; [1] ``LAST``: round the output
+   * - 0x0002
+     - ``COMMAND``
+     - W
+     - 0
+     -
+     - [0] ``SWAP``: writing 1 arms a bank swap; reads 0
+   * - 0x0003
+     - ``STATUS``
+     - R, W1C
+     - 0
+     - see bits
+     - [0] ``BANK`` active bank (R, control); [1] ``PENDING`` swap armed
+       (R, control); [2] ``RUN`` (R, control); [8] ``OVERRUN`` (W1C, core);
+       [9] ``ALIGN_ERROR`` (W1C, core)
+   * - 0x0004
+     - ``ACCEPTED``
+     - R
+     - 0
+     - core
+     - accepted vectors, 32 bits, wrapping
+   * - 0x0005
+     - ``DROPPED``
+     - R
+     - 0
+     - core
+     - dropped vectors, 32 bits, wrapping
+   * - 0x0006
+     - ``FRAMES``
+     - R
+     - 0
+     - core
+     - [15:0] ``SYNCS``: frame syncs seen, wrapping; [31:16] ``SWAP_FRAME``:
+       value of ``SYNCS`` after the sync that made the last swap
+   * - 0x1000 to 0x17FF
+     - ``WEIGHT``
+     - RW
+     - none
+     -
+     - address bits [10:7] element, [6:3] subband, [2:0] pair; the word in
+       the shadow bank
+
+Writing ``SWAP`` while a swap is pending leaves it pending and completes
+without error. A weight read returns the shadow bank's word.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Weight write while a swap is pending
+     - ``ctl_err``, no effect
+   * - Weight write while vectors in flight read the shadow bank (just after
+       a swap)
+     - waits until the last of them has read it, then writes; no error
+   * - Weight read and write of the same word
+     - the port takes one request at a time; a read after the write's
+       ``ctl_ack`` returns the new word
+   * - Port reads and writes of the shadow bank against the tiles' reads of
+       the active bank
+     - never the same word, because the banks differ
+   * - ``STATUS`` write-1-to-clear in the same cycle as a new overrun or
+       alignment error
+     - the bit stays set
+   * - ``SWAP`` arriving in the core at the edge that accepts a sync vector
+     - the swap waits for the next sync vector
+   * - ``CTRL`` write during a vector
+     - vectors accepted before the request starts use the old value,
+       vectors accepted after its ``ctl_ack`` use the new one, and a
+       vector in between uses one or the other for all its beams
+
+To swap all slices of a chain on the same frame, read ``FRAMES``, write
+``SWAP`` and read ``FRAMES`` again in each slice. If ``SYNCS`` is unchanged
+between the two reads in every slice, all of them swap at the next frame,
+and ``SWAP_FRAME`` shows the frame afterwards.
+
+Resets
+------
+
+Both resets are active low. Each is taken into its own domain through a
+two-stage synchronizer, for assertion and release alike, and acts as a
+synchronous reset there. The control reset is also synchronized into the
+core domain, where it resets the configuration (``FIRST``, ``LAST``,
+``BANK``, ``PENDING``, ``RUN``) and the core side of the control handshake.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``core_rst_n`` must stay low for at least 4 ``core_clk`` cycles. From the
+third edge that samples it low until the second edge that samples it high,
+the core is in reset: vectors are ignored, ``psi`` is not checked, and
+``pso`` is zero from the edge after that third edge. The pipeline, the
+spacing of accepted vectors, the counters and ``OVERRUN`` and
+``ALIGN_ERROR`` are cleared, and vectors in flight are lost. The
+configuration is kept. A control request that has already crossed is kept
+and served once the reset ends. The first edge that can accept a vector is
+the third edge that samples ``core_rst_n`` high.
+
+The control side learns that the core is in reset through a synchronizer.
+A request that starts while the control side sees the core in reset
+completes at once with ``ctl_err`` and no effect. A request that starts
+otherwise is always carried out exactly once. When ``core_rst_n`` has been
+low for 3 ``ctrl_clk`` cycles, a request that starts then is sure to be
+refused.
+
+Control reset alone
+~~~~~~~~~~~~~~~~~~~
+
+``ctrl_rst_n`` must stay low for at least 5 ``ctrl_clk`` cycles. While the
+control domain is in reset, ``ctl_ack``, ``ctl_err`` and ``ctl_rdata`` are
+low and no request is taken; the first edge that can take one is the third
+edge that samples ``ctrl_rst_n`` high. The control reset ends any request
+in progress: a request that the core had not yet carried out has no
+effect. In the core domain the configuration returns to its reset values,
+so ``RUN`` falls and new vectors are ignored until the next swap. Vectors
+already in flight finish with the settings they were accepted with.
+Counters and sticky errors are kept.
+
+Both resets
+~~~~~~~~~~~
+
+Both resets may be asserted together, in any order, each for at least its
+own minimum length. All registers then reach their reset values.
+
+Test mode
+---------
+
+In functional mode ``scan_en`` and ``test_mode`` are held low and
+``scan_in`` is ignored. In scan shift mode both are high and both clocks
+run at 25 MHz. The reset synchronizers are then bypassed and the SRAM
+enables are held off, so shifting never writes a weight.

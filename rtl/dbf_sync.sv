@@ -1,0 +1,20 @@
+// Two-stage synchronizer
+
+module dbf_sync (
+  input  logic clk,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // Keep both stages free of reset, so that nothing but the foreign signal reaches the first
+  always_ff @(posedge clk) begin
+    first_stage <= data_in;
+    second_stage <= first_stage;
+  end
+
+  assign data_out = second_stage;
+
+endmodule
