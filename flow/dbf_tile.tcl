@@ -1,0 +1,61 @@
+# Tile layout settings
+
+# Floorplan
+# The tile sits under two SRAM pairs of 2 x 136.97 um plus a 50 um channel, so the tile pitch is 647.88 um.
+# Less the 30 um channel between tiles, the die is 617.88 um wide.
+set die_width 617.88
+set core_margin_x 2.40
+set core_margin_y 3.78
+set site_name CoreSite
+
+# The height follows from the area. Scan flops (49 to 64 um2 each), the clock tree and repair add 15 to 20%
+# to the synthesis area, taken here as 17.5%, and that routed area must fill 68% of the core.
+set area_growth 1.175
+set target_utilization 0.68
+
+# Tracks on the cells' grid, Metal1 to Metal5; nothing routes above Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set signal_layers Metal2-Metal5
+set top_layer Metal5
+
+# Pins
+# Slot e of weight_data (bits 32e+31:32e) comes from SRAM 4n+e. Pair channel 0 carries elements 0 and 1,
+# pair channel 1 elements 2 and 3; their centres lie 147 and 471 um from the tile's west edge.
+set channel_centres {147.0 471.0}
+set north_layer Metal4
+set south_layer Metal4
+set side_layer Metal3
+set weight_pin_tracks 1
+set sample_pin_tracks 2
+set control_pin_tracks 4
+set psum_pin_tracks 2
+set pin_sides {north {weight_data* core_clk rst_n scan_en test_mode scan_in* scan_out*} south {sample_load sample_data*} west {psum_in_*} east {psum_out_*}}
+
+# Scan: every flip-flop becomes its scan twin, and the chains are stitched after global placement
+set scan_twins {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set scan_chains 4
+set scan_band 20.0
+
+# Power grid: Metal1 rails, Metal4 pairs clear of the pin groups, Metal5 straps as the supply pins
+set rail_width 0.44
+set metal4_width 2.0
+set metal4_spacing 2.0
+set metal4_pitch 160.0
+set metal4_offset 56.0
+set metal5_width 2.0
+set metal5_pitch 60.0
+set metal5_offset 10.0
+
+# Placement
+set place_density 0.70
+set dont_use_cells {sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
+
+# Checks: placed utilization band, and the pipeline stages of the multiply-add path by register name
+set placed_utilization {0.58 0.72}
+set routed_utilization {0.64 0.72}
+set stage_spread_limit 2.0
+set register_fanout_limit 12
+set pipeline_registers {operands {samples* weights*} partial {*.real_by_real* *.imag_by_imag* *.real_by_imag* *.imag_by_real*} product {*.product_i* *.product_q*} lane_sum {*.lane_sum_i* *.lane_sum_q*} psum_out {*.data_pipe*}}
