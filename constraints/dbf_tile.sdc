@@ -3,4 +3,14 @@
 # Leave scan_en and test_mode free, so that shift paths get repaired too
 set core_period 6.666
 
+# Budgets inside the slice: SRAM pin registers above, capture registers below, the previous tile's output
+# register (0.9 ns inside it and 0.3 ns across the channel), and the reset synchronizer
+set weight_delay 2.5
+set sample_delay 2.0
+set psum_in_delay 1.2
+set reset_delay 2.5
+
+# The next tile needs the cycle less its 1.2 ns input budget, and 0.3 ns of that budget is the channel
+set psum_out_delay [expr {$core_period - 1.2 + 0.3}]
+
 source constraints/dbf_tile_common.sdc

@@ -24,24 +24,23 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Weights: SRAM output registers in the pair channels above, with long wires down to the tile
-set_input_delay {*}$outside -max 2.5 [get_ports weight_data*]
+set_input_delay {*}$outside -max $weight_delay [get_ports weight_data*]
 set_input_delay {*}$outside -min 0.0 [get_ports weight_data*]
 
 # Samples: capture registers in the south strip
-set_input_delay {*}$outside -max 2.0 [get_ports {sample_load sample_data*}]
+set_input_delay {*}$outside -max $sample_delay [get_ports {sample_load sample_data*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {sample_load sample_data*}]
 
 # Partial sums in: the previous tile's output register, 0.9 ns inside it and 0.3 ns across the 30 um channel
-set_input_delay {*}$outside -max 1.2 [get_ports psum_in_*]
+set_input_delay {*}$outside -max $psum_in_delay [get_ports psum_in_*]
 set_input_delay {*}$outside -min 0.0 [get_ports psum_in_*]
 
 # Partial sums out: the next tile's adder takes the rest of the cycle after its 1.2 ns input budget
-set psum_out_delay [expr {$core_period - 1.2 + 0.3}]
 set_output_delay {*}$outside -max $psum_out_delay [get_ports psum_out_*]
 set_output_delay {*}$outside -min 0.0 [get_ports psum_out_*]
 
 # Reset: the top's reset synchronizer, released synchronously
-set_input_delay {*}$outside -max 2.5 [get_ports rst_n]
+set_input_delay {*}$outside -max $reset_delay [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Test ports: 30% of the period outside, as for the slice's test ports

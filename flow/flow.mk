@@ -59,7 +59,7 @@ $$($(1)_BUILD)/4_place.odb $$($(1)_BUILD)/4_place.def &: $$($(1)_BUILD)/4_place.
 	@$$(call run_layout,$(1),$$($(1)_BUILD),$$($(1)_SDC),flow/place.tcl,4_place)
 	@grep '^flow:' $$($(1)_BUILD)/4_place.out
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-checks $(1)-eqcheck
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-checks $(1)-equivalence
 $(1)-synth: $$($(1)_BUILD)/1_synth.v
 $(1)-floorplan: $$($(1)_BUILD)/2_floorplan.odb
 $(1)-scan: $$($(1)_BUILD)/2_scan.odb
@@ -72,7 +72,7 @@ $(1)-checks: $$($(1)_BUILD)/4_place.odb
 	$$(call run_timing,$(1),$$($(1)_BUILD),$$($(1)_SDC),scripts/stage_spread.tcl,$$($(1)_BUILD)/4_place.odb)
 	$$(call run_timing,$(1),$$($(1)_BUILD),$$($(1)_SDC),scripts/register_fanout.tcl,$$($(1)_BUILD)/4_place.odb)
 
-$(1)-eqcheck: $$($(1)_BUILD)/1_synth.v
+$(1)-equivalence: $$($(1)_BUILD)/1_synth.v
 	$$(call run_equivalence,build,$(1))
 endef
 
