@@ -1,9 +1,9 @@
 # Tile layout settings
 
 # Floorplan
-# The tile sits under two SRAM pairs of 2 x 136.97 um plus a 50 um channel, so the tile pitch is 647.88 um.
-# Less the 30 um channel between tiles, the die is 617.88 um wide.
-set die_width 617.88
+# The tile sits under two SRAM pairs and leaves a channel to its neighbour (617.88 um with the planned channels)
+source flow/plan.tcl
+set die_width $tile_width
 set core_margin_x 2.40
 set core_margin_y 3.78
 set site_name CoreSite
@@ -22,8 +22,9 @@ set top_layer Metal5
 
 # Pins
 # Slot e of weight_data (bits 32e+31:32e) comes from SRAM 4n+e. Pair channel 0 carries elements 0 and 1,
-# pair channel 1 elements 2 and 3; their centres lie 147 and 471 um from the tile's west edge.
-set channel_centres {147.0 471.0}
+# pair channel 1 elements 2 and 3. The tile starts half a tile channel east of its first pair.
+set first_centre [expr {$sram_width + $sram_channel / 2.0 - $tile_channel / 2.0}]
+set channel_centres [list $first_centre [expr {$first_centre + $pair_pitch}]]
 set north_layer Metal4
 set south_layer Metal4
 set side_layer Metal3

@@ -20,7 +20,7 @@ endef
 define level_rules
 $(1)_BUILD := build/$(1)
 $(1)_SDC := constraints/$(1).sdc
-$(1)_FLOW := flow/common.tcl flow/$(1).tcl $$($(1)_SDC) constraints/$(1)_common.sdc
+$(1)_FLOW := flow/common.tcl flow/plan.tcl flow/$(1).tcl $$($(1)_SDC) constraints/$(1)_common.sdc
 
 $$($(1)_BUILD)/1_synth.stamp: $(2) tools/synth.tcl $$($(1)_SDC) constraints/$(1)_common.sdc FORCE
 	$$(write_stamp)
