@@ -24,8 +24,18 @@ bench-signoff:
 early: dbf_tile-place
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_tile.toml --early build/dbf_tile/4_place.def --out build/signoff/dbf_tile.early
 
+# No asynchronously reset flip-flop may reach an SRAM input
+.PHONY: reset-query reset-query-bad
+reset-query: build/dbf_tile/1_synth.v
+	$(PYTHON) scripts/reset_query.py build/dbf_tile/1_synth.v
+
+reset-query-bad:
+	@if $(PYTHON) scripts/reset_query.py tests/cases/reset_query_bad.v; then \
+		echo "reset-query: the bad netlist passed"; exit 1; \
+		else echo "reset-query: the bad netlist failed, as expected"; fi
+
 # Everything that a landing must pass
-ci: model cases-check check-floorplan-bad bench-signoff dbf_tile-place dbf_tile-checks check-pipeline-bad early
+ci: model cases-check check-floorplan-bad reset-query-bad bench-signoff dbf_tile-place dbf_tile-checks check-pipeline-bad early
 
 clean:
 	rm -rf build/*
