@@ -28,3 +28,35 @@ run_timing = FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_SDC=$(3) FLOW_THREADS=$(TOOL_T
 
 # Equivalence of the synthesized netlist, run from the real build folder: $(call run_equivalence,BUILD,LEVEL)
 run_equivalence = cd $(realpath $(1)) && $(EQCHECK) --config $(2)/1_synth_eqcheck.yaml
+
+# Equivalence of the final netlist with scan held off, run from the real build folder; the scan outputs leave
+# the reference here and the netlist copy in the layout flow:
+# $(call run_equivalence_final,BUILD,LEVEL,TOP,FILES,CLOCKS,MACRO_LIBS,BLACKBOXES)
+run_equivalence_final = $(GATESYN) ref --top $(3) --lib $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(addprefix --lib ,$(6)) $(addprefix --blackbox ,$(7)) --remove-port scan_out \
+	--findings $(1)/$(2)/final_ref.findings -o $(1)/$(2)/final_ref.v $(4) > $(1)/$(2)/final_ref.log 2>&1 \
+	|| { tail -20 $(1)/$(2)/final_ref.log; exit 1; }; \
+	{ echo "input_paths:"; \
+	  echo "  - ['$(2)/final_ref.v', '$(2)/final_ref.v.boxes']"; \
+	  echo "  - ['$(2)/final_equivalence.v', '$(2)/final_ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(3)'"; \
+	  echo "verilog_design2_top: '$(3)'"; \
+	  echo "liberty_files: [$(call comma_list,$(foreach lib,$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(6),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "clock: [$(call comma_list,$(5))]"; \
+	  echo "hints: ['$(2)/1_synth_stages']"; \
+	  echo "report_json: '$(2)/final_eqcheck.json'"; \
+	  echo "log_file: '$(2)/final_eqcheck.log'"; \
+	  echo "budget_wall_s: 900"; } > $(1)/$(2)/final_eqcheck.yaml; \
+	cd $(realpath $(1)) && $(EQCHECK) --config $(2)/final_eqcheck.yaml
+
+# Words of a list joined by commas, for the job files
+comma := ,
+space := $(subst x,,x x)
+comma_list = $(subst $(space),$(comma)$(space),$(strip $(1)))
+
+# Simulation of a bench in four states: $(call SIM_RUN,FILELIST,TOP,PLUSARGS)
+SIM_RUN = $(POPPY) sim -f $(1) --top $(2) --seed 1 --threads 4 --build-threads 4 $(3)
