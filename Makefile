@@ -7,6 +7,7 @@ PYTHON ?= python3
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include tb/tb.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8

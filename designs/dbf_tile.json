@@ -53,7 +53,8 @@
       "+test=ctrl_reset",
       "+test=both_resets",
       "+test=registers",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
