@@ -9,6 +9,10 @@ synth = "build/dbf_tile/1_synth.v"
 def = "build/dbf_tile/final.def"
 gds = "build/dbf_tile/final.gds"
 
+# The top's bench instantiates the SRAMs around the tile
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dbf_tile_func.sdc"]
