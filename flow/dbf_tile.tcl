@@ -54,6 +54,39 @@ set metal5_offset 10.0
 set place_density 0.70
 set dont_use_cells {sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
 
+# Clock tree, with a buffer on every signal port
+# The Liberty fanout limit of 8 binds the clock nets and the scan enable tree too
+set port_buffers 1
+set fanout_limit 8
+set cts_cluster_size $fanout_limit
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.15
+set cts_max_slew 0.2
+set cts_setup_margin 0.10
+
+# Timing repair: margins for what the routed and extracted wires add
+set hold_margin 0.03
+
+# Global route
+# The global router sees 35% of the Metal2 tracks and half of Metal3, leaving the rest to pin access and detailed routing
+set groute_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set groute_setup_margin 0.12
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+set port_diodes 1
+
+# Detailed route: start only within this slack of the timing targets, and repair setup on the extracted wires
+set route_least_slack -0.05
+set bottom_routing_layer Metal2
+set route_setup_margin 0.05
+set route_repair_rounds 3
+
+# Finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Views for the slice: an abstract through the top routing layer, and Liberty from a constraint file without drivers
+set views_sdc constraints/dbf_tile_views.sdc
+
 # Checks: placed utilization band, and the pipeline stages of the multiply-add path by register name
 set placed_utilization {0.58 0.72}
 set routed_utilization {0.64 0.72}

@@ -7,6 +7,10 @@ set sram_height 702.83
 # Facing pairs share a channel, and each tile stands below two pairs
 set sram_channel 50.0
 set tile_channel 30.0
-set pair_pitch [expr {2 * $sram_width + $sram_channel}]
+
+# Neighbouring pairs stand back to back with a gap, because the SRAMs carry NWell and Metal2 up to their
+# back edges. A gap of 1.98 um clears the NWell spacing of 1.8 um and puts the pair pitch on the 0.48 um tracks.
+set sram_gap 1.98
+set pair_pitch [expr {2 * $sram_width + $sram_channel + $sram_gap}]
 set tile_pitch [expr {2 * $pair_pitch}]
 set tile_width [expr {$tile_pitch - $tile_channel}]

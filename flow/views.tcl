@@ -1,0 +1,18 @@
+# Timing view at one corner
+
+source flow/common.tcl
+source flow/corners.tcl
+
+# Load one corner only, because with several the fast view takes the slow clock-to-output delays
+set corner $::env(FLOW_CORNER)
+read_lef $tech_lef
+read_lef $cell_lef
+read_liberty [dict get $corner_libs $corner]
+read_db $build/final.odb
+read_sdc $views_sdc
+source $::env(FLOW_RC)
+read_spef $build/final.spef
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+puts "flow: wrote $build/${level}_$corner.lib"
