@@ -55,3 +55,15 @@ input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# The tile at its own ports, where the four instances in the slice cannot mask a fault
+[[extra_bench]]
+top = "dbf_tile_tb"
+files = ["tb/dbf_tile_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=extremes", "+test=resets"]
+
+# The tile's port list follows the slice's test ports, but nothing in the tile changes in test mode
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no reset synchronizer or SRAM enable for test mode to bypass or hold; the port keeps the tile's test interface the same as the slice's"
