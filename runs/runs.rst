@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Slack
+is the router's own timer at the slow corner (setup) and the fast corner
+(hold) unless the row says sign-off. Area is standard-cell area without
+fill. The record titled with a run's number gives its cause and fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 1
+     - b4ebffb
+     - tile
+     - placement
+     - +0.097
+     - 0
+     - not run
+     - not run
+     - not run
+     - 178,319
+   * - 2
+     - 3125c92
+     - tile
+     - sign-off (first)
+     - +0.096 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - 0
+     - 0
+     - 188,309
+   * - 3
+     - 3125c92
+     - tile
+     - GDS, views
+     - -0.020
+     - -0.071
+     - +0.057
+     - 0
+     - 0
+     - 188,309
