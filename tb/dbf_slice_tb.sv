@@ -4,7 +4,15 @@
 
 module dbf_slice_tb;
 
-  localparam int GROUPS = 8;
+  // Beam lanes per tile, as the slice is built
+  localparam int LANES = dbf_pkg::LANES;
+  localparam int GROUPS = 16 / LANES;
+  localparam logic [1:0] PSO_VALID = (LANES == 2) ? 2'b11 : 2'b01;
+
+  // Edges after the accepting edge
+  localparam int PSI_EDGE = 7;
+  localparam int PSO_EDGE = 13;
+  localparam int LAST_AGE = PSO_EDGE + GROUPS - 1;
   localparam int MAX_STATES = 128;
   localparam logic [31:0] ID_VALUE = 32'h4442_4601;
 
@@ -40,7 +48,7 @@ module dbf_slice_tb;
     logic        pending;
     logic        run;
     logic        spaced;
-    logic [3:0]  since;
+    logic [4:0]  since;
     logic [31:0] accepted;
     logic [31:0] dropped;
     logic [15:0] syncs;
@@ -441,23 +449,24 @@ module dbf_slice_tb;
     // Age the vectors in flight
     for (int s = 0; s < 3; s++) begin
       if (h.slots[s].used) begin
-        if (h.slots[s].age == 5'd20) h.slots[s] = '0;
+        if (h.slots[s].age == 5'(LAST_AGE)) h.slots[s] = '0;
         else h.slots[s].age = h.slots[s].age + 5'd1;
       end
     end
-    if (h.since != 4'hf) h.since = h.since + 4'd1;
+    if (h.since != 5'h1f) h.since = h.since + 5'd1;
 
     // Check the upstream alignment
     due = 0;
     group = 0;
     for (int s = 0; s < 3; s++) begin
-      if (h.slots[s].used && !h.slots[s].first && h.slots[s].age >= 5'd7 && h.slots[s].age <= 5'd14) begin
+      if (h.slots[s].used && !h.slots[s].first && h.slots[s].age >= 5'(PSI_EDGE) &&
+          h.slots[s].age < 5'(PSI_EDGE + GROUPS)) begin
         due = 1;
-        group = int'(h.slots[s].age) - 7;
+        group = int'(h.slots[s].age) - PSI_EDGE;
       end
     end
     if (due) begin
-      if (e_psi_valid !== 2'b11 || e_psi_beam !== 4'(2 * group)) h.align_error = 1;
+      if (e_psi_valid !== PSO_VALID || e_psi_beam !== 4'(LANES * group)) h.align_error = 1;
     end else if (!h.first && e_psi_valid !== 2'b00) begin
       h.align_error = 1;
     end
@@ -466,7 +475,7 @@ module dbf_slice_tb;
     if (e_valid) begin
       if (!h.run && !(e_sync && h.pending)) begin
         if (e_sync) h.syncs = h.syncs + 16'd1;
-      end else if (h.spaced && h.since < 4'd8) begin
+      end else if (h.spaced && h.since < 5'(GROUPS)) begin
         h.dropped = h.dropped + 32'd1;
         h.overrun = 1;
         if (e_sync) h.syncs = h.syncs + 16'd1;
@@ -574,14 +583,14 @@ module dbf_slice_tb;
     data = 0;
     mask = '1;
     for (int s = 0; s < 3; s++) begin
-      if (h.slots[s].used && h.slots[s].age >= 5'd13) begin
-        group = int'(h.slots[s].age) - 13;
+      if (h.slots[s].used && h.slots[s].age >= 5'(PSO_EDGE)) begin
+        group = int'(h.slots[s].age) - PSO_EDGE;
         id = int'(h.slots[s].arrival);
-        index = (arrival_edge[id] + 7 + group) % 64;
-        valid = 2'b11;
-        beam = 4'(2 * group);
-        for (int l = 0; l < 2; l++) begin
-          b = 2 * group + l;
+        index = (arrival_edge[id] + PSI_EDGE + group) % 64;
+        valid = PSO_VALID;
+        beam = 4'(LANES * group);
+        for (int l = 0; l < LANES; l++) begin
+          b = LANES * group + l;
           lane = h.slots[s].first ? 48'd0 : history_data[index][48*l +: 48];
           lane = add_lane(lane, arrival_sum[id][h.slots[s].bank][b]);
           if (h.slots[s].last) lane = round_lane(lane);
@@ -787,10 +796,10 @@ module dbf_slice_tb;
         traffic_next = next + traffic_spacing;
       end else begin
         case (rand32() % 10)
-          0: traffic_next = next + rand_range(1, 7);
-          1: traffic_next = next + 9;
-          2: traffic_next = next + rand_range(10, 30);
-          default: traffic_next = next + 8;
+          0: traffic_next = next + rand_range(1, GROUPS - 1);
+          1: traffic_next = next + GROUPS + 1;
+          2: traffic_next = next + rand_range(GROUPS + 2, GROUPS + 22);
+          default: traffic_next = next + GROUPS;
         endcase
       end
     end
@@ -857,17 +866,18 @@ module dbf_slice_tb;
         shift = (psi_mode == PSI_EARLY) ? 1 : (psi_mode == PSI_LATE) ? -1 : 0;
         for (int k = 0; k < 3; k++) begin
           s = states[0].slots[k];
-          group = int'(s.age) + 1 - 7 + shift;
+          group = int'(s.age) + 1 - PSI_EDGE + shift;
           if (s.used && group >= 0 && group < GROUPS) begin
-            psi_valid = 2'b11;
-            psi_beam = 4'(2 * group);
-            psi_data = {psi_lane(s, 2 * group + 1), psi_lane(s, 2 * group)};
+            psi_valid = PSO_VALID;
+            psi_beam = 4'(LANES * group);
+            if (LANES == 2) psi_data = {psi_lane(s, 2 * group + 1), psi_lane(s, 2 * group)};
+            else psi_data = {psi_field(psi_range), psi_field(psi_range), psi_lane(s, group)};
             if (group == psi_fault_group && psi_bad_beam) begin
-              psi_beam = 4'(2 * group + 2);
+              psi_beam = 4'(LANES * group + LANES);
               psi_bad_beam = 0;
             end
             if (group == psi_fault_group && psi_half_valid) begin
-              psi_valid = 2'b01;
+              psi_valid = PSO_VALID ^ 2'b10;
               psi_half_valid = 0;
             end
           end
@@ -1365,12 +1375,12 @@ module dbf_slice_tb;
     write_weights(all, PATTERN_RANDOM);
     ctl_write_ok(REG_COMMAND, 1);
 
-    say("vectors every 8 cycles over all subbands, loading bank 0");
+    say($sformatf("vectors every %0d cycles over all subbands, loading bank 0", GROUPS));
     measuring = 1;
     $display("FIGURE steady_start_ns %0.0f", $realtime);
     traffic_subbands = all;
     core_step();
-    traffic_begin(cyc + 3, 8, 64, PATTERN_RANDOM);
+    traffic_begin(cyc + 3, GROUPS, 64, PATTERN_RANDOM);
     write_weights(all, PATTERN_RANDOM);
 
     // Arm between two reads of FRAMES
@@ -1383,7 +1393,7 @@ module dbf_slice_tb;
       ctl_read_ok(REG_STATUS, status);
     end while (status[1]);
     check(status[0] == 1'b0, "workload: bank 0 not active after the swap");
-    core_wait(64 * 8);
+    core_wait(64 * GROUPS);
     traffic_on = 0;
     core_wait(40);
     measuring = 0;
@@ -1488,6 +1498,7 @@ module dbf_slice_tb;
     string names [6];
     int found;
     names = '{"extremes", "rounding", "middle", "first", "first_last", "mixed"};
+    check(LANES == 2, "the reference model cases are written for two lanes");
     found = 0;
     idle_junk = 0;
     foreach (names[i]) begin
@@ -1517,7 +1528,13 @@ module dbf_slice_tb;
     int swapped_at [31];
     logic [15:0] addr;
     int bank;
+    int bank_before;
+    int element;
+    int swap_lead;
     subbands = '{3, 9};
+
+    // Control cycles from arming to the request, enough to plan two vectors ahead of the sync vector
+    swap_lead = 2 * GROUPS / 3 + 7;
     traffic_subbands = '{3};
     psi_mode = PSI_CASCADE;
     psi_data_mode = DATA_RANDOM;
@@ -1541,20 +1558,27 @@ module dbf_slice_tb;
 
     say("weight write racing the swap, while older vectors read the old bank");
     for (int offset = -10; offset <= 4; offset++) begin
+      bank_before = agreed_bank();
+      check(bank_before >= 0, "bench: bank not settled before arming");
       ctl_write_ok(REG_COMMAND, 1);
       ctrl_step();
-      start_edge = core_edge_after_ctrl(12);
+      start_edge = core_edge_after_ctrl(swap_lead);
       a = start_edge - offset;
-      plan_vector(a - 16, 0, 4'd3, PATTERN_RANDOM);
-      plan_vector(a - 8, 0, 4'd3, PATTERN_RANDOM);
+      plan_vector(a - 2 * GROUPS, 0, 4'd3, PATTERN_RANDOM);
+      plan_vector(a - GROUPS, 0, 4'd3, PATTERN_RANDOM);
       plan_vector(a, 1, 4'd9, PATTERN_RANDOM);
-      plan_vector(a + 8, 0, 4'd9, PATTERN_RANDOM);
-      plan_vector(a + 16, 0, 4'd3, PATTERN_RANDOM);
-      ctrl_wait(10);
-      addr = weight_addr(12 + (offset + 10) % 4, 3, 7 - (offset + 10) % 3);
-      ctl_write(addr, rand32(), err);
-      say($sformatf("write starting at sync vector edge %0d: %s", offset, pick(err, "refused, swap pending", "written")));
-      core_wait_until(a + 40);
+      plan_vector(a + GROUPS, 0, 4'd9, PATTERN_RANDOM);
+      plan_vector(a + 2 * GROUPS, 0, 4'd3, PATTERN_RANDOM);
+      ctrl_wait(swap_lead - 2);
+
+      // Aim at the last word that the vector before the sync vector reads (tile 3, pair 7 of subband 3) and
+      // change every bit, so that a write landing before that read shows in its beams 14 and 15.
+      element = 12 + (offset + 10) % 4;
+      addr = weight_addr(element, 3, 7);
+      ctl_write(addr, ~wmem[element][{1'(bank_before), 7'(3 * 8 + 7)}], err);
+      say($sformatf("write of element %0d starting at sync vector edge %0d: %s", element, offset,
+                    pick(err, "refused, swap pending", "written")));
+      core_wait_until(a + 2 * GROUPS + 24);
     end
     ctl_write_ok(REG_COMMAND, 1);
     core_step();
@@ -1568,23 +1592,23 @@ module dbf_slice_tb;
       bank = agreed_bank();
       check(bank >= 0, "bench: bank not settled before arming");
       ctrl_step();
-      start_edge = core_edge_after_ctrl(12);
+      start_edge = core_edge_after_ctrl(swap_lead);
       a = start_edge - offset;
-      plan_vector(a - 16, 0, 4'd9, PATTERN_RANDOM);
-      plan_vector(a - 8, 0, 4'd3, PATTERN_RANDOM);
+      plan_vector(a - 2 * GROUPS, 0, 4'd9, PATTERN_RANDOM);
+      plan_vector(a - GROUPS, 0, 4'd3, PATTERN_RANDOM);
       plan_vector(a, 1, 4'd3, PATTERN_RANDOM);
-      plan_vector(a + 8, 0, 4'd9, PATTERN_RANDOM);
-      plan_vector(a + 16, 0, 4'd3, PATTERN_RANDOM);
-      plan_vector(a + 24, 1, 4'd9, PATTERN_RANDOM);
-      plan_vector(a + 32, 0, 4'd3, PATTERN_RANDOM);
-      ctrl_wait(10);
+      plan_vector(a + GROUPS, 0, 4'd9, PATTERN_RANDOM);
+      plan_vector(a + 2 * GROUPS, 0, 4'd3, PATTERN_RANDOM);
+      plan_vector(a + 3 * GROUPS, 1, 4'd9, PATTERN_RANDOM);
+      plan_vector(a + 4 * GROUPS, 0, 4'd3, PATTERN_RANDOM);
+      ctrl_wait(swap_lead - 2);
       ctl_refusals = 0;
       ctl_push(1, REG_COMMAND, 1);
       ctl_push(0, REG_FRAMES, 0);
       ctl_wait_done();
       check(ctl_refusals == 0, "SWAP or FRAMES read refused");
       frames_after = ctl_last_rdata;
-      core_wait_until(a + 60);
+      core_wait_until(a + 4 * GROUPS + 28);
       ctl_read_ok(REG_FRAMES, frames);
       check(frames[15:0] == frames_before[15:0] + 16'd2, "two sync vectors not counted");
       swapped_at[offset + 25] = int'(frames[31:16] - frames_before[15:0]);
@@ -1632,34 +1656,50 @@ module dbf_slice_tb;
     psi_range = 1 << 18;
     bring_up(2, '{5, 12});
 
-    say("one vector 1 to 7 cycles after an accepted one");
-    for (int k = 1; k <= 7; k++) begin
+    say($sformatf("one vector 1 to %0d cycles after an accepted one", GROUPS - 1));
+    for (int k = 1; k < GROUPS; k++) begin
       core_step();
       a = cyc + 3;
       plan_vector(a, 0, 4'd5, PATTERN_RANDOM);
       plan_vector(a + k, k % 2, 4'd12, PATTERN_RANDOM);
-      plan_vector(a + 8, 0, 4'd12, PATTERN_RANDOM);
-      core_wait(32);
+      plan_vector(a + GROUPS, 0, 4'd12, PATTERN_RANDOM);
+      core_wait(2 * GROUPS + 16);
     end
     ctl_read_ok(REG_DROPPED, dropped);
-    check(dropped == 7, $sformatf("DROPPED %0d after 7 early vectors", dropped));
+    check(dropped == GROUPS - 1, $sformatf("DROPPED %0d after %0d early vectors", dropped, GROUPS - 1));
     expect_status(STATUS_OVERRUN, STATUS_OVERRUN, "OVERRUN after early vectors");
 
     say("a vector in every cycle");
     core_step();
     a = cyc + 3;
     for (int k = 0; k <= 20; k++) plan_vector(a + k, 0, 4'(k % 2 == 0 ? 5 : 12), PATTERN_RANDOM);
-    core_wait(50);
+    core_wait(34 + 2 * GROUPS);
 
-    say("vectors exactly 8 apart");
+    say($sformatf("vectors exactly %0d apart", GROUPS));
     ctl_write_ok(REG_STATUS, STATUS_OVERRUN);
     expect_status(STATUS_OVERRUN, 0, "OVERRUN cleared");
     core_step();
     traffic_subbands = '{5, 12};
-    traffic_begin(cyc + 3, 8, 0, PATTERN_RANDOM);
-    core_wait(120);
+    traffic_begin(cyc + 3, GROUPS, 0, PATTERN_RANDOM);
+    core_wait(15 * GROUPS);
     drain();
-    expect_status(STATUS_OVERRUN, 0, "no OVERRUN at 8 cycles");
+    expect_status(STATUS_OVERRUN, 0, $sformatf("no OVERRUN at %0d cycles", GROUPS));
+
+    // With one lane the vector 8 cycles after the last is dropped and the one 16 after it is taken
+    say("vectors 8 and 16 cycles apart");
+    ctl_read_ok(REG_DROPPED, dropped);
+    core_step();
+    a = cyc + 3;
+    plan_vector(a, 0, 4'd5, PATTERN_RANDOM);
+    plan_vector(a + 8, 0, 4'd12, PATTERN_RANDOM);
+    plan_vector(a + 16, 0, 4'd5, PATTERN_RANDOM);
+    plan_vector(a + 32, 0, 4'd12, PATTERN_RANDOM);
+    core_wait(32 + PSO_EDGE + GROUPS + 4);
+    ctl_read_ok(REG_DROPPED, rdata);
+    check(rdata - dropped == (GROUPS > 8 ? 1 : 0), $sformatf("%0d drops with vectors 8 and 16 cycles apart",
+                                                              rdata - dropped));
+    say($sformatf("%0d drops with vectors 8 and 16 cycles apart", rdata - dropped));
+    ctl_write_ok(REG_STATUS, STATUS_OVERRUN);
 
     say("dropped sync vector with a swap pending");
     ctl_write_ok(REG_COMMAND, 1);
@@ -1703,7 +1743,11 @@ module dbf_slice_tb;
     bit answered;
     logic [31:0] value;
     logic [31:0] configs [4];
+    int ctrl_lead;
     configs = '{32'd1, 32'd0, 32'd2, 32'd3};
+
+    // Control cycles from planning to the CTRL write, enough for two vectors ahead of it at every offset
+    ctrl_lead = (PSO_EDGE + 3 * GROUPS + 12) / 3;
     psi_mode = PSI_CASCADE;
     psi_data_mode = DATA_RANDOM;
     psi_range = 1 << 19;
@@ -1714,22 +1758,22 @@ module dbf_slice_tb;
       say($sformatf("CTRL %0d", configs[i]));
       ctl_write_ok(REG_CTRL, configs[i]);
       core_step();
-      traffic_begin(cyc + 3, 8, 0, PATTERN_RANDOM);
-      core_wait(8 * 8);
+      traffic_begin(cyc + 3, GROUPS, 0, PATTERN_RANDOM);
+      core_wait(8 * GROUPS);
       drain();
     end
 
     say("CTRL written at every core-cycle offset of a vector");
-    for (int offset = 0; offset < 24; offset++) begin
+    for (int offset = 0; offset < PSO_EDGE + GROUPS + 3; offset++) begin
       ctrl_step();
-      start_edge = core_edge_after_ctrl(16);
+      start_edge = core_edge_after_ctrl(ctrl_lead);
       a = start_edge - offset;
-      for (int v = -2; v <= 3; v++) plan_vector(a + 8 * v, 0, 4'(v % 2 == 0 ? 1 : 14), PATTERN_RANDOM);
-      ctrl_wait(14);
+      for (int v = -2; v <= 3; v++) plan_vector(a + GROUPS * v, 0, 4'(v % 2 == 0 ? 1 : 14), PATTERN_RANDOM);
+      ctrl_wait(ctrl_lead - 2);
       value = configs[(offset + 1) % 4] ^ ((offset % 3 == 0) ? 32'h3 : 32'h0);
       ctl_write(REG_CTRL, value, err);
       check(!err, "CTRL write refused");
-      core_wait_until(a + 50);
+      core_wait_until(a + 3 * GROUPS + 26);
     end
 
     say("extreme operands");
@@ -1743,12 +1787,12 @@ module dbf_slice_tb;
       ctl_write_ok(REG_CTRL, configs[c]);
       psi_data_mode = DATA_FULL;
       core_step();
-      traffic_begin(cyc + 3, 8, 0, PATTERN_MIN);
-      core_wait(4 * 8);
+      traffic_begin(cyc + 3, GROUPS, 0, PATTERN_MIN);
+      core_wait(4 * GROUPS);
       traffic_pattern = PATTERN_EXTREME;
-      core_wait(4 * 8);
+      core_wait(4 * GROUPS);
       traffic_pattern = PATTERN_MAX;
-      core_wait(4 * 8);
+      core_wait(4 * GROUPS);
       drain();
     end
     write_weights('{1, 14}, PATTERN_EXTREME);
@@ -1760,8 +1804,8 @@ module dbf_slice_tb;
     for (int c = 0; c < 4; c++) begin
       ctl_write_ok(REG_CTRL, configs[c]);
       core_step();
-      traffic_begin(cyc + 3, 8, 0, PATTERN_EXTREME);
-      core_wait(6 * 8);
+      traffic_begin(cyc + 3, GROUPS, 0, PATTERN_EXTREME);
+      core_wait(6 * GROUPS);
       drain();
     end
 
@@ -1769,10 +1813,10 @@ module dbf_slice_tb;
     ctl_write_ok(REG_CTRL, 2);
     psi_data_mode = DATA_TIE;
     core_step();
-    traffic_begin(cyc + 3, 8, 0, PATTERN_RANDOM);
-    core_wait(16 * 8);
+    traffic_begin(cyc + 3, GROUPS, 0, PATTERN_RANDOM);
+    core_wait(16 * GROUPS);
     traffic_pattern = PATTERN_EXTREME;
-    core_wait(8 * 8);
+    core_wait(8 * GROUPS);
     drain();
   endtask
 
@@ -1783,7 +1827,7 @@ module dbf_slice_tb;
     core_step();
     plan_vector(cyc + 3, 0, 4'd2, PATTERN_RANDOM);
     plan_vector(cyc + 35, 0, 4'd2, PATTERN_RANDOM);
-    if (spurious) psi_spurious_edge = cyc + 24;
+    if (spurious) psi_spurious_edge = cyc + 3 + PSI_EDGE + GROUPS + 6;
     core_wait(70);
     psi_mode = PSI_CASCADE;
     expect_status(STATUS_ALIGN, STATUS_ALIGN, what);
@@ -1801,8 +1845,8 @@ module dbf_slice_tb;
     say("upstream aligned");
     ctl_write_ok(REG_STATUS, STATUS_ALIGN | STATUS_OVERRUN);
     core_step();
-    traffic_begin(cyc + 3, 8, 4, PATTERN_RANDOM);
-    core_wait(20 * 8);
+    traffic_begin(cyc + 3, GROUPS, 4, PATTERN_RANDOM);
+    core_wait(20 * GROUPS);
     drain();
     expect_status(STATUS_ALIGN, 0, "aligned upstream");
 
@@ -1827,15 +1871,15 @@ module dbf_slice_tb;
     ctl_write_ok(REG_CTRL, 1);
     psi_mode = PSI_NOISE;
     core_step();
-    traffic_begin(cyc + 3, 8, 0, PATTERN_RANDOM);
-    core_wait(10 * 8);
+    traffic_begin(cyc + 3, GROUPS, 0, PATTERN_RANDOM);
+    core_wait(10 * GROUPS);
     drain();
     psi_mode = PSI_CASCADE;
     ctl_write_ok(REG_CTRL, 0);
     expect_status(STATUS_ALIGN, 0, "first slice with a noisy upstream");
     core_step();
-    traffic_begin(cyc + 3, 8, 0, PATTERN_RANDOM);
-    core_wait(6 * 8);
+    traffic_begin(cyc + 3, GROUPS, 0, PATTERN_RANDOM);
+    core_wait(6 * GROUPS);
     drain();
     expect_status(STATUS_ALIGN, 0, "middle slice again");
   endtask
@@ -1936,7 +1980,7 @@ module dbf_slice_tb;
     say("core reset of minimum length in mid-traffic, vector in the first cycle after");
     for (int offset = 0; offset < 8; offset++) begin
       core_step();
-      traffic_begin(cyc + 3, 8, 4, PATTERN_RANDOM);
+      traffic_begin(cyc + 3, GROUPS, 4, PATTERN_RANDOM);
       core_wait(40 + offset);
       core_reset_pulse(4);
       traffic_next = cyc + 3;
@@ -1979,7 +2023,7 @@ module dbf_slice_tb;
       ctl_write_ok(REG_COMMAND, 1);
       core_step();
       a = cyc + 20;
-      plan_vector(a - 8, 0, 4'd11, PATTERN_RANDOM);
+      plan_vector(a - GROUPS, 0, 4'd11, PATTERN_RANDOM);
       plan_vector(a, 1, 4'd4, PATTERN_RANDOM);
       core_wait_until(a + offset);
       core_reset_pulse(4);
@@ -2012,14 +2056,14 @@ module dbf_slice_tb;
     say("control reset of minimum length in mid-traffic");
     for (int trial = 0; trial < 3; trial++) begin
       core_step();
-      traffic_begin(cyc + 3, 8, 2, PATTERN_RANDOM);
+      traffic_begin(cyc + 3, GROUPS, 2, PATTERN_RANDOM);
       core_wait(50 + 3 * trial);
 
       // Keep vectors away from the edges where the reset may reach the core
       traffic_on = 0;
       ctrl_step();
       ctrl_reset_pulse(5);
-      traffic_begin(config_reset_deadline + 2, 8, 2, PATTERN_RANDOM);
+      traffic_begin(config_reset_deadline + 2, GROUPS, 2, PATTERN_RANDOM);
 
       ctl_run(0, REG_STATUS, 0, err, value, answered);
       check(answered && !err && value[2:0] == 3'b000, $sformatf("STATUS %h in the first request after a control reset", value));
@@ -2050,7 +2094,7 @@ module dbf_slice_tb;
     bring_up(3, '{8});
     for (int variant = 0; variant < 5; variant++) begin
       core_step();
-      traffic_begin(cyc + 3, 8, 2, PATTERN_RANDOM);
+      traffic_begin(cyc + 3, GROUPS, 2, PATTERN_RANDOM);
       core_wait(40 + variant);
       traffic_on = 0;
       say($sformatf("both resets, order %0d", variant));
@@ -2081,7 +2125,7 @@ module dbf_slice_tb;
 
       // Vectors are ignored until the next swap
       core_step();
-      traffic_begin(cyc + 3, 8, 2, PATTERN_RANDOM);
+      traffic_begin(cyc + 3, GROUPS, 2, PATTERN_RANDOM);
       core_wait(40);
       ctl_write_ok(REG_CTRL, 3);
       ctl_write_ok(REG_COMMAND, 1);
@@ -2105,6 +2149,8 @@ module dbf_slice_tb;
     logic [15:0] unmapped [7];
     logic [15:0] read_only [4];
     int start_edge;
+    int readback_pairs [4];
+    readback_pairs = '{3, 0, 6, 1};
     unmapped = '{16'h0007, 16'h00ff, 16'h0fff, 16'h1800, 16'h2000, 16'h8000, 16'hffff};
     read_only = '{REG_ID, REG_ACCEPTED, REG_DROPPED, REG_FRAMES};
     psi_mode = PSI_CASCADE;
@@ -2167,6 +2213,16 @@ module dbf_slice_tb;
     plan_vector(cyc + 3, 1, 4'd0, PATTERN_RANDOM);
     core_wait(30);
     write_weights('{0}, PATTERN_RANDOM);
+
+    // Read back in another order than written, so that a read returning the last word of its SRAM shows
+    say("weight read-back across all elements, in another order than written");
+    ctl_refusals = 0;
+    for (int element = 15; element >= 0; element--) begin
+      foreach (readback_pairs[i]) ctl_push(0, weight_addr(element, 0, readback_pairs[(i + element) % 4]), 0);
+    end
+    ctl_wait_done();
+    check(ctl_refusals == 0, "weight read refused");
+
     value = rand32();
     ctl_write_ok(addr, value);
     ctl_read_ok(addr, rdata);
@@ -2182,10 +2238,10 @@ module dbf_slice_tb;
     core_step();
     plan_vector(cyc + 3, 0, 4'd0, PATTERN_RANDOM);
     plan_vector(cyc + 5, 1, 4'd0, PATTERN_RANDOM);
-    plan_vector(cyc + 11, 1, 4'd0, PATTERN_RANDOM);
-    plan_vector(cyc + 19, 0, 4'd0, PATTERN_RANDOM);
-    plan_vector(cyc + 20, 0, 4'd0, PATTERN_RANDOM);
-    core_wait(50);
+    plan_vector(cyc + 3 + GROUPS, 1, 4'd0, PATTERN_RANDOM);
+    plan_vector(cyc + 3 + 2 * GROUPS, 0, 4'd0, PATTERN_RANDOM);
+    plan_vector(cyc + 4 + 2 * GROUPS, 0, 4'd0, PATTERN_RANDOM);
+    core_wait(34 + 2 * GROUPS);
     ctl_read_ok(REG_ACCEPTED, value);
     check(value == 5, $sformatf("ACCEPTED %0d", value));
     ctl_read_ok(REG_DROPPED, value);
@@ -2245,7 +2301,7 @@ module dbf_slice_tb;
             9: ctl_read(16'(rand_range(0, 8)), value, err);
             10: psi_spurious_edge = cyc + rand_range(2, 30);
             default: begin
-              psi_fault_group = rand_range(0, 7);
+              psi_fault_group = rand_range(0, GROUPS - 1);
               if (rand32() % 2 == 1) psi_bad_beam = 1;
               else psi_half_valid = 1;
             end
@@ -2329,7 +2385,7 @@ module dbf_slice_tb;
     ctl_ack_cycle = 0;
     traffic_on = 0;
     traffic_next = 0;
-    traffic_spacing = 8;
+    traffic_spacing = GROUPS;
     traffic_sync_every = 0;
     traffic_index = 0;
     traffic_pattern = PATTERN_RANDOM;

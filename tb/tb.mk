@@ -18,7 +18,7 @@ BENCH_MODELS := \
 # Take sources and runs from design.json, as sign-off does
 BENCH_SOURCES := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
-.PHONY: bench bench-sim
+.PHONY: bench bench-sim bench-lanes1 bench-tile
 
 $(BENCH_OUT)/files.f: design.json tb/tb.mk
 	@mkdir -p $(@D)
@@ -36,16 +36,16 @@ $(BENCH_OUT)/obj/$(BENCH_TOP): $(BENCH_OUT)/files.f $(BENCH_SOURCES)
 		--top-module $(BENCH_TOP) -f $< -Mdir $(BENCH_OUT)/obj -o $(BENCH_TOP) -j $(BENCH_THREADS) \
 		> $(BENCH_OUT)/build.log 2>&1 || { grep -A3 '%Error' $(BENCH_OUT)/build.log | head -40; exit 1; }
 
-# Run each entry of runs.txt and judge it as sign-off does: $(call bench_runs,TAG,COMMAND)
+# Run each entry of runs.txt and judge it as sign-off does: $(call bench_runs,TAG,COMMAND[,FOLDER])
 define bench_runs
 	@failed=0; \
 	while read -r plusargs; do \
 		name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
-		log=$(BENCH_OUT)/$(1).$$name.log; \
-		start=$$EPOCHREALTIME; \
+		log=$(or $(3),$(BENCH_OUT))/$(1).$$name.log; \
+		start=$$(date +%s.%N); \
 		$(2) < /dev/null > $$log 2>&1; \
 		status=$$?; \
-		seconds=$$(echo "$$EPOCHREALTIME - $$start" | bc); \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 			printf 'bench: %-24s pass  %6.2f s\n' "$$name" "$$seconds"; \
 		else \
@@ -53,7 +53,7 @@ define bench_runs
 			grep -m1 'BENCH FAIL' $$log; \
 			failed=$$((failed + 1)); \
 		fi; \
-	done < $(BENCH_OUT)/runs.txt; \
+	done < $(or $(3),$(BENCH_OUT))/runs.txt; \
 	[ $$failed -eq 0 ] || { echo "bench: $$failed runs failed"; exit 1; }
 endef
 
@@ -64,3 +64,45 @@ bench: $(BENCH_OUT)/obj/$(BENCH_TOP) $(BENCH_OUT)/runs.txt
 bench-sim: $(BENCH_OUT)/files.f $(BENCH_OUT)/runs.txt
 	@test -n '$(SIM_RUN)' || { echo "bench-sim: SIM_RUN is not defined"; exit 1; }
 	$(call bench_runs,sim,$(call SIM_RUN,$(BENCH_OUT)/files.f,$(BENCH_TOP),$$plusargs +period_ns=$(BENCH_PERIOD_NS)))
+
+# One-lane variant of the slice, outside sign-off. The model's cases are written for two lanes, so their run is
+# left out here.
+LANES1_OUT := $(BENCH_OUT)/lanes1
+
+$(LANES1_OUT)/files.f: $(BENCH_OUT)/files.f
+	@mkdir -p $(@D)
+	@{ echo '+define+DBF_LANES=1'; cat $<; } > $@
+
+$(LANES1_OUT)/runs.txt: $(BENCH_OUT)/runs.txt
+	@mkdir -p $(@D)
+	@grep -v -x -- '+test=cases' $< > $@
+
+$(LANES1_OUT)/obj/$(BENCH_TOP): $(LANES1_OUT)/files.f $(BENCH_SOURCES)
+	@echo "bench: building $(BENCH_TOP) with LANES = 1"
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+		--top-module $(BENCH_TOP) -f $< -Mdir $(LANES1_OUT)/obj -o $(BENCH_TOP) -j $(BENCH_THREADS) \
+		> $(LANES1_OUT)/build.log 2>&1 || { grep -A3 '%Error' $(LANES1_OUT)/build.log | head -40; exit 1; }
+
+bench-lanes1: $(LANES1_OUT)/obj/$(BENCH_TOP) $(LANES1_OUT)/runs.txt
+	@echo "bench: test=cases skipped, the reference model cases are for LANES = 2"
+	$(call bench_runs,lanes1,$(LANES1_OUT)/obj/$(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD_NS),$(LANES1_OUT))
+
+# Tile bench, with the runs that sign-off takes for it
+TILE_OUT := $(BENCH_OUT)/tile
+TILE_SOURCES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/dbf_tile.json"))["files"]))') \
+	tb/dbf_tile_tb.sv
+
+$(TILE_OUT)/runs.txt: signoff/dbf_tile.toml
+	@mkdir -p $(@D)
+	@$(PYTHON) -c 'import tomllib; print("\n".join(p for b in tomllib.load(open("$<", "rb"))["extra_bench"] for p in b["plusargs"]))' > $@.tmp && mv $@.tmp $@
+
+$(TILE_OUT)/obj/dbf_tile_tb: $(TILE_SOURCES)
+	@mkdir -p $(@D)
+	@echo "bench: building dbf_tile_tb"
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+		--top-module dbf_tile_tb +define+FUNCTIONAL $(foreach model,$(filter %sg13g2_udp.v %sg13g2_stdcell.v,$(BENCH_MODELS)),-v $(model)) \
+		$(TILE_SOURCES) -Mdir $(TILE_OUT)/obj -o dbf_tile_tb -j $(BENCH_THREADS) \
+		> $(TILE_OUT)/build.log 2>&1 || { grep -A3 '%Error' $(TILE_OUT)/build.log | head -40; exit 1; }
+
+bench-tile: $(TILE_OUT)/obj/dbf_tile_tb $(TILE_OUT)/runs.txt
+	$(call bench_runs,verilator,$(TILE_OUT)/obj/dbf_tile_tb $$plusargs +period_ns=$(BENCH_PERIOD_NS),$(TILE_OUT))
