@@ -27,8 +27,9 @@ early: dbf_tile-place
 
 # No asynchronously reset flip-flop may reach an SRAM input
 .PHONY: reset-query reset-query-bad
-reset-query: build/dbf_tile/1_synth.v
+reset-query: build/dbf_tile/1_synth.v build/dbf_slice/1_synth.v
 	$(PYTHON) scripts/reset_query.py build/dbf_tile/1_synth.v
+	$(PYTHON) scripts/reset_query.py build/dbf_slice/1_synth.v
 
 reset-query-bad:
 	@if $(PYTHON) scripts/reset_query.py tests/cases/reset_query_bad.v; then \

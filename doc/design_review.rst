@@ -4,7 +4,7 @@ Peridotite-DBF design review
 The findings came from reading the plan against the requirements: R1 to R12
 from the first plan, and S1 to S3 from a second reading of the revised plan.
 Bench runs are runs of ``dbf_slice_tb`` selected by the ``+test`` plusarg.
-A cover marked "not yet covered" names the run that will cover it.
+All named runs pass on the RTL. A cover marked "not yet covered" names the run that will cover it.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,10 @@ A cover marked "not yet covered" names the run that will cover it.
      - The core's reset state is decided once, when a request starts, a
        request that has crossed is never cut short, and each reset has a
        minimum length that covers the handshake.
-     - Not yet covered: ``+test=ctrl_reset``, ``+test=core_reset`` and
-       ``+test=both_resets``.
+     - ``+test=core_reset``, ``+test=ctrl_reset`` and
+       ``+test=both_resets``: each reset at its minimum length in every
+       control cycle of a write and a read, with the word read back and the
+       next request checked.
    * - R3
      - Latencies of 6 and 12 counted between edges are 7 and 13 cycles
        between the port cycles, so a neighbour aligned to 6 added pair k-1's
@@ -41,9 +43,8 @@ A cover marked "not yet covered" names the run that will cover it.
      - medium
      - Latencies are counted between the edges that sample the ports (7 and
        14), and the downstream lag of 7 cycles is stated.
-     - Not yet covered: ``+test=workload`` (latencies measured as 7 and 14,
-       zero alignment errors with ``psi`` at the stated lag) and
-       ``+test=align``.
+     - ``+test=workload`` (latencies measured as 7 and 14, no alignment
+       error with ``psi`` at the stated lag) and ``+test=align``.
    * - R4
      - A register added at placement, for example at a tile boundary, moved
        one tile's partial sum a cycle against its local sum.
@@ -58,30 +59,32 @@ A cover marked "not yet covered" names the run that will cover it.
      - medium
      - The address register in the pair channel loads at edge 1, which adds
        one cycle and makes the latencies 7 and 14.
-     - Not yet covered: ``+test=swap``, back-to-back vectors with different
-       subbands across a bank swap.
+     - ``+test=swap`` and ``+test=cases`` (the ``mixed`` case: subbands
+       back to back across the swap).
    * - R6
      - A core reset falling 0.2 ns after a port B write edge cleared the
        write address inside the SRAM's 0.85 ns address hold.
      - medium
      - No flip-flop in the design has an asynchronous reset (see S1).
-     - Not yet covered: a netlist query listing asynchronously reset
-       flip-flops that reach SRAM inputs, expected empty.
+     - ``make reset-query``: the synthesized netlists of both levels hold no
+       flip-flop with an asynchronous clear or preset (tile 1,160, slice
+       2,381 flip-flops).
    * - R7
      - A core reset alone on the last slice cleared ``LAST`` and the active
        bank, so the next vector read bank 0 and left unrounded.
      - medium
      - The configuration is reset only by the control reset, synchronized
        into the core domain.
-     - Not yet covered: ``+test=core_reset``.
+     - ``+test=core_reset``: ``LAST``, bank 1 and ``RUN`` kept over a core
+       reset alone, and the next vector exact.
    * - R8
      - With ``LANES`` = 1 a vector 8 cycles after the last one reloaded the
        sample registers while beams 8 to 15 still needed them.
      - medium
      - The least spacing of accepted vectors is 16 / ``LANES`` cycles, and
        the schedule runs over 16 / ``LANES`` beam groups.
-     - Not yet covered: the ``LANES`` = 1 build of the bench
-       (``make bench-lanes1``), and ``+test=overrun``.
+     - ``make bench-lanes1``: ``+test=overrun`` sends vectors 8 and 16
+       cycles apart and sees one drop and exact beams.
    * - R9
      - Scan flip-flops, the clock tree and repair add 15 to 20%, so a tile
        sized at 68% of its synthesis area reaches 78 to 82% once routed.
@@ -97,17 +100,16 @@ A cover marked "not yet covered" names the run that will cover it.
      - low
      - ``FIRST`` and ``LAST`` are captured with each accepted vector, and
        ``SWAP`` is a command bit in its own register that reads 0.
-     - Not yet covered: ``+test=modes`` (``CTRL`` written at each core-cycle
-       offset of a vector) and ``+test=swap`` (read-modify-write racing a
-       frame sync).
+     - ``+test=modes`` (``CTRL`` written at each core-cycle offset of a
+       vector) and ``+test=swap`` (read-modify-write racing a frame sync).
    * - R11
      - Slices armed together see the arm 2 to 3 core cycles later while the
        sync reaches them 7 cycles apart, so one slice can swap a frame late.
      - low
      - A frame-sync counter and the frame of the last swap are readable, and
        the interface states how to arm a chain safely.
-     - Not yet covered: ``+test=swap``, arming at each offset from -25 to +5
-       cycles around a sync.
+     - ``+test=swap``: arming at each offset from -25 to +5 cycles around a
+       sync, with the first vector on the new bank printed.
    * - R12
      - With the control flip-flops on their own chain, 16 tile chains and
        about 2,000 top flip-flops on seven ports gave chains of 1,275
@@ -124,7 +126,11 @@ A cover marked "not yet covered" names the run that will cover it.
      - high
      - Both resets are synchronized for assertion as well as release and
        act as synchronous resets.
-     - Not yet covered: ``+test=core_reset``.
+     - ``+test=core_reset``: a core reset at each offset from -9 to +2
+       cycles around a swapping sync vector leaves either the swap done and
+       ``PENDING`` clear, or no swap and ``PENDING`` set. A zero-delay
+       simulation cannot show the untimed reset edge itself; with a
+       synchronous reset that edge no longer exists.
    * - S2
      - A core reset between the core's execution of ``SWAP`` and its
        acknowledge cleared the core side of the handshake, so the held
@@ -133,7 +139,8 @@ A cover marked "not yet covered" names the run that will cover it.
      - The core side of the handshake is reset only by the synchronized
        control reset, so an executed request is acknowledged and never
        executed again.
-     - Not yet covered: ``+test=core_reset``.
+     - ``+test=core_reset``: a core reset at minimum length in each control
+       cycle of a ``SWAP``, and the bank swapped exactly once.
    * - S3
      - Vectors accepted while the configuration was still in reset gave
        wrong results that left marked valid.
@@ -141,4 +148,6 @@ A cover marked "not yet covered" names the run that will cover it.
      - A run flag ``RUN``, cleared by the control reset and kept through a
        core reset, ignores vectors until an armed swap takes effect at a
        frame sync.
-     - Not yet covered: ``+test=ctrl_reset``.
+     - ``+test=ctrl_reset``: vectors after a control reset alone in
+       mid-traffic are ignored until the next swap, and vectors in flight
+       finish.
