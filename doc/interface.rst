@@ -155,7 +155,9 @@ Ports
 Every output other than ``scan_out`` is defined in every cycle once its
 reset has acted. Data outputs are zero while their valid is low:
 ``pso_beam`` and ``pso_data`` are zero when ``pso_valid`` is zero, and
-``ctl_err`` and ``ctl_rdata`` are zero when ``ctl_ack`` is low. With
+``ctl_err`` and ``ctl_rdata`` are zero when ``ctl_ack`` is low.
+``ctl_rdata`` is also zero on the acknowledge of a write and of a refused
+request. With
 ``LANES`` = 1, lane 1 of ``pso`` is always zero and ``pso_valid[1]`` is
 always low.
 
@@ -419,7 +421,8 @@ A request that starts while the control side sees the core in reset
 completes at once with ``ctl_err`` and no effect. A request that starts
 otherwise is always carried out exactly once. When ``core_rst_n`` has been
 low for 3 ``ctrl_clk`` cycles, a request that starts then is sure to be
-refused.
+refused, and a request that starts 3 ``ctrl_clk`` cycles or more after
+``core_rst_n`` rises is not refused for the core reset.
 
 Control reset alone
 ~~~~~~~~~~~~~~~~~~~
@@ -429,8 +432,9 @@ control domain is in reset, ``ctl_ack``, ``ctl_err`` and ``ctl_rdata`` are
 low and no request is taken; the first edge that can take one is the third
 edge that samples ``ctrl_rst_n`` high. The control reset ends any request
 in progress: a request that the core had not yet carried out has no
-effect. In the core domain the configuration returns to its reset values,
-so ``RUN`` falls and new vectors are ignored until the next swap. Vectors
+effect. In the core domain the configuration returns to its reset values
+at the third ``core_clk`` edge that samples ``ctrl_rst_n`` low, so ``RUN``
+falls and vectors from the next edge on are ignored until the next swap. Vectors
 already in flight finish with the settings they were accepted with.
 Counters and sticky errors are kept.
 
