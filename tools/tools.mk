@@ -60,3 +60,10 @@ comma_list = $(subst $(space),$(comma)$(space),$(strip $(1)))
 
 # Simulation of a bench in four states: $(call SIM_RUN,FILELIST,TOP,PLUSARGS)
 SIM_RUN = $(POPPY) sim -f $(1) --top $(2) --seed 1 --threads 4 --build-threads 4 $(3)
+
+# Gate-level simulation with the cells' timing left out: $(call SIM_GATE_RUN,FILELIST,TOP)
+SIM_GATE_RUN = $(POPPY) sim -nospecify -f $(1) --top $(2) --seed 1 --threads 4 --build-threads 4
+
+# Flat timing of a level with its tiles, one corner a session: $(call run_flat_timing,SDC,SCRIPT)
+FLAT_THREADS ?= 4
+run_flat_timing = FLOW_SDC=$(1) timeout 900 $(LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit $(2)
