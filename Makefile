@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include tb/tb.mk
+include scripts/scripts.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
