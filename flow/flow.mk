@@ -31,6 +31,9 @@ $(1)_FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 $(1)_SCAN_SCRIPT ?= flow/scan_swap.tcl
 $(1)_PDN_SCRIPT ?= flow/pdn.tcl
 $(1)_PLACE_SCRIPT ?= flow/place.tcl
+$(1)_CTS_SCRIPT ?= flow/cts.tcl
+$(1)_CHECK_LEFS ?=
+$(1)_TIMING_CHECKS ?= stage_spread register_fanout
 
 $$($(1)_BUILD)/1_synth.stamp: $(2) $(5) tools/synth.tcl $$($(1)_SDC) constraints/$(1)_common.sdc FORCE
 	$$(write_stamp)
@@ -69,13 +72,13 @@ $$($(1)_BUILD)/4_place.odb $$($(1)_BUILD)/4_place.def &: $$($(1)_BUILD)/4_place.
 	@$$(call run_layout,$(1),$$($(1)_BUILD),$$($(1)_SDC),$$($(1)_PLACE_SCRIPT),4_place)
 	@grep '^flow:' $$($(1)_BUILD)/4_place.out
 
-$$($(1)_BUILD)/5_cts.stamp: $$($(1)_BUILD)/4_place.odb flow/cts.tcl flow/hold.tcl flow/report.tcl flow/corners.tcl $$($(1)_FLOW) FORCE
+$$($(1)_BUILD)/5_cts.stamp: $$($(1)_BUILD)/4_place.odb $$($(1)_CTS_SCRIPT) flow/hold.tcl flow/report.tcl flow/corners.tcl $$($(1)_FLOW) FORCE
 	$$(write_stamp)
 
 # Build the tree and repair at the slow corner, then repair hold at the fast corner in a session of its own
 $$($(1)_BUILD)/5_cts.odb $$($(1)_BUILD)/5_cts.def &: $$($(1)_BUILD)/5_cts.stamp
 	@echo "flow: clock tree of $(1)"
-	@$$(call run_layout,$(1),$$($(1)_BUILD),$$($(1)_SDC),flow/cts.tcl,5_1_cts)
+	@$$(call run_layout,$(1),$$($(1)_BUILD),$$($(1)_SDC),$$($(1)_CTS_SCRIPT),5_1_cts)
 	@$$(call corner_step,$(1),hold,5_1_cts,fast,placement,5_cts)
 	@$$(call corner_step,$(1),report,5_cts,slow,placement)
 	@grep -h '^flow:' $$(addprefix $$($(1)_BUILD)/,5_1_cts.out 5_cts.out 5_cts_slow.out)
@@ -142,9 +145,9 @@ $(1)-views: $$($(1)_BUILD)/$(1).lef $$(addprefix $$($(1)_BUILD)/$(1)_,slow.lib t
 
 # Floorplan, scan and pipeline checks on the placed design
 $(1)-checks: $$($(1)_BUILD)/4_place.odb
-	$$(PYTHON) scripts/check_floorplan.py --def $$($(1)_BUILD)/4_place.def --settings flow/$(1).tcl --stage placed $$(CELL_LEFS)
-	$$(call run_timing,$(1),$$($(1)_BUILD),$$($(1)_SDC),scripts/stage_spread.tcl,$$($(1)_BUILD)/4_place.odb)
-	$$(call run_timing,$(1),$$($(1)_BUILD),$$($(1)_SDC),scripts/register_fanout.tcl,$$($(1)_BUILD)/4_place.odb)
+	$$(PYTHON) scripts/check_floorplan.py --def $$($(1)_BUILD)/4_place.def --settings flow/$(1).tcl --stage placed \
+		$$(CELL_LEFS) $$($(1)_CHECK_LEFS)
+	$$(foreach check,$$($(1)_TIMING_CHECKS),$$(call run_timing,$(1),$$($(1)_BUILD),$$($(1)_SDC),scripts/$$(check).tcl,$$($(1)_BUILD)/4_place.odb) &&) true
 
 $(1)-equivalence: $$($(1)_BUILD)/1_synth.v
 	$$(call run_equivalence,build,$(1))
@@ -166,7 +169,24 @@ dbf_slice_FLOORPLAN_SCRIPT := flow/dbf_slice_floorplan.tcl
 dbf_slice_SCAN_SCRIPT := flow/dbf_slice_scan.tcl
 dbf_slice_PDN_SCRIPT := flow/dbf_slice_pdn.tcl
 dbf_slice_PLACE_SCRIPT := flow/dbf_slice_place.tcl
+dbf_slice_CTS_SCRIPT := flow/dbf_slice_cts.tcl
+SLICE_MACRO_LEFS := $(KIT_REF)/sg13g2_sram/lef/$(SRAM_NAME).lef $(DBF_TILE_VIEWS)/dbf_tile.lef
+dbf_slice_CHECK_LEFS := $(SLICE_MACRO_LEFS)
+dbf_slice_TIMING_CHECKS := register_fanout
 $(eval $(call level_rules,dbf_slice,$(DBF_SLICE_RTL),core_clk ctrl_clk,core_rst_n ctrl_rst_n,$(DBF_SLICE_MACRO_LIBS),dbf_tile))
+
+# Pin order of the slice, generated from its placed layout
+.PHONY: dbf_slice-pin-order
+dbf_slice-pin-order: $(dbf_slice_BUILD)/4_place.def scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py --def $(dbf_slice_BUILD)/4_place.def --out doc/pin_order.rst --design dbf_slice
+
+# Feed points for the slice's power sources, where the chip's TopMetal2 straps would land on its TopMetal1 straps
+CHIP_STRAP_PITCH ?= 75.6
+CHIP_STRAP_OFFSETS ?= 13.6 51.4
+.PHONY: dbf_slice-power-sources
+dbf_slice-power-sources: $(dbf_slice_BUILD)/final.def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $(dbf_slice_BUILD)/final.def --out $(dbf_slice_BUILD)/power_sources.toml \
+		--pitch $(CHIP_STRAP_PITCH) --offset $(CHIP_STRAP_OFFSETS)
 
 # The slice floorplan reads the tile's abstract, and the slice constraints source the crossings
 build/dbf_slice/2_floorplan.stamp: $(DBF_TILE_VIEWS)/dbf_tile.lef
@@ -178,6 +198,10 @@ check-floorplan-bad:
 	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad_tile.def --settings flow/dbf_tile.tcl \
 		--stage placed $(CELL_LEFS); then echo "flow: the bad tile passed the floorplan check"; exit 1; \
 		else echo "flow: the bad tile failed the floorplan check, as expected"; fi
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad_slice.def --settings flow/dbf_slice.tcl \
+		--stage placed $(CELL_LEFS) $(KIT_REF)/sg13g2_sram/lef/$(SRAM_NAME).lef tests/cases/floorplan_bad_slice_tile.lef; \
+		then echo "flow: the bad slice passed the floorplan check"; exit 1; \
+		else echo "flow: the bad slice failed the floorplan check, as expected"; fi
 
 # The final equivalence check must find the one gate changed in a copy of the tile's netlist
 .PHONY: check-equivalence-bad

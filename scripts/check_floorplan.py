@@ -2,6 +2,7 @@
 """Floorplan and scan check"""
 
 import argparse
+import collections
 import fnmatch
 import re
 import sys
@@ -50,6 +51,10 @@ def read_settings(path):
     settings = {}
     with open(path) as handle:
         for line in handle:
+            source = re.match(r"^source\s+(\S+\.tcl)\s*$", line)
+            if source:
+                settings.update(read_settings(source.group(1)))
+                continue
             match = re.match(r"^set\s+(\w+)\s+(.*?)\s*$", line)
             if match:
                 value = match.group(2)
@@ -62,13 +67,17 @@ def read_settings(path):
 
 
 def read_lefs(paths):
-    """Cell sizes and classes, and routing layers in order."""
+    """Cell sizes, classes and pins, sites, routing layers in order and the manufacturing grid."""
     cells = {}
     sites = {}
     layers = []
+    grid = None
     for path in paths:
         with open(path) as handle:
             text = handle.read()
+        found = re.search(r"^\s*MANUFACTURINGGRID\s+([\d.]+)", text, re.M)
+        if found:
+            grid = float(found.group(1))
         for match in re.finditer(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1", text, re.M | re.S):
             if re.search(r"TYPE\s+ROUTING", match.group(2)):
                 layers.append(match.group(1))
@@ -82,11 +91,19 @@ def read_lefs(paths):
             kind = re.search(r"CLASS\s+(\w+)(?:\s+(\w+))?", body)
             if not size or not kind:
                 raise ParseError(f"{path}: macro {match.group(1)} has no SIZE or CLASS")
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                rects = [[float(value) for value in rect.split()]
+                         for rect in re.findall(r"RECT\s+([-\d.\s]+?)\s*;", pin.group(2))]
+                pins[pin.group(1)] = {"direction": direction.group(1) if direction else "INOUT",
+                                      "use": use.group(1) if use else "SIGNAL", "rects": rects}
             cells[match.group(1)] = {"width": float(size.group(1)), "height": float(size.group(2)),
-                                     "class": kind.group(1), "subclass": kind.group(2) or ""}
+                                     "class": kind.group(1), "subclass": kind.group(2) or "", "pins": pins}
     if not layers or not cells or not sites:
         raise ParseError("no routing layers, sites or cells found in the LEF files")
-    return cells, sites, layers
+    return cells, sites, layers, grid
 
 
 def def_section(text, name):
@@ -167,6 +184,16 @@ def read_def(path, sites):
     supply_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD)\s+(\S+)\s+\d+", body))
     design["wire_layers"] = wire_layers
     design["supply_layers"] = supply_layers
+
+    blockages = []
+    count, body = def_section(text, "BLOCKAGES")
+    for statement in body.split(";"):
+        match = re.match(r"\s*-\s+PLACEMENT(.*?)RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                         statement, re.S)
+        if match:
+            soft = bool(re.search(r"\+\s+(SOFT|PARTIAL)", match.group(1)))
+            blockages.append((soft, *(int(value) / scale for value in match.groups()[1:])))
+    design["blockages"] = blockages
     return design
 
 
@@ -175,6 +202,35 @@ def edge_of(location, die):
     distances = {"west": abs(x - die[0]), "south": abs(y - die[1]), "east": abs(die[2] - x), "north": abs(die[3] - y)}
     edge = min(distances, key=distances.get)
     return edge if distances[edge] <= 2.0 else None
+
+
+def overlap(box, other):
+    """Area that two boxes (x0, y0, x1, y1) share."""
+    width = min(box[2], other[2]) - max(box[0], other[0])
+    height = min(box[3], other[3]) - max(box[1], other[1])
+    return width * height if width > 0 and height > 0 else 0.0
+
+
+def placed_box(component, cell):
+    """Outline of a placed component."""
+    x, y = component["location"]
+    turned = DEF_ORIENTATIONS.get(component["orientation"], component["orientation"]) in ("R90", "R270", "MXR90", "MYR90")
+    width, height = (cell["height"], cell["width"]) if turned else (cell["width"], cell["height"])
+    return (x, y, x + width, y + height)
+
+
+def place_point(point, component, cell):
+    """Where a point of a master lands once the component is placed, by the DEF rules."""
+    x, y = point
+    orientation = DEF_ORIENTATIONS.get(component["orientation"], component["orientation"])
+    moved = {"R0": (x, y), "R90": (-y, x), "R180": (-x, -y), "R270": (y, -x),
+             "MY": (-x, y), "MX": (x, -y), "MXR90": (y, x), "MYR90": (-y, -x)}[orientation]
+    corners = [{"R0": (a, b), "R90": (-b, a), "R180": (-a, -b), "R270": (b, -a),
+                "MY": (-a, b), "MX": (a, -b), "MXR90": (b, a), "MYR90": (-b, -a)}[orientation]
+               for a, b in ((0, 0), (cell["width"], cell["height"]))]
+    low_x = min(corner[0] for corner in corners)
+    low_y = min(corner[1] for corner in corners)
+    return (component["location"][0] + moved[0] - low_x, component["location"][1] + moved[1] - low_y)
 
 
 def main():
@@ -187,33 +243,58 @@ def main():
 
     print(f"check_floorplan: reading {args.def_file}")
     settings = read_settings(args.settings)
-    cells, sites, layers = read_lefs(args.lefs)
+    cells, sites, layers, grid = read_lefs(args.lefs)
     design = read_def(args.def_file, sites)
+    components = design["components"]
     faults = []
+    for name, component in components.items():
+        if component["master"] not in cells:
+            raise ParseError(f"{name} is a {component['master']}, which no LEF describes")
 
     # Every instance placed
-    unplaced = [name for name, component in design["components"].items() if component["location"] is None]
+    unplaced = [name for name, component in components.items() if component["location"] is None]
     if unplaced:
         faults.append(f"{len(unplaced)} instances are not placed, such as {unplaced[0]}")
+    placed = {name: component for name, component in components.items() if component["location"] is not None}
+    macros = {name: component for name, component in placed.items() if cells[component["master"]]["class"] == "BLOCK"}
+    die = design["die"]
+    print(f"die_um {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f}")
+    print(f"aspect_ratio {(die[2] - die[0]) / (die[3] - die[1]):.2f}")
 
-    # Utilization of the core by cells and macros, fill, decap and taps aside
-    core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
-            max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"]))
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    # Utilization: the level's own cells over the rows that macros and hard blockages leave free,
+    # fill, decap and taps aside; rows are cut around macros, so their area is the free core
+    row_area = sum((row[2] - row[0]) * (row[3] - row[1]) for row in design["rows"])
+    blocked = sum(overlap(row, blockage[1:]) for row in design["rows"]
+                  for blockage in design["blockages"] if not blockage[0])
+    free_area = row_area - blocked
     cell_area = 0.0
-    for name, component in design["components"].items():
-        cell = cells.get(component["master"])
-        if cell is None:
-            raise ParseError(f"{name} is a {component['master']}, which no LEF describes")
-        if cell["subclass"] in ("SPACER", "WELLTAP") or re.match(r"sg13g2_(fill|decap)", component["master"]):
+    for name, component in components.items():
+        cell = cells[component["master"]]
+        if cell["class"] == "BLOCK" or cell["subclass"] in ("SPACER", "WELLTAP") \
+                or re.match(r"sg13g2_(fill|decap)", component["master"]):
             continue
         cell_area += cell["width"] * cell["height"]
-    utilization = cell_area / core_area
+    utilization = cell_area / free_area
     band = [float(value) for value in settings[f"{args.stage}_utilization"]]
+    print(f"cell_area_um2 {cell_area:.0f}")
+    print(f"free_core_um2 {free_area:.0f}")
     print(f"utilization_pct {100 * utilization:.1f}")
-    print(f"core_um {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f}")
     if not band[0] <= utilization <= band[1]:
         faults.append(f"utilization {100 * utilization:.1f}% lies outside {100 * band[0]:.0f} to {100 * band[1]:.0f}%")
+
+    # Keep-outs: no cell within the halo of a macro
+    if macros and "macro_halo_x" in settings:
+        halo_x = float(settings["macro_halo_x"])
+        halo_y = float(settings["macro_halo_y"])
+        keep_outs = []
+        for component in macros.values():
+            box = placed_box(component, cells[component["master"]])
+            keep_outs.append((box[0] - halo_x + 0.001, box[1] - halo_y + 0.001, box[2] + halo_x - 0.001, box[3] + halo_y - 0.001))
+        inside = [name for name, component in placed.items() if name not in macros
+                  and any(overlap(placed_box(component, cells[component["master"]]), box) for box in keep_outs)]
+        print(f"cells_in_keep_outs {len(inside)}")
+        if inside:
+            faults.append(f"{len(inside)} cells stand within a macro's keep-out, such as {inside[0]}")
 
     # Pins on their sides
     sides = dict(zip(settings["pin_sides"][0::2], (tcl_words(patterns) for patterns in settings["pin_sides"][1::2])))
@@ -228,12 +309,26 @@ def main():
         if pin["location"] is None:
             faults.append(f"pin {name} is not placed")
             continue
-        edge = edge_of(pin["location"], design["die"])
+        edge = edge_of(pin["location"], die)
         if edge != wanted[0]:
             wrong += 1
             if wrong <= 5:
                 faults.append(f"pin {name} lies on the {edge or 'inside'} edge, not {wanted[0]}")
     print(f"pins_on_wrong_side {wrong}")
+
+    # South edge order: each group of pins lies wholly west of the next
+    groups = settings.get("south_order", [])
+    spans = []
+    for pattern in groups:
+        xs = [pin["location"][0] for name, pin in design["pins"].items()
+              if pin["location"] and fnmatch.fnmatchcase(name, pattern)]
+        if not xs:
+            faults.append(f"no pin matches {pattern} on the south edge")
+            continue
+        spans.append((pattern, min(xs), max(xs)))
+    for (west, _, west_end), (east, east_start, _) in zip(spans, spans[1:]):
+        if west_end >= east_start:
+            faults.append(f"pins {west} reach east of the first of {east}")
 
     # Layers
     top = layers.index(settings["top_layer"])
@@ -250,31 +345,39 @@ def main():
     # Scan: no plain flip-flop, and chains from each scan_in to its scan_out
     twins = dict(zip(settings["scan_twins"][0::2], settings["scan_twins"][1::2]))
     scan_masters = set(twins.values())
-    plain = [name for name, component in design["components"].items() if component["master"] in twins]
-    scan = {name for name, component in design["components"].items() if component["master"] in scan_masters}
+    plain = [name for name, component in components.items() if component["master"] in twins]
+    scan = {name for name, component in components.items() if component["master"] in scan_masters}
     print(f"scan_flops {len(scan)}")
     print(f"plain_flops {len(plain)}")
     if plain:
         faults.append(f"{len(plain)} flip-flops have no scan, such as {plain[0]}")
     chains = int(settings.get("scan_chains", 0))
     if chains and scan:
-        driven = {}
+        net_of = {}
         for net, connections in design["nets"].items():
             for instance, pin in connections:
-                driven[(instance, pin)] = net
-        buffers = {name for name, component in design["components"].items()
-                   if re.match(r"sg13g2_buf_", component["master"])}
+                net_of[(instance, pin)] = net
+        for name, pin in design["pins"].items():
+            net_of[("PIN", name)] = pin["net"]
+        repeaters = {name for name, component in components.items()
+                     if re.match(r"sg13g2_(buf|dlygate)", component["master"])}
+        tile_master = settings.get("tile_master")
+        tiles = {name for name, component in components.items() if component["master"] == tile_master}
+        tile_length = int(settings.get("tile_chain_length", 0))
 
-        # Find the scan inputs that a net reaches, also behind repair buffers
+        # Find the scan inputs that a net reaches, also behind repair buffers; a tile's scan input leads on
+        # to its scan output of the same number
         def readers(net):
             found = []
             pending = [net]
             while pending:
                 for instance, pin in design["nets"].get(pending.pop(), []):
                     if pin == "SCD" and instance in scan:
-                        found.append(instance)
-                    elif pin == "A" and instance in buffers and (instance, "X") in driven:
-                        pending.append(driven[(instance, "X")])
+                        found.append((instance, net_of.get((instance, "Q")), 1))
+                    elif instance in tiles and pin.startswith("scan_in["):
+                        found.append((instance, net_of.get((instance, pin.replace("scan_in", "scan_out"))), tile_length))
+                    elif pin == "A" and instance in repeaters and (instance, "X") in net_of:
+                        pending.append(net_of[(instance, "X")])
             return found
 
         port_nets = {name: pin["net"] for name, pin in design["pins"].items()}
@@ -286,15 +389,40 @@ def main():
                 current = pending.pop()
                 if current == port_net:
                     return True
-                pending += [driven[(instance, "X")] for instance, pin in design["nets"].get(current, [])
-                            if pin == "A" and instance in buffers and (instance, "X") in driven]
+                pending += [net_of[(instance, "X")] for instance, pin in design["nets"].get(current, [])
+                            if pin == "A" and instance in repeaters and (instance, "X") in net_of]
             return False
 
+        # Find the clock port behind a clock pin, through buffers and clock gates
+        def clock_port(net):
+            for _ in range(64):
+                driver = None
+                for instance, pin in design["nets"].get(net, []):
+                    if instance == "PIN":
+                        return pin
+                    master = cells[components[instance]["master"]]
+                    if master["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                        driver = (instance, master)
+                if driver is None:
+                    return None
+                instance, master = driver
+                inputs = [pin for pin in ("CLK", "A") if pin in master["pins"]]
+                if not inputs:
+                    return None
+                net = net_of.get((instance, inputs[0]))
+            return None
+
+        first_stages = settings.get("synchronizer_first_stages", [])
+        if isinstance(first_stages, str):
+            first_stages = [first_stages]
+        control_chain = int(settings.get("control_chain", -1))
         seen = set()
+        tile_visits = collections.Counter()
         lengths = []
         for chain in range(chains):
             net = port_nets.get(f"scan_in[{chain}]")
             length = 0
+            last = None
             if net is None or f"scan_out[{chain}]" not in port_nets:
                 faults.append(f"scan chain {chain} has no scan_in or scan_out port")
                 lengths.append(0)
@@ -303,30 +431,107 @@ def main():
                 following = readers(net)
                 if len(following) != 1:
                     break
-                instance = following[0]
-                if instance in seen:
+                instance, net, count = following[0]
+                if instance in seen and instance not in tiles:
                     faults.append(f"scan chain {chain} loops at {instance}")
                     break
                 seen.add(instance)
-                length += 1
-                net = driven.get((instance, "Q"))
+                tile_visits[instance] += instance in tiles
+                length += count
+                last = instance
+                if instance in scan and chain == control_chain and "control_clock" in settings:
+                    clock = clock_port(net_of.get((instance, "CLK")))
+                    if clock != settings["control_clock"]:
+                        faults.append(f"control chain {chain} holds {instance}, clocked by {clock}")
+                elif instance in scan and "core_clock" in settings:
+                    clock = clock_port(net_of.get((instance, "CLK")))
+                    if clock != settings["core_clock"]:
+                        faults.append(f"core chain {chain} holds {instance}, clocked by {clock}")
             if not ends_at(net, port_nets.get(f"scan_out[{chain}]")):
                 faults.append(f"scan chain {chain} does not end at scan_out[{chain}]")
+            if last and any(fnmatch.fnmatchcase(last, pattern) for pattern in first_stages):
+                faults.append(f"scan chain {chain} ends on the synchronizer stage {last}")
             lengths.append(length)
         print(f"scan_chain_lengths {' '.join(str(length) for length in lengths)}")
-        if len(seen) != len(scan):
-            faults.append(f"{len(scan) - len(seen)} scan flip-flops lie on no chain")
+        core_lengths = [length for chain, length in enumerate(lengths) if chain != control_chain]
+        spread = int(settings.get("scan_chain_spread", max(core_lengths)))
+        if max(core_lengths) - min(core_lengths) > spread:
+            faults.append(f"core chains differ by {max(core_lengths) - min(core_lengths)} flip-flops, more than {spread}")
+        if len(seen - tiles) != len(scan):
+            faults.append(f"{len(scan) - len(seen - tiles)} scan flip-flops lie on no chain")
+        for tile in sorted(tiles):
+            if tile_visits[tile] != int(settings.get("tile_chains", 0)):
+                faults.append(f"{tile_visits[tile]} chains pass through tile {tile}, not {settings.get('tile_chains')}")
 
-    # Macro orientation: each pair faces its channel, R90 to the west and R270 to the east
-    macros = sorted((component["location"][0], name, DEF_ORIENTATIONS.get(component["orientation"], component["orientation"]))
-                    for name, component in design["components"].items()
-                    if cells[component["master"]]["class"] == "BLOCK" and component["location"])
-    if len(macros) % 2:
-        faults.append(f"{len(macros)} macros cannot stand in facing pairs")
-    for index in range(0, len(macros) - 1, 2):
-        for (x, name, orientation), wanted in zip(macros[index:index + 2], ("R90", "R270")):
-            if orientation != wanted:
-                faults.append(f"macro {name} is {orientation}, not {wanted}")
+    # Macros on the manufacturing grid
+    if grid:
+        off_grid = [name for name, component in macros.items()
+                    if any(abs(value / grid - round(value / grid)) > 1e-6 for value in component["location"])]
+        if off_grid:
+            faults.append(f"macros off the {grid} um grid: {', '.join(off_grid)}")
+
+    sram_master = settings.get("sram_master")
+    if sram_master:
+        # SRAMs: one row along the north edge, in facing pairs with the pins toward the pair's channel
+        srams = sorted(((placed_box(component, cells[component["master"]]), name, component)
+                        for name, component in macros.items() if component["master"] == sram_master))
+        master = cells[sram_master]
+        signal = [rect for pin in master["pins"].values() if pin["use"] not in ("POWER", "GROUND") for rect in pin["rects"]]
+        pin_centre = (sum((rect[0] + rect[2]) / 2 for rect in signal) / len(signal),
+                      sum((rect[1] + rect[3]) / 2 for rect in signal) / len(signal))
+        print(f"srams {len(srams)}")
+        if not srams or len(srams) % 2:
+            faults.append(f"{len(srams)} SRAMs cannot stand in facing pairs")
+        if srams and any(abs(box[1] - srams[0][0][1]) > 0.001 for box, _, _ in srams):
+            faults.append("the SRAMs do not stand in one row")
+        if srams and any(die[3] - box[3] > float(settings["sram_north_gap"]) for box, _, _ in srams):
+            faults.append(f"the SRAM row stands more than {settings['sram_north_gap']} um below the north edge")
+        channels = []
+        for index in range(0, len(srams) - 1, 2):
+            for (box, name, component), side, wanted in zip(srams[index:index + 2], ("east", "west"), ("R90", "R270")):
+                orientation = DEF_ORIENTATIONS.get(component["orientation"], component["orientation"])
+                x, _ = place_point(pin_centre, component, master)
+                facing = "east" if abs(x - box[2]) < 1.0 else "west" if abs(x - box[0]) < 1.0 else "neither side"
+                if orientation != wanted or facing != side:
+                    faults.append(f"SRAM {name} is {orientation} with its pins {facing}, not {wanted} with its pins {side}")
+            channels.append(srams[index + 1][0][0] - srams[index][0][2])
+        print(f"sram_channels_um {' '.join(f'{width:.2f}' for width in channels)}")
+        if "sram_channel" in settings and any(abs(width - float(settings["sram_channel"])) > 0.01 for width in channels):
+            faults.append(f"SRAM channels are not {settings['sram_channel']} um wide")
+
+        # Tiles: R0, in one row below the SRAMs, cascade channels no wider than planned, each under its two pairs
+        tiles = sorted(((placed_box(component, cells[component["master"]]), name, component)
+                        for name, component in macros.items() if component["master"] == settings.get("tile_master")))
+        print(f"tiles {len(tiles)}")
+        for box, name, component in tiles:
+            if DEF_ORIENTATIONS.get(component["orientation"]) != "R0":
+                faults.append(f"tile {name} is not R0")
+            if srams and box[3] > srams[0][0][1]:
+                faults.append(f"tile {name} reaches into the SRAM row")
+        if tiles and any(abs(box[1] - tiles[0][0][1]) > 0.001 for box, _, _ in tiles):
+            faults.append("the tiles do not stand in one row")
+        gaps = [right[0][0] - left[0][2] for left, right in zip(tiles, tiles[1:])]
+        print(f"tile_channels_um {' '.join(f'{gap:.2f}' for gap in gaps)}")
+        if "tile_channel" in settings and any(gap > float(settings["tile_channel"]) + 0.005 for gap in gaps):
+            faults.append(f"tile channels are wider than {settings['tile_channel']} um")
+        if len(srams) == 4 * len(tiles):
+            for number, (box, name, _) in enumerate(tiles):
+                pair_span = (srams[4 * number][0][0], srams[4 * number + 3][0][2])
+                offset = (box[0] + box[2]) / 2 - sum(pair_span) / 2
+                if abs(offset) > 2.0:
+                    faults.append(f"tile {name} stands {offset:.2f} um off the middle of its two pairs")
+        elif tiles:
+            faults.append(f"{len(srams)} SRAMs for {len(tiles)} tiles, not four to a tile")
+    else:
+        # Any other level: macros stand in facing pairs, R90 to the west and R270 to the east
+        pairs = sorted((component["location"][0], name, DEF_ORIENTATIONS.get(component["orientation"], component["orientation"]))
+                       for name, component in macros.items())
+        if len(pairs) % 2:
+            faults.append(f"{len(pairs)} macros cannot stand in facing pairs")
+        for index in range(0, len(pairs) - 1, 2):
+            for (x, name, orientation), wanted in zip(pairs[index:index + 2], ("R90", "R270")):
+                if orientation != wanted:
+                    faults.append(f"macro {name} is {orientation}, not {wanted}")
     print(f"macros {len(macros)}")
 
     for fault in faults:

@@ -1,0 +1,137 @@
+# Slice layout settings
+
+source flow/plan.tcl
+set site_name CoreSite
+
+# Macro views. The tile's come from its own build; DBF_TILE_VIEWS names another folder while those are missing.
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set tile_master dbf_tile
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tile_views build/dbf_tile
+if {[info exists ::env(DBF_TILE_VIEWS)]} {
+    set tile_views $::env(DBF_TILE_VIEWS)
+}
+set macro_lefs [list $sram_views/lef/$sram_master.lef $tile_views/dbf_tile.lef]
+set macro_libs [dict create \
+    slow [list $tile_views/dbf_tile_slow.lib $sram_views/lib/${sram_master}_slow_1p08V_125C.lib] \
+    typ [list $tile_views/dbf_tile_typ.lib $sram_views/lib/${sram_master}_typ_1p20V_25C.lib] \
+    fast [list $tile_views/dbf_tile_fast.lib $sram_views/lib/${sram_master}_fast_1p32V_m55C.lib]]
+
+# Floorplan
+# The SRAM row sets the width. Beside tile 0 the west column holds the upstream partial-sum register and its
+# 102 wires up from the pins, and beside SRAM 0 the control block. Beside tile 3 the east column holds the
+# rounding stage and the output register, with 102 wires down to the pins.
+set core_margin_x 4.80
+set core_margin_y 3.78
+set west_column 48.0
+set east_column 48.0
+
+# Strip heights in rows. The south strip is sized from the cell area that placement puts there (32,000 um2
+# with these settings) at the target utilization, with two more rows for the keep-out below the tiles. The
+# middle strip is set by its wires, and four of its ten rows go to the keep-outs.
+set target_utilization 0.62
+set south_strip_area 32000
+set middle_strip_rows 10
+
+# Tiles sit on the routing grid, so that their pins lie on the slice's tracks
+set tile_offset 14.88
+
+# Keep-outs: rows are cut this far around every macro. Across, that clears the SRAMs' NWell (0.225 um beyond
+# the pin edge) by the NWell spacing of 1.8 um. Above and below, two rows stay free along the tiles' pin
+# edges and the SRAMs' ends, where the weight wires turn from the channel mouths into the tiles.
+set macro_halo_x 2.40
+set macro_halo_y 5.00
+
+# Tracks on the cells' grid, Metal1 to Metal5; TopMetal1 keeps its own
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set signal_layers Metal2-TopMetal1
+set top_layer TopMetal1
+
+# Pins
+set south_layer Metal4
+set west_layer Metal3
+set psum_pin_tracks 2
+set sample_pin_tracks 2
+set west_pin_tracks 4
+set pin_sides {south {psi_* smp_* pso_*} west {core_clk core_rst_n ctrl_clk ctrl_rst_n ctl_* scan_en test_mode scan_in* scan_out*}}
+set south_order {psi_* smp_* pso_*}
+
+# Scan: seven balanced core chains, each with tile chains and top flip-flops, and one chain on ctrl_clk
+set scan_twins {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set scan_chains 8
+set control_chain 7
+set tile_chains 4
+set tile_chain_length 290
+set synchronizer_first_stages {*sync.first_stage*}
+
+# Power grid
+# TopMetal1 straps cross the tiles' Metal5 straps and the SRAMs' Metal4 stripes. Each pair pitch holds five
+# VDD and VSS sets, placed from the pair's west edge: over the west SRAM's array supply (VDDARRAY!), over its
+# periphery supply (VDD!, within 47 um of the pin edge), in the channel, over the east SRAM's periphery and
+# over its array. The columns beside the SRAM row get one set each.
+# The set in the channel is narrower, because its via stacks down to the rails close vertical tracks there.
+set rail_width 0.44
+set strap_width 5.0
+set strap_spacing 4.0
+set strap_offsets {25.0 100.0 200.0 275.0}
+set channel_strap_width 1.64
+set channel_strap_spacing 1.64
+set channel_strap_offset 159.51
+set column_strap_offset 10.0
+
+# Placement
+set place_density 0.60
+set dont_use_cells {sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
+
+# Clock tree
+# The Liberty fanout limit of 8 binds the clock nets and the scan enable tree too
+set fanout_limit 8
+set cts_cluster_size $fanout_limit
+set cts_cluster_diameter 60.0
+set cts_max_skew 0.15
+set cts_max_slew 0.2
+set cts_setup_margin 0.10
+set sram_clock_pins {A_CLK B_CLK}
+set port_buffers 0
+
+# SRAM clocks come off the register tree through a buffer of their own, this far ahead of the registers that
+# capture the SRAM outputs, from a tree net within reach
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_buffer_delay 0.15
+set sram_clock_lead 0.25
+set sram_clock_reach 200.0
+
+# Timing repair: hold into the SRAMs needs a wider margin than the cells
+set hold_margin 0.10
+
+# Global route
+# Metal2 and Metal3 keep 40% of their tracks for pin access and the detailed router, the upper layers 5%.
+# The tile's 0.65 on Metal2 left the pair channels, the middle strip and the end columns short of tracks.
+set groute_adjustments {Metal2 0.40 Metal3 0.40 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
+set groute_setup_margin 0.12
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+set port_diodes 1
+
+# Detailed route
+set route_least_slack -0.05
+set bottom_routing_layer Metal2
+set route_setup_margin 0.05
+set route_repair_rounds 3
+
+# Finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Checks: the top's cells over the rows that the macros and keep-outs leave free, and the SRAM row's top
+# within the core margin and a row of the north edge
+set sram_north_gap 8.0
+set scan_chain_spread 2
+set core_clock core_clk
+set control_clock ctrl_clk
+set placed_utilization {0.50 0.70}
+set routed_utilization {0.50 0.75}
+set register_fanout_limit 12
+set pipeline_registers {samples {u_feeder.samples*} weights {*pin_word*} psum_in {u_psum_input.psi_data_q*} psum_out {u_psum_output.*}}
