@@ -12,33 +12,67 @@ include scripts/scripts.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+LEVELS := dbf_tile dbf_slice
 
-.PHONY: all ci bench-signoff early signoff clean
+.PHONY: all layout handoff ci signoff clean
 
-all: dbf_tile-place
+# Both levels to GDS, the tile first because the slice reads its views
+all: layout
 
-# Testbench and its checks in sign-off, one output folder each
-bench-signoff:
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_slice.toml --only lock,design,bench --out build/signoff/dbf_slice.bench
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_tile.toml --only lock,design,bench --out build/signoff/dbf_tile.bench
+layout: dbf_tile-final dbf_tile-views dbf_slice-final
 
-# Constraints of each placed level
-early: dbf_tile-place
+# Testbench, coverage and mutants in sign-off, at both levels side by side
+.PHONY: function-signoff
+function-signoff:
+	@mkdir -p build/signoff
+	@status=0; \
+	for level in $(LEVELS); do \
+		$(SIGNOFF) run -j 4 signoff/$$level.toml --only lock,design,bench,coverage,mutants \
+			--out build/signoff/$$level.function > build/signoff/$$level.function.log 2>&1 & \
+	done; \
+	for level in $(LEVELS); do wait -n || status=1; done; \
+	for level in $(LEVELS); do cat build/signoff/$$level.function.log; done; \
+	exit $$status
+
+# Constraints and taps of each placed level
+.PHONY: early
+early: dbf_tile-place dbf_slice-place
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_tile.toml --early build/dbf_tile/4_place.def --out build/signoff/dbf_tile.early
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_slice.toml --early build/dbf_slice/4_place.def --out build/signoff/dbf_slice.early
+
+# Slack, routing, macros and grid of each routed level; a miss that signoff/pending does not list fails
+.PHONY: routed-signoff
+routed-signoff: layout
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_tile.toml --only slack,routing,antenna,macros,grid,placement \
+		--out build/signoff/dbf_tile.routed
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_slice.toml --only slack,routing,antenna,macros,grid,placement \
+		--out build/signoff/dbf_slice.routed
 
 # No asynchronously reset flip-flop may reach an SRAM input
 .PHONY: reset-query reset-query-bad
-reset-query: build/dbf_tile/1_synth.v build/dbf_slice/1_synth.v
-	$(PYTHON) scripts/reset_query.py build/dbf_tile/1_synth.v
-	$(PYTHON) scripts/reset_query.py build/dbf_slice/1_synth.v
+reset-query: build/dbf_tile/final.v build/dbf_slice/final.v
+	$(PYTHON) scripts/reset_query.py build/dbf_tile/final.v
+	$(PYTHON) scripts/reset_query.py build/dbf_slice/final.v
 
 reset-query-bad:
 	@if $(PYTHON) scripts/reset_query.py tests/cases/reset_query_bad.v; then \
 		echo "reset-query: the bad netlist passed"; exit 1; \
 		else echo "reset-query: the bad netlist failed, as expected"; fi
 
+# Own checks shown to fail on a bad input
+.PHONY: bad-inputs
+bad-inputs: check-floorplan-bad reset-query-bad check-pipeline-bad check-equivalence-bad \
+	dbf_tile-scan-shift-bad dbf_slice-scan-shift-bad flat-timing-bad
+
 # Everything that a landing must pass
-ci: model cases-check check-floorplan-bad reset-query-bad bench-signoff dbf_tile-place dbf_tile-checks check-pipeline-bad early
+ci: model cases-check function-signoff bench-sim layout early routed-signoff \
+	dbf_tile-checks dbf_slice-checks dbf_tile-equivalence-final dbf_slice-equivalence-final \
+	dbf_tile-scan-shift dbf_slice-scan-shift flat-timing reset-query bad-inputs
+
+# Every check of the sign-off command at both levels, the tile first
+signoff: layout
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_tile.toml --out build/signoff/dbf_tile
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_slice.toml --out build/signoff/dbf_slice
 
 clean:
 	rm -rf build/*
