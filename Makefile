@@ -21,6 +21,21 @@ all: layout
 
 layout: dbf_tile-final dbf_tile-views dbf_slice-final
 
+# Views for chip integration, from the routed levels
+HANDOFF := build/handoff
+handoff: layout dbf_slice-views
+	@mkdir -p $(HANDOFF)
+	@for level in $(LEVELS); do \
+		cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
+		cp build/$$level/$$level.lef $(HANDOFF)/$$level.lef; \
+		cp build/$$level/final.v $(HANDOFF)/$$level.v; \
+		cp build/$$level/final.spef $(HANDOFF)/$$level.spef; \
+		for corner in slow typ fast; do cp build/$$level/$${level}_$$corner.lib $(HANDOFF)/; done; \
+		cp constraints/$${level}_*.sdc $(HANDOFF)/; \
+	done
+	@cp doc/pin_order.rst $(HANDOFF)/
+	@echo "handoff: views in $(HANDOFF)"; ls $(HANDOFF)
+
 # Testbench, coverage and mutants in sign-off, at both levels side by side
 .PHONY: function-signoff
 function-signoff:
