@@ -15,7 +15,7 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach lib $macro_libs {
     read_liberty $lib
 }
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef {*}$::env(SYNTH_LEFS)
 
 # Bar cells that the layout adds or that must never be inferred
 set_dont_use {
@@ -63,15 +63,21 @@ report_estimate -path_count 4 > $out/1_synth_estimate.rpt
 report_checks -path_count 5 > $out/1_synth_checks.rpt
 report_check_types > $out/1_synth_limits.rpt
 
-# Count logic, buffers and ties
+# Count logic, buffers and ties. SRAMs and tiles are counted apart and left out of the area, since a tile
+# without a timing view is a black box that has no area.
 set logic 0
 set buffers 0
 set ties 0
 set flops 0
 set gates_left 0
+set macros 0
 set area 0.0
 foreach cell [get_cells *] {
     set name [get_property $cell ref_name]
+    if {![string match sg13g2_* $name]} {
+        incr macros
+        continue
+    }
     set area [expr {$area + [get_property $cell area]}]
     if {[string match sg13g2_tie* $name]} {
         incr ties
@@ -101,12 +107,13 @@ puts $summary "buffer_cells $buffers"
 puts $summary "tie_cells $ties"
 puts $summary "flip_flops $flops"
 puts $summary "clock_gates $gates_left"
+puts $summary "macros $macros"
 puts $summary "area_um2 [format %.1f $area]"
 puts $summary "estimated_slack_ns $estimated_slack"
 puts $summary "ideal_worst_slack_ns [format %.3f $wns]"
 puts $summary "ideal_tns_ns [format %.3f $tns]"
 close $summary
-puts "synth: logic $logic, buffers and inverters $buffers, ties $ties, flip-flops $flops, clock gates $gates_left"
+puts "synth: logic $logic, buffers and inverters $buffers, ties $ties, flip-flops $flops, clock gates $gates_left, macros $macros"
 puts "synth: area [format %.1f $area] um2, estimated slack $estimated_slack ns"
 puts "synth: ideal clocks and fan-out wires before repair: worst slack [format %.3f $wns] ns, TNS [format %.3f $tns] ns"
 

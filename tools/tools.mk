@@ -13,7 +13,7 @@ TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) --version)
 
 # Synthesis: $(call run_synthesis,TOP,OUTDIR,FILES,SDC,CLOCKS,RESETS,MACRO_LIBS,BLACKBOXES)
 run_synthesis = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_CLOCKS="$(5)" \
-	SYNTH_RESETS="$(6)" SYNTH_MACRO_LIBS="$(7)" SYNTH_BLACKBOXES="$(8)" SYNTH_THREADS=$(TOOL_THREADS) \
+	SYNTH_RESETS="$(6)" SYNTH_MACRO_LIBS="$(7)" SYNTH_BLACKBOXES="$(8)" SYNTH_LEFS="$(CELL_LEFS)" SYNTH_THREADS=$(TOOL_THREADS) \
 	SIGNOFF_DIR=$(SIGNOFF_DIR) $(GATESYN) tools/synth.tcl > $(2)/1_synth.log 2>&1 \
 	|| { tail -20 $(2)/1_synth.log; exit 1; }
 
