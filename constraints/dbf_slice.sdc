@@ -10,6 +10,10 @@ set control_delay 9.0
 source constraints/dbf_slice_common.sdc
 source constraints/dbf_slice_crossings.sdc
 
+# Time the reset inputs' hold as scan shift does, where test mode takes them past the synchronizers, so that
+# the flow repairs it. Functional mode leaves it unchecked.
+set_input_delay {*}$core_outside -min 0.0 [get_ports {core_rst_n ctrl_rst_n}]
+
 # Time scan_en and test_mode over six core periods, one shift period, because they change only between scan
 # operations. Sign-off holds them constant in func mode and times them at the shift clock in shift mode.
 set_multicycle_path -setup 6 -from [get_ports {scan_en test_mode}]

@@ -13,3 +13,6 @@ set_case_analysis 0 [get_ports test_mode]
 
 source constraints/dbf_slice_common.sdc
 source constraints/dbf_slice_crossings.sdc
+
+# Leave the reset inputs' hold unchecked, because they reach only synchronizers in functional mode
+set_false_path -hold -from [get_ports {core_rst_n ctrl_rst_n}]

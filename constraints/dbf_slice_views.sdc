@@ -18,6 +18,7 @@ set_case_analysis 0 [get_ports test_mode]
 # Crossings and reset inputs, bounded as in the slice's own constraints
 set core_period 6.666
 source constraints/dbf_slice_crossings.sdc
+set_false_path -hold -from [get_ports {core_rst_n ctrl_rst_n}]
 
 # Limits at the pins
 set_max_fanout 8 [current_design]

@@ -7,9 +7,10 @@ if {[info exists ::env(FLOW_SETTINGS_EXTRA)]} {
     source $::env(FLOW_SETTINGS_EXTRA)
 }
 
+# Technology and cell LEFs of the OpenROAD platform, which sign-off reads, and the kit's Liberty
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set tech_lef $::env(FLOW_PLATFORM)/lef/sg13g2_tech.lef
+set cell_lef $::env(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef
 set slow_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 set_thread_count $::env(FLOW_THREADS)

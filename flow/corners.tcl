@@ -14,11 +14,26 @@ set setup_corner slow
 # Extraction rules of the kit's OpenROAD platform, beside its wire values
 set extraction_rules [file join [file dirname $::env(FLOW_RC)] rcx_patterns.rules]
 
-# Read a stage with the Liberty file of one corner
-proc load_corner_stage {name corner} {
+# Read the cells' Liberty file of one corner and, at a level with macros, theirs. A missing macro view
+# stops the stage, because every path through that macro would go untimed.
+proc read_corner_libraries {corner} {
     read_lef $::tech_lef
     read_lef $::cell_lef
     read_liberty [dict get $::corner_libs $corner]
+    if {![info exists ::macro_libs]} {
+        return
+    }
+    foreach lib [dict get $::macro_libs $corner] {
+        if {![file exists $lib]} {
+            error "flow: the $corner view $lib is missing"
+        }
+        read_liberty $lib
+    }
+}
+
+# Read a stage with the Liberty files of one corner
+proc load_corner_stage {name corner} {
+    read_corner_libraries $corner
     read_db $::build/$name.odb
     read_sdc $::env(FLOW_SDC)
     source $::env(FLOW_RC)

@@ -3,7 +3,7 @@
 source flow/plan.tcl
 set site_name CoreSite
 
-# Macro views. The tile's come from its own build; DBF_TILE_VIEWS names another folder while those are missing.
+# Macro views. The tile's come from its own build, or from the folder that DBF_TILE_VIEWS names.
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set tile_master dbf_tile
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -42,10 +42,14 @@ set tile_offset 14.88
 set macro_halo_x 2.40
 set macro_halo_y 5.00
 
-# Tracks on the cells' grid, Metal1 to Metal5; TopMetal1 keeps its own
+# Tracks on the cells' grid, Metal1 to Metal5
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# TopMetal1 tracks at its width plus spacing (1.64 um each). The platform's LEF gives a pitch of 2.28 um, on
+# which neighbouring wires would break spacing, so the global router would count tracks that cannot be used.
+set top_track_pitch 3.28
 set signal_layers Metal2-TopMetal1
 set top_layer TopMetal1
 
@@ -65,6 +69,7 @@ set scan_chains 8
 set control_chain 7
 set tile_chains 4
 set tile_chain_length 290
+set tile_scan_gate sg13g2_and2_1
 set synchronizer_first_stages {*sync.first_stage*}
 
 # Power grid
@@ -82,8 +87,13 @@ set channel_strap_spacing 1.64
 set channel_strap_offset 159.51
 set column_strap_offset 10.0
 
-# Placement
+# Placement: input ports that meet a gate get a buffer of this kind. The test controls are left without one,
+# because every mode holds them constant and test_mode reaches the control clock's registers with little
+# time to spare.
 set place_density 0.60
+set port_buffer_cell sg13g2_buf_2
+set port_buffer_skip {sg13g2_buf_* sg13g2_dlygate* sg13g2_antennanp}
+set unbuffered_ports {scan_en test_mode}
 set dont_use_cells {sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
 
 # Clock tree
@@ -95,7 +105,6 @@ set cts_max_skew 0.15
 set cts_max_slew 0.2
 set cts_setup_margin 0.10
 set sram_clock_pins {A_CLK B_CLK}
-set port_buffers 0
 
 # SRAM clocks come off the register tree through a buffer of their own, this far ahead of the registers that
 # capture the SRAM outputs, from a tree net within reach
@@ -124,6 +133,9 @@ set route_repair_rounds 3
 
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Views for the chip: Liberty from a constraint file without drivers
+set views_sdc constraints/dbf_slice_views.sdc
 
 # Checks: the top's cells over the rows that the macros and keep-outs leave free, and the SRAM row's top
 # within the core margin and a row of the north edge

@@ -4,11 +4,6 @@ source flow/common.tcl
 source flow/corners.tcl
 
 load_corner_stage 4_place $setup_corner
-if {![llength [get_lib_cells -quiet */$sram_master]]} {
-    foreach lib [dict get $macro_libs $setup_corner] {
-        read_liberty $lib
-    }
-}
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -8,11 +8,7 @@ foreach lef $macro_lefs {
     read_lef $lef
 }
 foreach lib [dict get $macro_libs slow] {
-    if {[file exists $lib]} {
-        read_liberty $lib
-    } else {
-        puts "flow: $lib is missing, so paths through that macro are not timed"
-    }
+    read_liberty $lib
 }
 read_verilog $build/1_synth.v
 link_design $level
@@ -88,12 +84,12 @@ puts [format "flow: die %.2f x %.2f um (%.3f mm2, aspect %.2f), core %.2f x %.2f
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
     -site $site_name
 
-# Tracks on the cells' grid; TopMetal1 keeps the kit's pitch
+# Tracks on the cells' grid, and TopMetal1 tracks at its width plus spacing
 foreach layer $track_layers {
     make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
 }
-make_tracks TopMetal1
-align_tracks
+set top_track_offset [expr {$top_track_pitch / 2}]
+make_tracks TopMetal1 -x_offset $top_track_offset -x_pitch $top_track_pitch -y_offset $top_track_offset -y_pitch $top_track_pitch
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # SRAM row along the north edge: pair p holds SRAM 2p turned R90 (pins east) and SRAM 2p+1 turned R270

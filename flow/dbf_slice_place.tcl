@@ -5,11 +5,7 @@ source flow/common.tcl
 # Read the cells, the macros' slow views, the power grid and the constraints
 read_libraries
 foreach lib [dict get $macro_libs slow] {
-    if {[file exists $lib]} {
-        read_liberty $lib
-    } else {
-        puts "flow: $lib is missing, so paths through that macro are not timed"
-    }
+    read_liberty $lib
 }
 read_db $build/3_pdn.odb
 read_sdc $::env(FLOW_SDC)
@@ -20,6 +16,38 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Give each tied pin its own tie cell, so that no constant net spans the slice
 repair_tie_fanout
+
+# Put a buffer on each input port that meets a gate, so that no port drives logic directly. Ports that meet
+# only registers, delay cells and diodes are left as they are, and the buffers are kept through repair.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in [concat $clock_ports $unbuffered_ports]} {
+        continue
+    }
+    set gates 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set kept [expr {[$master isBlock] || [$master isSequential]}]
+        foreach pattern $port_buffer_skip {
+            set kept [expr {$kept || [string match $pattern [$master getName]]}]
+        }
+        incr gates [expr {!$kept}]
+    }
+    if {$gates} {
+        set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+            -buffer_name port_buffer -net_name port_net]
+        set_dont_touch $buffer
+        incr buffered
+    }
+}
+puts "flow: $buffered input ports that meet a gate buffered"
 
 # Leave the cascade nets between neighbouring tiles as they are: each runs 30 um straight across its channel,
 # and a miss on it belongs to the tiles' own budgets
@@ -207,6 +235,22 @@ proc output_net {iterm name} {
     return $net
 }
 
+# Gate a tile's scan input with the scan enable beside its pin. The RTL ties the input low, and the gate keeps
+# it low outside scan shift, so the tile's inputs stay equal to the RTL's there.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_gate_master [[ord::get_db] findMaster $tile_scan_gate]
+proc gate_scan_input {net input name} {
+    set gate [odb::dbInst_create [ord::get_db_block] $::scan_gate_master $name]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $::scan_enable
+    set gated [odb::dbNet_create [ord::get_db_block] "${name}_out"]
+    [$gate findITerm X] connect $gated
+    set box [$input getBBox]
+    $gate setLocation [$box xCenter] [$box yMax]
+    $gate setPlacementStatus PLACED
+    return $gated
+}
+
 # Stitch each chain from its scan_in port through its members to its scan_out port
 dict for {chain members} $chains {
     set port_in [$block findBTerm "scan_in\[$chain\]"]
@@ -238,7 +282,7 @@ dict for {chain members} $chains {
             if {$tied ne "NULL" && [llength [$tied getITerms]] == 1} {
                 free_tied $tied
             }
-            $input connect $previous
+            $input connect [gate_scan_input $previous $input "scan_gate_${chain}_$count"]
             set previous [output_net [$tile findITerm "scan_out\[$tile_chain\]"] "scan_${chain}_$count"]
             incr count $tile_chain_length
         }

@@ -33,16 +33,22 @@ proc route_and_extract {name} {
 set_routing_layers -signal $signal_layers -clock $signal_layers
 route_and_extract 7_route_first
 
-# Repair setup on the extracted wires, where they cost more than the estimate did, and route what changed.
-# Stop once a round gains nothing.
-for {set round 1} {$round <= $route_repair_rounds && [sta::worst_slack -max] < $route_setup_margin} {incr round} {
-    set before [list [sta::worst_slack -max] [sta::total_negative_slack -max]]
+# Repair slew and setup on the extracted wires, where they cost more than the estimate did, and route what
+# changed. Stop once a round gains nothing.
+proc route_misses {} {
+    return [list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::max_slew_violation_count]]
+}
+for {set round 1} {$round <= $route_repair_rounds
+        && ([sta::worst_slack -max] < $route_setup_margin || [sta::max_slew_violation_count])} {incr round} {
+    lassign [route_misses] worst_before total_before slews_before
     global_route -start_incremental
+    repair_design
     repair_timing -setup -setup_margin $route_setup_margin
     detailed_placement
     global_route -end_incremental
     route_and_extract 7_route_repair_$round
-    if {[sta::worst_slack -max] <= [lindex $before 0] && [sta::total_negative_slack -max] <= [lindex $before 1]} {
+    lassign [route_misses] worst total slews
+    if {$worst <= $worst_before && $total <= $total_before && $slews >= $slews_before} {
         break
     }
 }

@@ -41,7 +41,6 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $cor
 foreach layer $track_layers {
     make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
 }
-align_tracks
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # Place a row of pins centred on a point of one edge, on tracks

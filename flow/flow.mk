@@ -4,7 +4,11 @@ PYTHON ?= python3
 KLAYOUT ?= klayout
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# Technology and cell LEFs of the OpenROAD platform, the ones that sign-off reads. The kit's own technology
+# LEF names its TopVia1 rule differently and gives TopMetal1 another pitch.
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export FLOW_PLATFORM := $(PLATFORM_DIR)
 
 DBF_TILE_RTL := rtl/dbf_pkg.sv rtl/dbf_clock_gate.sv \
 	$(sort $(wildcard rtl/dbf_cmul*.sv rtl/dbf_lane*.sv)) $(sort $(wildcard rtl/dbf_tile*.sv))
@@ -20,13 +24,17 @@ endef
 
 # A step on a stage's database with one corner loaded: $(call corner_step,LEVEL,SCRIPT,STAGE,CORNER,WIRES,OUTPUT)
 corner_step = FLOW_STAGE=$(3) FLOW_CORNER=$(4) FLOW_WIRES=$(5) FLOW_OUTPUT=$(6) \
-	$(call run_layout,$(1),build/$(1),constraints/$(1).sdc,flow/$(2).tcl,$(if $(6),$(6),$(3)_$(4)))
+	$(call run_layout,$(1),$($(1)_BUILD),$($(1)_SDC),flow/$(2).tcl,$(if $(6),$(6),$(3)_$(4)))
 
 # Stage rules of one level: $(call level_rules,LEVEL,RTL,CLOCKS,RESETS,MACRO_LIBS,BLACKBOXES)
 define level_rules
 $(1)_BUILD := build/$(1)
 $(1)_SDC := constraints/$(1).sdc
-$(1)_FLOW := flow/common.tcl flow/plan.tcl flow/$(1).tcl $$($(1)_SDC) constraints/$(1)_common.sdc
+$(1)_MACRO_VIEWS ?=
+$(1)_MACRO_LEFS ?=
+$(1)_MACRO_GDS ?=
+$(1)_FLOW := flow/common.tcl flow/plan.tcl flow/$(1).tcl $$($(1)_SDC) constraints/$(1)_common.sdc $(CELL_LEFS) \
+	$$($(1)_MACRO_VIEWS)
 $(1)_FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 $(1)_SCAN_SCRIPT ?= flow/scan_swap.tcl
 $(1)_PDN_SCRIPT ?= flow/pdn.tcl
@@ -35,7 +43,7 @@ $(1)_CTS_SCRIPT ?= flow/cts.tcl
 $(1)_CHECK_LEFS ?=
 $(1)_TIMING_CHECKS ?= stage_spread register_fanout
 
-$$($(1)_BUILD)/1_synth.stamp: $(2) $(5) tools/synth.tcl $$($(1)_SDC) constraints/$(1)_common.sdc FORCE
+$$($(1)_BUILD)/1_synth.stamp: $(2) $(5) tools/synth.tcl $$($(1)_SDC) constraints/$(1)_common.sdc $(CELL_LEFS) FORCE
 	$$(write_stamp)
 
 $$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/1_synth.stamp
@@ -102,7 +110,7 @@ $$($(1)_BUILD)/7_route.odb $$($(1)_BUILD)/7_route.def &: $$($(1)_BUILD)/7_route.
 	@grep -h '^flow:\|^Total wire length =' $$($(1)_BUILD)/7_route.out
 
 $$($(1)_BUILD)/final.stamp: $$($(1)_BUILD)/7_route.odb flow/finish.tcl flow/report.tcl flow/corners.tcl \
-		scripts/stream_gds.py scripts/layout_picture.py $$($(1)_FLOW) FORCE
+		scripts/stream_gds.py scripts/layout_picture.py $$($(1)_FLOW) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_GDS) FORCE
 	$$(write_stamp)
 
 # Fill, final database, netlist and parasitics, timing at each corner, then the GDS and a picture
@@ -114,8 +122,9 @@ $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.def $$($(1)_BUILD)/final.v $$($(1)
 	@grep -h '^flow:' $$(addprefix $$($(1)_BUILD)/,final.out final_slow.out final_typ.out final_fast.out)
 	@echo "flow: streaming $(1) to GDS"
 	@$$(KLAYOUT) -zz -r scripts/stream_gds.py -rd def_file=$$($(1)_BUILD)/final.def -rd gds=$$($(1)_BUILD)/final.gds \
-		-rd tech=$$(PLATFORM_DIR)/sg13g2.lyt -rd cells=$$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-		-rd lefs="$$(CELL_LEFS)" > $$($(1)_BUILD)/final_gds.log 2>&1 || { tail -20 $$($(1)_BUILD)/final_gds.log; exit 1; }
+		-rd tech=$$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$$(CELL_LEFS) $$($(1)_MACRO_LEFS)" \
+		-rd layouts="$$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $$($(1)_MACRO_GDS)" \
+		> $$($(1)_BUILD)/final_gds.log 2>&1 || { tail -20 $$($(1)_BUILD)/final_gds.log; exit 1; }
 	@grep '^flow:' $$($(1)_BUILD)/final_gds.log
 	@$$(KLAYOUT) -zz -r scripts/layout_picture.py -rd gds=$$($(1)_BUILD)/final.gds -rd layers=$$(PLATFORM_DIR)/sg13g2.lyp \
 		-rd png=$$($(1)_BUILD)/final.png > $$($(1)_BUILD)/final_png.log 2>&1 || { tail -20 $$($(1)_BUILD)/final_png.log; exit 1; }
@@ -131,7 +140,7 @@ $$($(1)_BUILD)/$(1)_%.lib: $$($(1)_BUILD)/views.stamp
 	@FLOW_CORNER=$$* $$(call run_layout,$(1),$$($(1)_BUILD),$$($(1)_SDC),flow/views.tcl,$(1)_$$*_view)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-checks $(1)-equivalence
-.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-views $(1)-equivalence-final
+.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-views $(1)-equivalence-final $(1)-checks-routed
 $(1)-synth: $$($(1)_BUILD)/1_synth.v
 $(1)-floorplan: $$($(1)_BUILD)/2_floorplan.odb
 $(1)-scan: $$($(1)_BUILD)/2_scan.odb
@@ -149,6 +158,11 @@ $(1)-checks: $$($(1)_BUILD)/4_place.odb
 		$$(CELL_LEFS) $$($(1)_CHECK_LEFS)
 	$$(foreach check,$$($(1)_TIMING_CHECKS),$$(call run_timing,$(1),$$($(1)_BUILD),$$($(1)_SDC),scripts/$$(check).tcl,$$($(1)_BUILD)/4_place.odb) &&) true
 
+# Floorplan and scan check on the routed design, through the buffers, inverters and delay cells of repair
+$(1)-checks-routed: $$($(1)_BUILD)/final.def
+	$$(PYTHON) scripts/check_floorplan.py --def $$($(1)_BUILD)/final.def --settings flow/$(1).tcl --stage routed \
+		$$(CELL_LEFS) $$($(1)_CHECK_LEFS)
+
 $(1)-equivalence: $$($(1)_BUILD)/1_synth.v
 	$$(call run_equivalence,build,$(1))
 
@@ -159,18 +173,25 @@ endef
 
 $(eval $(call level_rules,dbf_tile,$(DBF_TILE_RTL),core_clk,rst_n,,))
 
-# Slice: every tile is a black box in synthesis, timed by its slow view once that exists, and the SRAMs come last.
+# Slice: every tile is a black box in synthesis, timed by its slow view, and the SRAMs come last. The tile's
+# views are prerequisites of the slice's stages, so a clean build makes the tile and its views first.
 # DBF_TILE_VIEWS, also read by the layout settings, may name a folder of stand-in tile views.
 SRAM_NAME := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_VIEWS := $(KIT_REF)/sg13g2_sram
+SRAM_LIBS := $(addprefix $(SRAM_VIEWS)/lib/$(SRAM_NAME)_,slow_1p08V_125C.lib typ_1p20V_25C.lib fast_1p32V_m55C.lib)
 DBF_SLICE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 DBF_TILE_VIEWS ?= build/dbf_tile
-DBF_SLICE_MACRO_LIBS := $(wildcard $(DBF_TILE_VIEWS)/dbf_tile_slow.lib) $(KIT_REF)/sg13g2_sram/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+DBF_TILE_LIBS := $(addprefix $(DBF_TILE_VIEWS)/dbf_tile_,slow.lib typ.lib fast.lib)
+DBF_SLICE_MACRO_LIBS := $(DBF_TILE_VIEWS)/dbf_tile_slow.lib $(firstword $(SRAM_LIBS))
 dbf_slice_FLOORPLAN_SCRIPT := flow/dbf_slice_floorplan.tcl
 dbf_slice_SCAN_SCRIPT := flow/dbf_slice_scan.tcl
 dbf_slice_PDN_SCRIPT := flow/dbf_slice_pdn.tcl
 dbf_slice_PLACE_SCRIPT := flow/dbf_slice_place.tcl
 dbf_slice_CTS_SCRIPT := flow/dbf_slice_cts.tcl
-SLICE_MACRO_LEFS := $(KIT_REF)/sg13g2_sram/lef/$(SRAM_NAME).lef $(DBF_TILE_VIEWS)/dbf_tile.lef
+SLICE_MACRO_LEFS := $(SRAM_VIEWS)/lef/$(SRAM_NAME).lef $(DBF_TILE_VIEWS)/dbf_tile.lef
+dbf_slice_MACRO_LEFS := $(SLICE_MACRO_LEFS)
+dbf_slice_MACRO_GDS := $(SRAM_VIEWS)/gds/$(SRAM_NAME).gds $(DBF_TILE_VIEWS)/final.gds
+dbf_slice_MACRO_VIEWS := $(SLICE_MACRO_LEFS) $(DBF_TILE_LIBS) $(SRAM_LIBS)
 dbf_slice_CHECK_LEFS := $(SLICE_MACRO_LEFS)
 dbf_slice_TIMING_CHECKS := register_fanout
 $(eval $(call level_rules,dbf_slice,$(DBF_SLICE_RTL),core_clk ctrl_clk,core_rst_n ctrl_rst_n,$(DBF_SLICE_MACRO_LIBS),dbf_tile))
@@ -188,9 +209,8 @@ dbf_slice-power-sources: $(dbf_slice_BUILD)/final.def scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py --def $(dbf_slice_BUILD)/final.def --out $(dbf_slice_BUILD)/power_sources.toml \
 		--pitch $(CHIP_STRAP_PITCH) --offset $(CHIP_STRAP_OFFSETS)
 
-# The slice floorplan reads the tile's abstract, and the slice constraints source the crossings
-build/dbf_slice/2_floorplan.stamp: $(DBF_TILE_VIEWS)/dbf_tile.lef
-build/dbf_slice/1_synth.stamp build/dbf_slice/2_floorplan.stamp: constraints/dbf_slice_crossings.sdc
+# The slice constraints source the crossings
+$(dbf_slice_BUILD)/1_synth.stamp $(dbf_slice_BUILD)/2_floorplan.stamp: constraints/dbf_slice_crossings.sdc
 
 # The floorplan check must reject a placed tile that breaks its targets
 .PHONY: check-floorplan-bad
@@ -199,7 +219,7 @@ check-floorplan-bad:
 		--stage placed $(CELL_LEFS); then echo "flow: the bad tile passed the floorplan check"; exit 1; \
 		else echo "flow: the bad tile failed the floorplan check, as expected"; fi
 	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad_slice.def --settings flow/dbf_slice.tcl \
-		--stage placed $(CELL_LEFS) $(KIT_REF)/sg13g2_sram/lef/$(SRAM_NAME).lef tests/cases/floorplan_bad_slice_tile.lef; \
+		--stage placed $(CELL_LEFS) $(SRAM_VIEWS)/lef/$(SRAM_NAME).lef tests/cases/floorplan_bad_slice_tile.lef; \
 		then echo "flow: the bad slice passed the floorplan check"; exit 1; \
 		else echo "flow: the bad slice failed the floorplan check, as expected"; fi
 

@@ -5,9 +5,7 @@ source flow/corners.tcl
 
 # Load one corner only, because with several the fast view takes the slow clock-to-output delays
 set corner $::env(FLOW_CORNER)
-read_lef $tech_lef
-read_lef $cell_lef
-read_liberty [dict get $corner_libs $corner]
+read_corner_libraries $corner
 read_db $build/final.odb
 read_sdc $views_sdc
 source $::env(FLOW_RC)

@@ -359,39 +359,68 @@ def main():
                 net_of[(instance, pin)] = net
         for name, pin in design["pins"].items():
             net_of[("PIN", name)] = pin["net"]
-        repeaters = {name for name, component in components.items()
-                     if re.match(r"sg13g2_(buf|dlygate)", component["master"])}
+        # Buffers, inverters and delay cells that repair puts on a chain, with their input and their output net
+        repeaters = {}
+        for name, component in components.items():
+            kind = re.match(r"sg13g2_(buf|inv|dlygate)", component["master"])
+            if not kind:
+                continue
+            pins = cells[component["master"]]["pins"]
+            inputs = [pin for pin, shape in pins.items() if shape["direction"] == "INPUT" and shape["use"] == "SIGNAL"]
+            outputs = [pin for pin, shape in pins.items() if shape["direction"] == "OUTPUT" and shape["use"] == "SIGNAL"]
+            if len(inputs) == 1 and len(outputs) == 1 and (name, outputs[0]) in net_of:
+                repeaters[name] = (inputs[0], net_of[(name, outputs[0])], kind.group(1) == "inv")
+
+        # Gates that hold a tile's scan input low outside scan shift, in any drive strength, taken from A to X
+        # where B hangs on the scan enable's tree
+        gate_kind = re.sub(r"_\d+$", "", settings.get("tile_scan_gate", ""))
+        if gate_kind and "scan_en" in design["pins"]:
+            enable_nets = set()
+            pending = [design["pins"]["scan_en"]["net"]]
+            while pending:
+                net = pending.pop()
+                if net not in enable_nets:
+                    enable_nets.add(net)
+                    pending += [repeaters[instance][1] for instance, pin in design["nets"].get(net, [])
+                                if instance in repeaters and pin == repeaters[instance][0]]
+            for name, component in components.items():
+                if re.sub(r"_\d+$", "", component["master"]) == gate_kind and net_of.get((name, "B")) in enable_nets \
+                        and (name, "X") in net_of:
+                    repeaters[name] = ("A", net_of[(name, "X")], False)
         tile_master = settings.get("tile_master")
         tiles = {name for name, component in components.items() if component["master"] == tile_master}
         tile_length = int(settings.get("tile_chain_length", 0))
 
-        # Find the scan inputs that a net reaches, also behind repair buffers; a tile's scan input leads on
-        # to its scan output of the same number
+        # Find the scan inputs that a net reaches, also behind repeaters, with the inversions on the way; a
+        # tile's scan input leads on to its scan output of the same number
         def readers(net):
             found = []
-            pending = [net]
+            pending = [(net, 0)]
             while pending:
-                for instance, pin in design["nets"].get(pending.pop(), []):
+                current, inversions = pending.pop()
+                for instance, pin in design["nets"].get(current, []):
                     if pin == "SCD" and instance in scan:
-                        found.append((instance, net_of.get((instance, "Q")), 1))
+                        found.append((instance, net_of.get((instance, "Q")), 1, inversions))
                     elif instance in tiles and pin.startswith("scan_in["):
-                        found.append((instance, net_of.get((instance, pin.replace("scan_in", "scan_out"))), tile_length))
-                    elif pin == "A" and instance in repeaters and (instance, "X") in net_of:
-                        pending.append(net_of[(instance, "X")])
+                        found.append((instance, net_of.get((instance, pin.replace("scan_in", "scan_out"))), tile_length,
+                                      inversions))
+                    elif instance in repeaters and pin == repeaters[instance][0]:
+                        pending.append((repeaters[instance][1], inversions + repeaters[instance][2]))
             return found
 
         port_nets = {name: pin["net"] for name, pin in design["pins"].items()}
 
-        # Follow repair buffers from the last flip-flop to the port
+        # Follow repeaters from the last flip-flop to the port; the inversions on the way, or None if it is not reached
         def ends_at(net, port_net):
-            pending = [net]
+            pending = [(net, 0)]
             while pending:
-                current = pending.pop()
+                current, inversions = pending.pop()
                 if current == port_net:
-                    return True
-                pending += [net_of[(instance, "X")] for instance, pin in design["nets"].get(current, [])
-                            if pin == "A" and instance in repeaters and (instance, "X") in net_of]
-            return False
+                    return inversions
+                pending += [(repeaters[instance][1], inversions + repeaters[instance][2])
+                            for instance, pin in design["nets"].get(current, [])
+                            if instance in repeaters and pin == repeaters[instance][0]]
+            return None
 
         # Find the clock port behind a clock pin, through buffers and clock gates
         def clock_port(net):
@@ -419,9 +448,11 @@ def main():
         seen = set()
         tile_visits = collections.Counter()
         lengths = []
+        inverting = []
         for chain in range(chains):
             net = port_nets.get(f"scan_in[{chain}]")
             length = 0
+            inversions = 0
             last = None
             if net is None or f"scan_out[{chain}]" not in port_nets:
                 faults.append(f"scan chain {chain} has no scan_in or scan_out port")
@@ -431,7 +462,8 @@ def main():
                 following = readers(net)
                 if len(following) != 1:
                     break
-                instance, net, count = following[0]
+                instance, net, count, on_the_way = following[0]
+                inversions += on_the_way
                 if instance in seen and instance not in tiles:
                     faults.append(f"scan chain {chain} loops at {instance}")
                     break
@@ -447,12 +479,19 @@ def main():
                     clock = clock_port(net_of.get((instance, "CLK")))
                     if clock != settings["core_clock"]:
                         faults.append(f"core chain {chain} holds {instance}, clocked by {clock}")
-            if not ends_at(net, port_nets.get(f"scan_out[{chain}]")):
+            to_port = ends_at(net, port_nets.get(f"scan_out[{chain}]"))
+            if to_port is None:
                 faults.append(f"scan chain {chain} does not end at scan_out[{chain}]")
+            elif (inversions + to_port) % 2:
+                inverting.append(chain)
             if last and any(fnmatch.fnmatchcase(last, pattern) for pattern in first_stages):
                 faults.append(f"scan chain {chain} ends on the synchronizer stage {last}")
             lengths.append(length)
         print(f"scan_chain_lengths {' '.join(str(length) for length in lengths)}")
+
+        # An inverting chain still shifts, and the scan shift bench finds its polarity, so it is reported only.
+        # A tile's own chains count as non-inverting here, since its abstract does not show them.
+        print(f"scan_chains_inverting {' '.join(str(chain) for chain in inverting) or 'none'}")
         core_lengths = [length for chain, length in enumerate(lengths) if chain != control_chain]
         spread = int(settings.get("scan_chain_spread", max(core_lengths)))
         if max(core_lengths) - min(core_lengths) > spread:

@@ -18,17 +18,26 @@ layout.read(def_file, options)
 top = layout.top_cell()
 print(f"flow: read {def_file}, top cell {top.name}")
 
-# Fill the frames from the kit's cell layouts
-layout.read(cells)
-used = {layout.cell(index).name for index in top.called_cells()}
-missing = sorted(name for name in used if layout.cell(name).is_empty())
+# Fill the frames from the cell and macro layouts. A cell that an earlier file already drew is kept, so the
+# standard cells inside a block's GDS do not add their shapes a second time.
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+for path in layouts.split():
+    layout.read(path, merge)
+    print(f"flow: merged {path}")
+
+# Stop on a cell that the DEF places but no file draws. Cells further down are the macros' own, and the
+# SRAM's GDS holds empty placeholder cells that are left as they are.
+placed = {layout.cell(index).name for index in top.each_child_cell()}
+missing = sorted(name for name in placed if layout.cell(name).is_empty())
 if missing:
     print(f"flow: cells without a layout: {' '.join(missing)}")
     sys.exit(1)
 
-# Drop the kit's cells that the design does not place
+# Drop the library cells that the design does not use
+used = {layout.cell(index).name for index in top.called_cells()}
 unused = [cell.cell_index() for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.name not in used]
 layout.delete_cells(unused)
 
 layout.write(gds)
-print(f"flow: wrote {gds}, {len(used)} cells under {top.name}")
+print(f"flow: wrote {gds}, {len(placed)} cells placed under {top.name}, {len(used)} in all")
