@@ -80,7 +80,7 @@ bad-inputs: check-floorplan-bad reset-query-bad check-pipeline-bad check-equival
 	dbf_tile-scan-shift-bad dbf_slice-scan-shift-bad flat-timing-bad
 
 # Everything that a landing must pass
-ci: model cases-check function-signoff bench-sim layout early routed-signoff \
+ci: model cases-check function-signoff bench-sim layout early routed-signoff dbf_tile-checks-routed dbf_slice-checks-routed \
 	dbf_tile-checks dbf_slice-checks dbf_tile-equivalence-final dbf_slice-equivalence-final \
 	dbf_tile-scan-shift dbf_slice-scan-shift flat-timing reset-query bad-inputs
 
