@@ -22,8 +22,9 @@ All named runs pass on the RTL. A cover marked "not yet covered" names the run t
      - high
      - The SRAMs stand in one row of eight facing pairs along the north
        edge, turned R90 and R270, with the tiles in one row below.
-     - Not yet covered: floorplan check of the top's utilization on the
-       first placed top.
+     - ``make dbf_slice-checks`` and ``dbf_slice-checks-routed``: the
+       top's own cells fill 58.6% of its free rows when placed and 69.6%
+       when routed.
    * - R2
      - A weight write whose request rose just before a core reset was
        refused on the control side but still crossed and was written, and
@@ -91,8 +92,8 @@ All named runs pass on the RTL. A cover marked "not yet covered" names the run t
      - medium
      - The outline is sized from the routed area (synthesis area x 1.15 to
        1.20, over 0.68) and fixed at RTL freeze.
-     - Not yet covered: floorplan check of the routed tile, which cannot run
-       until the tile is routed.
+     - ``make dbf_tile-checks-routed``: the routed tile fills 69.0% of its
+       core.
    * - R10
      - A ``LAST`` write landing mid-vector split its beams between plain and
        rounded, and a ``CTRL`` read-modify-write racing a frame sync armed a
@@ -117,8 +118,8 @@ All named runs pass on the RTL. A cover marked "not yet covered" names the run t
      - low
      - Seven balanced core chains mix whole tile chains with top
        flip-flops, and one chain takes the control domain.
-     - Not yet covered: the scan shift simulation printing each chain's
-       length, after stitching.
+     - ``make dbf_slice-scan-shift``: seven core chains of 989 and 990
+       flip-flops and a control chain of 92.
    * - S1
      - An asynchronous core reset clears the vector accept term without
        timing, so the bank and pending state and the SRAM pin registers,

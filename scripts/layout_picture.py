@@ -17,5 +17,7 @@ while not layer.at_end():
 
 view.max_hier()
 view.zoom_fit()
-view.save_image(png, 1200, 900)
+# Size the picture, 1200 by 900 unless the caller gives width and height
+size = (int(globals().get("width", 1200)), int(globals().get("height", 900)))
+view.save_image(png, *size)
 print(f"flow: wrote {png}")
