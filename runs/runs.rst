@@ -49,3 +49,23 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - 188,309
+   * - 4
+     - 0d7e834..38dfed0
+     - slice
+     - GDS
+     - +0.365
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 322,519
+   * - 5
+     - 38dfed0
+     - slice
+     - sign-off (logic, timing, layout, decks)
+     - +0.446 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0
+     - 322,519
