@@ -41,12 +41,13 @@ run_equivalence_final = $(GATESYN) ref --top $(3) --lib $(KIT_REF)/sg13g2_stdcel
 	  echo "  - ['$(2)/final_equivalence.v', '$(2)/final_ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(3)'"; \
 	  echo "verilog_design2_top: '$(3)'"; \
-	  echo "liberty_files: [$(call comma_list,$(foreach lib,$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(6),'$(lib)'))]"; \
+	  echo "liberty_files: [$(call comma_list,$(foreach lib,$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(6),'$(realpath $(lib))'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
 	  echo "clock: [$(call comma_list,$(5))]"; \
+	  $(if $(word 2,$(5)),echo "control_rule: off";) \
 	  echo "hints: ['$(2)/1_synth_stages']"; \
 	  echo "report_json: '$(2)/final_eqcheck.json'"; \
 	  echo "log_file: '$(2)/final_eqcheck.log'"; \
