@@ -33,6 +33,9 @@ set target_utilization 0.62
 set south_strip_area 32000
 set middle_strip_rows 10
 
+# Reset synchronizers, each with a bypass multiplexer cell that layout keeps whole
+set reset_bypass_count 3
+
 # Tiles sit on the routing grid, so that their pins lie on the slice's tracks
 set tile_offset 14.88
 

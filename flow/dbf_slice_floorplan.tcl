@@ -18,6 +18,15 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Keep the reset synchronizers' test-mode bypass cells whole through every repair, so that no rebuilt gate
+# joins a raw reset port with a synchronized reset
+set bypass_cells [get_cells -hierarchical *reset_sync.u_bypass]
+if {[llength $bypass_cells] != $reset_bypass_count} {
+    error "flow: [llength $bypass_cells] reset bypass cells found, $reset_bypass_count expected"
+}
+set_dont_touch $bypass_cells
+puts "flow: [llength $bypass_cells] reset bypass cells kept from repair"
+
 # Find the macros by their masters, SRAMs by channel and side, tiles by their number
 set srams {}
 set tiles {}

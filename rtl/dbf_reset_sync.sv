@@ -16,7 +16,15 @@ module dbf_reset_sync (
     .data_out(synced_n)
   );
 
-  // Bypass in test mode, so that the reset port controls the flip-flops directly
-  assign rst_n_out = test_mode ? rst_n_in : synced_n;
+  // Bypass in test mode, so that the reset port controls the flip-flops directly. The multiplexer is a
+  // library cell under its own name, so that layout can keep it whole: timing repair that rebuilt a
+  // generic multiplexer once joined the raw reset with the synchronized one in new gates, and the raw
+  // reset then reached registers in functional mode.
+  sg13g2_mux2_1 u_bypass (
+    .A0(synced_n),
+    .A1(rst_n_in),
+    .S (test_mode),
+    .X (rst_n_out)
+  );
 
 endmodule
