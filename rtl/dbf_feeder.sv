@@ -38,6 +38,13 @@ module dbf_feeder
 );
 
   localparam int LOAD_DEPTH = WEIGHT_EDGE + (TILES - 1) * TILE_SKEW;
+
+  // The captured samples stand until the next vector is captured, GROUPS edges on, so the last tile must load
+  // them by then. A larger tile skew needs a second sample register for the later tiles, which this feeder
+  // does not have.
+  if (WEIGHT_EDGE + (TILES - 1) * TILE_SKEW > GROUPS) begin : g_bad_tile_skew
+    $error("the last tile loads its samples after the next vector has replaced them: tile skew too large");
+  end
   localparam int READ_COUNT_BITS = $clog2(BANK_READ_SPAN);
   localparam logic [GROUP_BITS-1:0] LAST_GROUP = GROUP_BITS'(GROUPS - 1);
 

@@ -38,7 +38,8 @@ package dbf_pkg;
   localparam int PRODUCT_LATENCY = 2;
   localparam int LANE_SUM_LATENCY = 1;
   localparam int PSUM_ADD_LATENCY = 1;
-  localparam int TILE_SKEW = 1;
+  localparam int CASCADE_LATENCY = 0;
+  localparam int TILE_SKEW = PSUM_ADD_LATENCY + CASCADE_LATENCY;
   localparam int ROUND_LATENCY = 1;
   localparam int OUTPUT_LATENCY = 1;
 

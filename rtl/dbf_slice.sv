@@ -273,8 +273,31 @@ module dbf_slice
     .align_error      (align_error)
   );
 
-  // Tiles, cascaded west to east
-  logic [3:0] tile_scan_out [TILES];
+  // Tiles, cascaded west to east. Each tile's partial sum reaches the next through CASCADE_LATENCY registers
+  // (none in this build), and the tile skew of the schedule counts them.
+  logic [3:0]               tile_scan_out [TILES];
+  logic [1:0]               tile_valid [TILES];
+  logic [3:0]               tile_beam [TILES];
+  logic [PSUM_BUS_BITS-1:0] tile_data [TILES];
+
+  for (genvar n = 0; n < TILES; n++) begin : g_cascade
+    if (n < TILES - 1) begin : g_boundary
+      dbf_delay #(
+        .WIDTH(2 + 4 + PSUM_BUS_BITS),
+        .DEPTH(CASCADE_LATENCY),
+        .RESET(1'b1)
+      ) u_cascade_delay (
+        .clk     (core_clk),
+        .rst_n   (rst_core_n),
+        .data_in ({tile_valid[n], tile_beam[n], tile_data[n]}),
+        .data_out({psum_valid[n+1], psum_beam[n+1], psum_data[n+1]})
+      );
+    end else begin : g_last
+      assign psum_valid[n+1] = tile_valid[n];
+      assign psum_beam[n+1]  = tile_beam[n];
+      assign psum_data[n+1]  = tile_data[n];
+    end
+  end
 
   dbf_tile u_tile0 (
     .core_clk      (core_clk),
@@ -289,9 +312,9 @@ module dbf_slice
     .psum_in_valid (psum_valid[0]),
     .psum_in_beam  (psum_beam[0]),
     .psum_in_data  (psum_data[0]),
-    .psum_out_valid(psum_valid[1]),
-    .psum_out_beam (psum_beam[1]),
-    .psum_out_data (psum_data[1])
+    .psum_out_valid(tile_valid[0]),
+    .psum_out_beam (tile_beam[0]),
+    .psum_out_data (tile_data[0])
   );
 
   dbf_tile u_tile1 (
@@ -307,9 +330,9 @@ module dbf_slice
     .psum_in_valid (psum_valid[1]),
     .psum_in_beam  (psum_beam[1]),
     .psum_in_data  (psum_data[1]),
-    .psum_out_valid(psum_valid[2]),
-    .psum_out_beam (psum_beam[2]),
-    .psum_out_data (psum_data[2])
+    .psum_out_valid(tile_valid[1]),
+    .psum_out_beam (tile_beam[1]),
+    .psum_out_data (tile_data[1])
   );
 
   dbf_tile u_tile2 (
@@ -325,9 +348,9 @@ module dbf_slice
     .psum_in_valid (psum_valid[2]),
     .psum_in_beam  (psum_beam[2]),
     .psum_in_data  (psum_data[2]),
-    .psum_out_valid(psum_valid[3]),
-    .psum_out_beam (psum_beam[3]),
-    .psum_out_data (psum_data[3])
+    .psum_out_valid(tile_valid[2]),
+    .psum_out_beam (tile_beam[2]),
+    .psum_out_data (tile_data[2])
   );
 
   dbf_tile u_tile3 (
@@ -343,9 +366,9 @@ module dbf_slice
     .psum_in_valid (psum_valid[3]),
     .psum_in_beam  (psum_beam[3]),
     .psum_in_data  (psum_data[3]),
-    .psum_out_valid(psum_valid[4]),
-    .psum_out_beam (psum_beam[4]),
-    .psum_out_data (psum_data[4])
+    .psum_out_valid(tile_valid[3]),
+    .psum_out_beam (tile_beam[3]),
+    .psum_out_data (tile_data[3])
   );
 
   // Rounding and partial sums out

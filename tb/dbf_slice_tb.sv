@@ -9,9 +9,18 @@ module dbf_slice_tb;
   localparam int GROUPS = 16 / LANES;
   localparam logic [1:0] PSO_VALID = (LANES == 2) ? 2'b11 : 2'b01;
 
-  // Edges after the accepting edge
+  // Edges after the accepting edge, as the interface specification fixes them. A stage-latency variant of
+  // the RTL (design review R4) is run with the edges that its changed stage table gives.
+`ifdef DBF_TB_PSI_EDGE
+  localparam int PSI_EDGE = `DBF_TB_PSI_EDGE;
+`else
   localparam int PSI_EDGE = 7;
+`endif
+`ifdef DBF_TB_PSO_EDGE
+  localparam int PSO_EDGE = `DBF_TB_PSO_EDGE;
+`else
   localparam int PSO_EDGE = 13;
+`endif
   localparam int LAST_AGE = PSO_EDGE + GROUPS - 1;
   localparam int MAX_STATES = 128;
   localparam logic [31:0] ID_VALUE = 32'h4442_4601;
@@ -859,7 +868,7 @@ module dbf_slice_tb;
         psi_data = {rand32(), rand32(), rand32()};
       end
       PSI_FILE: begin
-        index = next - case_edge0 - 7;
+        index = next - case_edge0 - PSI_EDGE;
         if (index >= 0 && index < 8 * case_vectors_n) {psi_valid, psi_beam, psi_data} = case_psi[index][101:0];
       end
       default: begin
@@ -922,7 +931,7 @@ module dbf_slice_tb;
 
     // Compare with the model's own cases
     if (case_active) begin
-      index = cyc + 1 - case_edge0 - 14;
+      index = cyc + 1 - case_edge0 - (PSO_EDGE + 1);
       if (index >= 0 && index < 8 * case_vectors_n) begin
         line = case_expected[index];
         expect_pso(states[0], exp_valid, exp_beam, exp_data, mask);

@@ -32,7 +32,7 @@ $(BENCH_OUT)/runs.txt: design.json
 
 $(BENCH_OUT)/obj/$(BENCH_TOP): $(BENCH_OUT)/files.f $(BENCH_SOURCES)
 	@echo "bench: building $(BENCH_TOP)"
-	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+	@$(VERILATOR) --binary --timing -Wno-fatal -Werror-USERERROR -Werror-USERFATAL -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
 		--top-module $(BENCH_TOP) -f $< -Mdir $(BENCH_OUT)/obj -o $(BENCH_TOP) -j $(BENCH_THREADS) \
 		> $(BENCH_OUT)/build.log 2>&1 || { grep -A3 '%Error' $(BENCH_OUT)/build.log | head -40; exit 1; }
 
@@ -79,7 +79,7 @@ $(LANES1_OUT)/runs.txt: $(BENCH_OUT)/runs.txt
 
 $(LANES1_OUT)/obj/$(BENCH_TOP): $(LANES1_OUT)/files.f $(BENCH_SOURCES)
 	@echo "bench: building $(BENCH_TOP) with LANES = 1"
-	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+	@$(VERILATOR) --binary --timing -Wno-fatal -Werror-USERERROR -Werror-USERFATAL -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
 		--top-module $(BENCH_TOP) -f $< -Mdir $(LANES1_OUT)/obj -o $(BENCH_TOP) -j $(BENCH_THREADS) \
 		> $(LANES1_OUT)/build.log 2>&1 || { grep -A3 '%Error' $(LANES1_OUT)/build.log | head -40; exit 1; }
 
@@ -99,10 +99,52 @@ $(TILE_OUT)/runs.txt: signoff/dbf_tile.toml
 $(TILE_OUT)/obj/dbf_tile_tb: $(TILE_SOURCES)
 	@mkdir -p $(@D)
 	@echo "bench: building dbf_tile_tb"
-	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+	@$(VERILATOR) --binary --timing -Wno-fatal -Werror-USERERROR -Werror-USERFATAL -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
 		--top-module dbf_tile_tb +define+FUNCTIONAL $(foreach model,$(filter %sg13g2_udp.v %sg13g2_stdcell.v,$(BENCH_MODELS)),-v $(model)) \
 		$(TILE_SOURCES) -Mdir $(TILE_OUT)/obj -o dbf_tile_tb -j $(BENCH_THREADS) \
 		> $(TILE_OUT)/build.log 2>&1 || { grep -A3 '%Error' $(TILE_OUT)/build.log | head -40; exit 1; }
 
 bench-tile: $(TILE_OUT)/obj/dbf_tile_tb $(TILE_OUT)/runs.txt
 	$(call bench_runs,verilator,$(TILE_OUT)/obj/dbf_tile_tb $$plusargs +period_ns=$(BENCH_PERIOD_NS),$(TILE_OUT))
+
+# Stage-latency variants (design review R4): the whole suite again on a copy of the package with one stage
+# latency changed, one variant a build. Every offset inside the slice derives from these constants, so each
+# variant must pass every run once the bench is given the partial-sum input and output edges that the changed
+# stage table gives (NAME=VALUE:PSI_EDGE:PSO_EDGE, counted by hand from the table in the specification's
+# pipeline section; the fixed interface has 7 and 13).
+STAGE_OUT := $(BENCH_OUT)/stage
+STAGE_VARIANTS ?= PRODUCT_LATENCY=3:8:14 LANE_SUM_LATENCY=2:8:14 PIN_LATENCY=2:8:14 PSUM_ADD_LATENCY=2:7:17 CASCADE_LATENCY=1:7:16
+
+.PHONY: bench-stage
+bench-stage: $(BENCH_OUT)/files.f $(BENCH_OUT)/runs.txt
+	@failed=0; \
+	for variant in $(STAGE_VARIANTS); do \
+		name=$${variant%%=*}; rest=$${variant#*=}; value=$${rest%%:*}; edges=$${rest#*:}; \
+		psi_edge=$${edges%%:*}; pso_edge=$${edges#*:}; out=$(STAGE_OUT)/$$name; \
+		mkdir -p $$out; \
+		sed -E "s/^(  localparam int $$name = )[0-9]+;/\1$$value;/" rtl/dbf_pkg.sv > $$out/dbf_pkg.sv; \
+		grep -q -x "  localparam int $$name = $$value;" $$out/dbf_pkg.sv || { echo "bench-stage: $$name not set in the package copy"; exit 1; }; \
+		! cmp -s rtl/dbf_pkg.sv $$out/dbf_pkg.sv || { echo "bench-stage: $$name = $$value leaves the package unchanged"; exit 1; }; \
+		{ echo "+define+DBF_TB_PSI_EDGE=$$psi_edge"; echo "+define+DBF_TB_PSO_EDGE=$$pso_edge"; \
+		  sed "s|^rtl/dbf_pkg.sv$$|$$out/dbf_pkg.sv|" $(BENCH_OUT)/files.f; } > $$out/files.f; \
+		grep -q -x "$$out/dbf_pkg.sv" $$out/files.f || { echo "bench-stage: the file list does not name the package copy"; exit 1; }; \
+		cp $(BENCH_OUT)/runs.txt $$out/runs.txt; \
+		echo "bench: building $(BENCH_TOP) with $$name = $$value, partial sums in at edge $$psi_edge and out at $$pso_edge"; \
+		if ! $(VERILATOR) --binary --timing -Wno-fatal -Werror-USERERROR -Werror-USERFATAL -Wno-lint -Wno-style \
+			-Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $(BENCH_TOP) -f $$out/files.f -Mdir $$out/obj -o $(BENCH_TOP) \
+			-j $(BENCH_THREADS) > $$out/build.log 2>&1; then \
+			grep -m3 '%Error' $$out/build.log; echo "bench: $$name = $$value FAIL (build)"; failed=$$((failed + 1)); continue; \
+		fi; \
+		if ! $(MAKE) --no-print-directory bench-stage-runs STAGE_RUN_OUT=$$out; then \
+			echo "bench: $$name = $$value FAIL (runs)"; failed=$$((failed + 1)); continue; \
+		fi; \
+		latency=$$(sed -n 's/^FIGURE vector_latency_cycles //p' $$out/stage.test=workload.log); \
+		psum=$$(sed -n 's/^FIGURE psum_latency_cycles //p' $$out/stage.test=workload.log); \
+		test -n "$$latency" -a -n "$$psum" || { echo "bench-stage: no latency figures in $$out/stage.test=workload.log"; exit 1; }; \
+		echo "bench: $$name = $$value pass, vector latency $$latency and partial-sum latency $$psum cycles"; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "bench: $$failed stage variants failed"; exit 1; }
+
+.PHONY: bench-stage-runs
+bench-stage-runs:
+	$(call bench_runs,stage,$(STAGE_RUN_OUT)/obj/$(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD_NS),$(STAGE_RUN_OUT))
