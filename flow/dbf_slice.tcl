@@ -28,10 +28,12 @@ set east_column 48.0
 
 # Strip heights in rows. The south strip is sized from the cell area that placement puts there (32,000 um2
 # with these settings) at the target utilization, with two more rows for the keep-out below the tiles. The
-# middle strip is set by its wires, and four of its ten rows go to the keep-outs.
+# middle strip carries the clock trunk and the port B bus, and its height brings the whole top to its planned
+# utilization: with 15 rows, four of them keep-outs, the free core is 513,275 um2, which the routed top's
+# cells fill to 61.1% (run 7 of the runs table; 10 rows gave 69.6%).
 set target_utilization 0.62
 set south_strip_area 32000
-set middle_strip_rows 10
+set middle_strip_rows 15
 
 # Reset synchronizers, each with a bypass multiplexer cell that layout keeps whole
 set reset_bypass_count 3
@@ -110,11 +112,12 @@ set cts_setup_margin 0.10
 set sram_clock_pins {A_CLK B_CLK}
 
 # SRAM clocks come off the register tree through a buffer of their own, this far ahead of the registers that
-# capture the SRAM outputs, from a tree net within reach
+# capture the SRAM outputs. The tree net may stand as far from the pins' centre as the trunk in the middle
+# strip, half an SRAM's height (351 um) below it, and a little to the side.
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_buffer_delay 0.15
 set sram_clock_lead 0.25
-set sram_clock_reach 200.0
+set sram_clock_reach 400.0
 
 # Timing repair: hold into the SRAMs needs a wider margin than the cells
 set hold_margin 0.10

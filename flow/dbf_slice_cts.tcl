@@ -112,17 +112,28 @@ dict for {pair iterms} $sram_clocks {
             set best $net
             set best_cost $cost
             set best_arrival $arrival
+            set best_x $net_x
+            set best_y $net_y
         }
     }
     if {$best eq ""} {
+        set near [lsort -real -index 1 [lmap entry $tree_nets {
+            lassign $entry net net_x net_y arrival
+            list [$net getName] [expr {double(abs($net_x - $x) + abs($net_y - $y)) / $dbu}] $arrival
+        }]]
+        foreach entry [lrange $near 0 5] {
+            puts [format "flow: tree net %s stands %.1f um from the pins' centre and arrives at %.3f ns" {*}$entry]
+        }
         error "flow: no ungated tree net near the SRAMs of pair $pair arrives by [format %.3f $target] ns"
     }
     foreach iterm $iterms {
         $iterm connect $best
     }
     set pins [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    # The buffer stands beside the tree net's driver, so that the tree net keeps its load and the buffer
+    # drives the wire up the channel
     insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $pins] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -location [list [expr {double($best_x) / $dbu}] [expr {double($best_y) / $dbu}]] \
         -buffer_name sram_clock_$pair -net_name sram_clock_$pair
     puts [format "flow: SRAM clocks of pair %d on %s (%.3f ns), their capture registers at %.3f ns" \
         $pair [$best getName] $best_arrival [expr {[tcl::mathop::+ {*}$captures] / [llength $captures]}]]
