@@ -30,7 +30,7 @@ set east_column 48.0
 # with these settings) at the target utilization, with two more rows for the keep-out below the tiles. The
 # middle strip carries the clock trunk and the port B bus, and its height brings the whole top to its planned
 # utilization: with 15 rows, four of them keep-outs, the free core is 513,275 um2, which the routed top's
-# cells fill to 61.1% (run 7 of the runs table; 10 rows gave 69.6%).
+# cells fill to 61.1% (run 8 of the runs table; 10 rows gave 69.6%).
 set target_utilization 0.62
 set south_strip_area 32000
 set middle_strip_rows 15
