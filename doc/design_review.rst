@@ -4,7 +4,7 @@ Peridotite-DBF design review
 The findings came from reading the plan against the requirements: R1 to R12
 from the first plan, and S1 to S3 from a second reading of the revised plan.
 Bench runs are runs of ``dbf_slice_tb`` selected by the ``+test`` plusarg.
-All named runs pass on the RTL. A cover marked "not yet covered" names the run that will cover it.
+All named runs pass on the RTL, except the known miss named under R4.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +23,8 @@ All named runs pass on the RTL. A cover marked "not yet covered" names the run t
      - The SRAMs stand in one row of eight facing pairs along the north
        edge, turned R90 and R270, with the tiles in one row below.
      - ``make dbf_slice-checks`` and ``dbf_slice-checks-routed``: the
-       top's own cells fill 58.6% of its free rows when placed and 69.6%
-       when routed.
+       top's own cells fill 61.1% of its free rows when routed (commit
+       e943e07).
    * - R2
      - A weight write whose request rose just before a core reset was
        refused on the control side but still crossed and was written, and
@@ -51,9 +51,19 @@ All named runs pass on the RTL. A cover marked "not yet covered" names the run t
        one tile's partial sum a cycle against its local sum.
      - medium
      - Every offset derives from the per-stage latency constants in the RTL
-       package, and the external latencies are fixed at RTL freeze.
-     - Not yet covered: a full bench suite run with one stage constant
-       changed.
+       package, and the external latencies are fixed at RTL freeze. A
+       register on the cascade between tiles is ``CASCADE_LATENCY``, and the
+       tile skew counts it. The feeder refuses at elaboration a tile skew
+       whose last tile would load its samples after the next vector has
+       replaced them.
+     - ``make bench-stage``: the whole suite on a copy of the package with
+       one constant changed, the bench given the edges of the new stage
+       table. ``PRODUCT_LATENCY`` 3, ``LANE_SUM_LATENCY`` 2 and
+       ``PIN_LATENCY`` 2 pass all twelve runs (latencies 7 and 15).
+       Known miss: ``PSUM_ADD_LATENCY`` 2 and ``CASCADE_LATENCY`` 1 (the
+       tile-boundary case of this finding) stop at elaboration, because
+       the feeder has one sample register; a second one for the later
+       tiles is not built.
    * - R5
      - The read address for pair 0 had to be registered at edge 0, the same
        edge at which the feeder first captures the subband and the bank.

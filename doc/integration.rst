@@ -25,7 +25,8 @@ View                            Contents
 ``dbf_slice_shift.sdc``         scan shift mode
 ==============================  ====================================================
 
-The tile's own views (``dbf_tile.gds``, ``dbf_tile.lef``, its netlist,
+The slice is 2711.04 by 1247.40 um, with its supply pins on TopMetal1; the
+tiles inside it are 621.84 by 449.82 um. The tile's own views (``dbf_tile.gds``, ``dbf_tile.lef``, its netlist,
 parasitics and timing views) come with them, because the slice's netlist and
 parasitics stop at the tile boundary. For timing across the hierarchy, read
 the slice netlist with the four tile netlists and each tile's parasitics at

@@ -290,6 +290,15 @@ aspect ratio would then fall to 1.2, so the aspect ratio is the tighter
 bound. The outline is recomputed from the first routed tile, recorded in
 runs/, and fixed at RTL freeze.
 
+The outline fixed at RTL freeze (runs 3 and 8 of the runs table): tiles of
+621.84 by 449.82 um (0.2797 mm2, 69.0% routed utilization) and a die of
+2711.04 by 1247.40 um (3.382 mm2). The tiles came out at less than half of
+the estimated cell count, so the die is 2.17:1 rather than about 1.5:1: the
+SRAM row fixes the width, and a die 1.81 mm tall would leave the top's cells
+at about 15% of its free core instead of 62%. The middle strip was made
+taller until the routed top reached its planned utilization (61.1%). The die
+area joins the sign-off configuration as a goal (at most 3,381,752 um2).
+
 Top utilization
 ~~~~~~~~~~~~~~~
 

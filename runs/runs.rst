@@ -69,3 +69,43 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - 322,519
+   * - 6
+     - not committed
+     - tile
+     - global route (119 rows)
+     - -0.063
+     - -1.690
+     - +0.242
+     - 0
+     - not run
+     - not routed
+   * - 7
+     - 7ddc1bb
+     - tile
+     - whole sign-off, three runs
+     - +0.096 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - 0
+     - 0
+     - 188,309
+   * - 8
+     - 7301a65..e943e07
+     - slice
+     - GDS (outline trials)
+     - +0.338
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 313,470
+   * - 9
+     - eecba04
+     - slice
+     - whole sign-off, two runs
+     - +0.352 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 0
+     - 0
+     - 313,470
