@@ -77,7 +77,7 @@ reset-query-bad:
 # Own checks shown to fail on a bad input
 .PHONY: bad-inputs
 bad-inputs: check-floorplan-bad reset-query-bad check-pipeline-bad check-equivalence-bad \
-	dbf_tile-scan-shift-bad dbf_slice-scan-shift-bad flat-timing-bad
+	dbf_tile-scan-shift-bad dbf_slice-scan-shift-bad flat-timing-bad bench-stage-bad
 
 # Everything that a landing must pass
 ci: model cases-check function-signoff bench-sim layout early routed-signoff dbf_tile-checks-routed dbf_slice-checks-routed \

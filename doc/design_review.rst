@@ -4,7 +4,7 @@ Peridotite-DBF design review
 The findings came from reading the plan against the requirements: R1 to R12
 from the first plan, and S1 to S3 from a second reading of the revised plan.
 Bench runs are runs of ``dbf_slice_tb`` selected by the ``+test`` plusarg.
-All named runs pass on the RTL, except the known miss named under R4.
+All named runs pass on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -53,17 +53,17 @@ All named runs pass on the RTL, except the known miss named under R4.
      - Every offset derives from the per-stage latency constants in the RTL
        package, and the external latencies are fixed at RTL freeze. A
        register on the cascade between tiles is ``CASCADE_LATENCY``, and the
-       tile skew counts it. The feeder refuses at elaboration a tile skew
-       whose last tile would load its samples after the next vector has
-       replaced them.
+       tile skew counts it. A tile that would load its samples after the
+       next vector may have replaced them takes a copy made at the last edge
+       before that (built only for such a schedule); the feeder refuses at
+       elaboration a skew that outlasts the copy too (``make
+       bench-stage-bad``).
      - ``make bench-stage``: the whole suite on a copy of the package with
        one constant changed, the bench given the edges of the new stage
        table. ``PRODUCT_LATENCY`` 3, ``LANE_SUM_LATENCY`` 2 and
-       ``PIN_LATENCY`` 2 pass all twelve runs (latencies 7 and 15).
-       Known miss: ``PSUM_ADD_LATENCY`` 2 and ``CASCADE_LATENCY`` 1 (the
-       tile-boundary case of this finding) stop at elaboration, because
-       the feeder has one sample register; a second one for the later
-       tiles is not built.
+       ``PIN_LATENCY`` 2 pass all twelve runs (latencies 7 and 15),
+       ``CASCADE_LATENCY`` 1, a register at each tile boundary, passes them
+       with latencies 10 and 17, and ``PSUM_ADD_LATENCY`` 2 with 11 and 18.
    * - R5
      - The read address for pair 0 had to be registered at edge 0, the same
        edge at which the feeder first captures the subband and the bank.

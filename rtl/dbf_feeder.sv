@@ -22,7 +22,7 @@ module dbf_feeder
   input  logic                    clear_overrun,
   output logic                    swap_taken,
   output logic [TILES-1:0]        sample_load,
-  output logic [VECTOR_BITS-1:0]  samples,
+  output logic [VECTOR_BITS-1:0]  tile_samples,
   output logic                    token_valid,
   output logic [GROUP_BITS-1:0]   token_group,
   output logic                    token_bank,
@@ -39,11 +39,11 @@ module dbf_feeder
 
   localparam int LOAD_DEPTH = WEIGHT_EDGE + (TILES - 1) * TILE_SKEW;
 
-  // The captured samples stand until the next vector is captured, GROUPS edges on, so the last tile must load
-  // them by then. A larger tile skew needs a second sample register for the later tiles, which this feeder
-  // does not have.
-  if (WEIGHT_EDGE + (TILES - 1) * TILE_SKEW > GROUPS) begin : g_bad_tile_skew
-    $error("the last tile loads its samples after the next vector has replaced them: tile skew too large");
+  // The captured samples stand until the next vector is captured, GROUPS edges on. A tile that loads later
+  // takes a copy made at the last edge before that; the copy stands another GROUPS edges.
+  localparam int LATE_LOAD = GROUPS - 1;
+  if (WEIGHT_EDGE - 1 + (TILES - 1) * TILE_SKEW > LATE_LOAD + GROUPS) begin : g_bad_tile_skew
+    $error("the last tile loads its samples after their late copy has been replaced: tile skew too large");
   end
   localparam int READ_COUNT_BITS = $clog2(BANK_READ_SPAN);
   localparam logic [GROUP_BITS-1:0] LAST_GROUP = GROUP_BITS'(GROUPS - 1);
@@ -60,6 +60,7 @@ module dbf_feeder
   logic dropped_clk;
   logic frames_clk;
   logic [LOAD_DEPTH-1:0] load_pipe;
+  logic [VECTOR_BITS-1:0] samples;
   logic [READ_COUNT_BITS-1:0] reads_left [2];
 
   assign reset_active = ~rst_n;
@@ -119,7 +120,24 @@ module dbf_feeder
   end
 
   for (genvar n = 0; n < TILES; n++) begin : g_load
-    assign sample_load[n] = load_pipe[WEIGHT_EDGE-1+n*TILE_SKEW];
+    localparam int LOAD = WEIGHT_EDGE - 1 + n * TILE_SKEW;
+    localparam int BITS = VECTOR_BITS / TILES;
+
+    assign sample_load[n] = load_pipe[LOAD];
+
+    if (LOAD <= LATE_LOAD) begin : g_direct
+      assign tile_samples[BITS*n +: BITS] = samples[BITS*n +: BITS];
+    end else begin : g_late
+      logic [BITS-1:0] late_samples;
+
+      always_ff @(posedge core_clk) begin
+        if (load_pipe[LATE_LOAD]) begin
+          late_samples <= samples[BITS*n +: BITS];
+        end
+      end
+
+      assign tile_samples[BITS*n +: BITS] = late_samples;
+    end
   end
 
   // Count the edges at which vectors in flight still read each bank

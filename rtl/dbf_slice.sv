@@ -178,7 +178,7 @@ module dbf_slice
     .clear_overrun (clear_overrun),
     .swap_taken    (swap_taken),
     .sample_load   (sample_load),
-    .samples       (samples),
+    .tile_samples  (samples),
     .token_valid   (token_valid),
     .token_group   (token_group),
     .token_bank    (token_bank),

@@ -22,6 +22,9 @@ module dbf_slice_tb;
   localparam int PSO_EDGE = 13;
 `endif
   localparam int LAST_AGE = PSO_EDGE + GROUPS - 1;
+  // Vectors in flight in the model: one every GROUPS edges at most, each held until LAST_AGE, and never
+  // fewer than three slots
+  localparam int SLOTS = ((LAST_AGE + GROUPS) / GROUPS > 3) ? (LAST_AGE + GROUPS) / GROUPS : 3;
   localparam int MAX_STATES = 128;
   localparam logic [31:0] ID_VALUE = 32'h4442_4601;
 
@@ -64,7 +67,7 @@ module dbf_slice_tb;
     logic [15:0] swap_frame;
     logic        overrun;
     logic        align_error;
-    slot_t [2:0] slots;
+    slot_t [SLOTS-1:0] slots;
     logic        open;
     logic        done;
     logic        err;
@@ -456,7 +459,7 @@ module dbf_slice_tb;
     end
 
     // Age the vectors in flight
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < SLOTS; s++) begin
       if (h.slots[s].used) begin
         if (h.slots[s].age == 5'(LAST_AGE)) h.slots[s] = '0;
         else h.slots[s].age = h.slots[s].age + 5'd1;
@@ -467,7 +470,7 @@ module dbf_slice_tb;
     // Check the upstream alignment
     due = 0;
     group = 0;
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < SLOTS; s++) begin
       if (h.slots[s].used && !h.slots[s].first && h.slots[s].age >= 5'(PSI_EDGE) &&
           h.slots[s].age < 5'(PSI_EDGE + GROUPS)) begin
         due = 1;
@@ -502,10 +505,10 @@ module dbf_slice_tb;
         h.spaced = 1;
         h.since = 0;
         free = -1;
-        for (int s = 2; s >= 0; s--) begin
+        for (int s = SLOTS - 1; s >= 0; s--) begin
           if (!h.slots[s].used) free = s;
         end
-        if (free < 0) fail("model: more than three vectors in flight");
+        if (free < 0) fail($sformatf("model: more than %0d vectors in flight", SLOTS));
         h.slots[free].used = 1;
         h.slots[free].arrival = 6'(e_arrival);
         h.slots[free].age = 0;
@@ -591,7 +594,7 @@ module dbf_slice_tb;
     beam = 0;
     data = 0;
     mask = '1;
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < SLOTS; s++) begin
       if (h.slots[s].used && h.slots[s].age >= 5'(PSO_EDGE)) begin
         group = int'(h.slots[s].age) - PSO_EDGE;
         id = int'(h.slots[s].arrival);
@@ -873,7 +876,7 @@ module dbf_slice_tb;
       end
       default: begin
         shift = (psi_mode == PSI_EARLY) ? 1 : (psi_mode == PSI_LATE) ? -1 : 0;
-        for (int k = 0; k < 3; k++) begin
+        for (int k = 0; k < SLOTS; k++) begin
           s = states[0].slots[k];
           group = int'(s.age) + 1 - PSI_EDGE + shift;
           if (s.used && group >= 0 && group < GROUPS) begin

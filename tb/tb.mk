@@ -148,3 +148,13 @@ bench-stage: $(BENCH_OUT)/files.f $(BENCH_OUT)/runs.txt
 .PHONY: bench-stage-runs
 bench-stage-runs:
 	$(call bench_runs,stage,$(STAGE_RUN_OUT)/obj/$(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD_NS),$(STAGE_RUN_OUT))
+
+# The feeder must refuse, at elaboration, a tile skew that outlasts its late sample copy
+.PHONY: bench-stage-bad
+bench-stage-bad: $(BENCH_OUT)/files.f $(BENCH_OUT)/runs.txt
+	@mkdir -p $(BENCH_OUT)/stage-bad
+	@if $(MAKE) --no-print-directory bench-stage STAGE_OUT=$(BENCH_OUT)/stage-bad STAGE_VARIANTS=CASCADE_LATENCY=5:7:28 \
+		> $(BENCH_OUT)/stage-bad/make.log 2>&1; then echo "bench-stage-bad: a tile skew of 6 was built and run"; exit 1; fi
+	@grep -q 'tile skew too large' $(BENCH_OUT)/stage-bad/CASCADE_LATENCY/build.log || \
+		{ echo "bench-stage-bad: the build failed for another reason, see $(BENCH_OUT)/stage-bad"; exit 1; }
+	@echo "bench-stage-bad: a tile skew of 6 stopped at elaboration, as expected"
