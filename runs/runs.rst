@@ -109,3 +109,13 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - 313,470
+   * - 10
+     - abb291a..a90ffcd
+     - tile and slice
+     - whole sign-off after the late sample copy
+     - +0.096 tile, +0.352 slice (sign-off)
+     - 0
+     - +0.074 tile, +0.060 slice (sign-off)
+     - 0
+     - 0
+     - 188,309 and 313,470
