@@ -40,7 +40,7 @@ module dbf_ctrl_core
   output logic [ELEMENT_BITS-1:0]      port_element,
   output logic [ADDR_BITS-1:0]         port_addr,
   output logic [WEIGHT_WORD_BITS-1:0]  port_wdata,
-  input  logic [ELEMENTS*WEIGHT_WORD_BITS-1:0] port_rdata
+  input  logic [WEIGHT_WORD_BITS-1:0]  port_rdata
 );
 
   typedef enum logic [3:0] {
@@ -50,6 +50,7 @@ module dbf_ctrl_core
     READ_ISSUE,
     READ_LATCH,
     READ_CAPTURE,
+    READ_CHAIN,
     READ_SELECT,
     RESPOND,
     DONE
@@ -70,6 +71,7 @@ module dbf_ctrl_core
   logic        shadow_busy;
   logic        write_issue;
   logic [31:0] register_value;
+  logic [$clog2(PORT_CHAIN_DEPTH+1)-1:0] chain_wait;
 
   // Tell the control side whether the core is out of reset, with the same delay as the core's own reset synchronizer
   dbf_sync u_running_sync (
@@ -161,7 +163,12 @@ module dbf_ctrl_core
           state <= READ_CAPTURE;
         end
         READ_CAPTURE: begin
-          state <= READ_SELECT;
+          state <= READ_CHAIN;
+        end
+        READ_CHAIN: begin
+          if (chain_wait == 1) begin
+            state <= READ_SELECT;
+          end
         end
         READ_SELECT: begin
           state <= RESPOND;
@@ -183,6 +190,16 @@ module dbf_ctrl_core
     end
   end
 
+  // Wait while the word passes along the pair channels' chain, as long as from the farthest pair: it stands in
+  // that pair's register after the capture cycle and moves one pair a cycle
+  always_ff @(posedge core_clk) begin
+    if (state == READ_CAPTURE) begin
+      chain_wait <= ($clog2(PORT_CHAIN_DEPTH+1))'(PORT_CHAIN_DEPTH - 1);
+    end else if (state == READ_CHAIN) begin
+      chain_wait <= chain_wait - 1'b1;
+    end
+  end
+
   // Load the response before raising the ack
   always_ff @(posedge core_clk) begin
     if (state == DECODE && (refused || !weight_access)) begin
@@ -193,7 +210,7 @@ module dbf_ctrl_core
       response_rdata <= '0;
     end else if (state == READ_SELECT) begin
       response_err <= 1'b0;
-      response_rdata <= port_rdata[WEIGHT_WORD_BITS*port_element +: WEIGHT_WORD_BITS];
+      response_rdata <= port_rdata;
     end
   end
 

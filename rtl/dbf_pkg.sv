@@ -54,6 +54,9 @@ package dbf_pkg;
   localparam int VECTOR_LATENCY = PSO_EDGE + 1;
   localparam int PSUM_LATENCY = VECTOR_LATENCY - PSI_EDGE;
 
+  // Port B read words reach the control block through one register in each pair channel
+  localparam int PORT_CHAIN_DEPTH = ELEMENTS / 2;
+
   // Cycles after the accepting edge in which a vector still reads its bank
   localparam int BANK_READ_SPAN = ADDR_EDGE + SRAM_LATENCY + (TILES - 1) * TILE_SKEW + GROUPS;
 

@@ -113,7 +113,7 @@ module dbf_slice
   logic [3:0]                          port_element;
   logic [7:0]                          port_addr;
   logic [WEIGHT_WORD_BITS-1:0]         port_wdata;
-  logic [ELEMENTS*WEIGHT_WORD_BITS-1:0] port_rdata;
+  logic [WEIGHT_WORD_BITS-1:0]         port_chain [CHANNELS+1];
 
   dbf_ctrl_core u_ctrl_core (
     .core_clk         (core_clk),
@@ -149,7 +149,7 @@ module dbf_slice
     .port_element     (port_element),
     .port_addr        (port_addr),
     .port_wdata       (port_wdata),
-    .port_rdata       (port_rdata)
+    .port_rdata       (port_chain[0])
   );
 
   // Sample feeder
@@ -212,6 +212,10 @@ module dbf_slice
     .data_out(feed_read)
   );
 
+  // Port B read words pass from pair channel to pair channel, from the last to the first, and the first hands
+  // them to the control block
+  assign port_chain[CHANNELS] = '0;
+
   for (genvar p = 0; p < CHANNELS; p++) begin : g_channel
     if (p < 2) begin : g_first_tile
       assign channel_read_in[p] = feed_read;
@@ -246,8 +250,9 @@ module dbf_slice
       .port_write   (port_write),
       .port_element (port_element),
       .port_addr    (port_addr),
-      .port_wdata   (port_wdata),
-      .port_rdata   (port_rdata[CHANNEL_BITS*p +: CHANNEL_BITS])
+      .port_wdata    (port_wdata),
+      .port_chain_in (port_chain[p+1]),
+      .port_chain_out(port_chain[p])
     );
   end
 

@@ -25,7 +25,8 @@ module dbf_weight_channel
   input  logic [ELEMENT_BITS-1:0] port_element,
   input  logic [ADDR_BITS-1:0]    port_addr,
   input  logic [WEIGHT_WORD_BITS-1:0] port_wdata,
-  output logic [PAIR_BITS-1:0]    port_rdata
+  input  logic [WEIGHT_WORD_BITS-1:0] port_chain_in,
+  output logic [WEIGHT_WORD_BITS-1:0] port_chain_out
 );
 
   localparam int HALF_BITS = WEIGHT_WORD_BITS / 2;
@@ -50,8 +51,9 @@ module dbf_weight_channel
   logic [WEIGHT_WORD_BITS-1:0] port_wdata_q;
   logic                        port_clk;
   logic                        port_read_done;
-  logic                        capture_clk;
   logic [WEIGHT_WORD_BITS-1:0] port_word [2];
+  logic                        port_selected;
+  logic                        port_side;
 
   // Register the read address
   always_ff @(posedge core_clk) begin
@@ -164,16 +166,22 @@ module dbf_weight_channel
     port_wdata_q <= port_wdata;
   end
 
-  // Capture port B read data straight from the pins in the cycle after the read
-  dbf_clock_gate u_capture_gate (
-    .clk        (core_clk),
-    .enable     (port_read_done),
-    .test_enable(scan_en),
-    .gated_clk  (capture_clk)
-  );
+  // Pass port B read words along the chain of pair channels to the control block, one register a channel. The
+  // pair that the last request named captures its SRAM's word in the cycle after the read and holds it, and
+  // every other pair passes on the word of the pair before it. The selection holds until the next request.
+  always_ff @(posedge core_clk) begin
+    if (port_request) begin
+      port_selected <= port_hit;
+      port_side <= port_element[0];
+    end
+  end
 
-  always_ff @(posedge capture_clk) begin
-    port_rdata <= {port_word[1], port_word[0]};
+  always_ff @(posedge core_clk) begin
+    if (port_read_done) begin
+      port_chain_out <= port_word[port_side];
+    end else if (!port_selected) begin
+      port_chain_out <= port_chain_in;
+    end
   end
 
   // SRAMs of elements 2p (west) and 2p+1 (east)

@@ -2246,6 +2246,16 @@ module dbf_slice_tb;
     ctl_read_ok(addr, rdata);
     check(rdata == first_word, "weight read does not return the shadow bank");
 
+    // Read every SRAM of the other bank too, so that each pair channel's read word passes the whole chain from
+    // both banks
+    say("weight read-back across all elements of the other bank");
+    ctl_refusals = 0;
+    for (int element = 0; element < 16; element++) begin
+      foreach (readback_pairs[i]) ctl_push(0, weight_addr(element, 0, readback_pairs[(i + element) % 4]), 0);
+    end
+    ctl_wait_done();
+    check(ctl_refusals == 0, "weight read refused");
+
     say("counters and frames");
     core_step();
     plan_vector(cyc + 3, 0, 4'd0, PATTERN_RANDOM);
