@@ -190,11 +190,10 @@ module dbf_ctrl_core
     end
   end
 
-  // Wait while the word passes along the pair channels' chain, as long as from the farthest pair: it stands in
-  // that pair's register after the capture cycle and moves one pair a cycle
+  // Wait while the word passes along the pair channels' chain, one pair a cycle, as long as from the farthest
   always_ff @(posedge core_clk) begin
     if (state == READ_CAPTURE) begin
-      chain_wait <= ($clog2(PORT_CHAIN_DEPTH+1))'(PORT_CHAIN_DEPTH - 1);
+      chain_wait <= ($clog2(PORT_CHAIN_DEPTH+1))'(PORT_CHAIN_DEPTH);
     end else if (state == READ_CHAIN) begin
       chain_wait <= chain_wait - 1'b1;
     end

@@ -51,6 +51,8 @@ module dbf_weight_channel
   logic [WEIGHT_WORD_BITS-1:0] port_wdata_q;
   logic                        port_clk;
   logic                        port_read_done;
+  logic                        capture_clk;
+  logic [PAIR_BITS-1:0]        port_rdata;
   logic [WEIGHT_WORD_BITS-1:0] port_word [2];
   logic                        port_selected;
   logic                        port_side;
@@ -166,9 +168,22 @@ module dbf_weight_channel
     port_wdata_q <= port_wdata;
   end
 
+  // Capture port B read data straight from the pins in the cycle after the read
+  dbf_clock_gate u_capture_gate (
+    .clk        (core_clk),
+    .enable     (port_read_done),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    port_rdata <= {port_word[1], port_word[0]};
+  end
+
   // Pass port B read words along the chain of pair channels to the control block, one register a channel. The
-  // pair that the last request named captures its SRAM's word in the cycle after the read and holds it, and
-  // every other pair passes on the word of the pair before it. The selection holds until the next request.
+  // pair that the last request named puts its SRAM's word on the chain, and every other pair passes on the
+  // word of the pair before it. The selection holds until the next request, so the chain settles one cycle a
+  // channel.
   always_ff @(posedge core_clk) begin
     if (port_request) begin
       port_selected <= port_hit;
@@ -177,9 +192,9 @@ module dbf_weight_channel
   end
 
   always_ff @(posedge core_clk) begin
-    if (port_read_done) begin
-      port_chain_out <= port_word[port_side];
-    end else if (!port_selected) begin
+    if (port_selected) begin
+      port_chain_out <= port_rdata[WEIGHT_WORD_BITS*port_side +: WEIGHT_WORD_BITS];
+    end else begin
       port_chain_out <= port_chain_in;
     end
   end
