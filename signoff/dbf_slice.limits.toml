@@ -3,8 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size of the top's own logic: twice the estimate of 20,000 cells
-cells = 40000
+# Planned size of the top's own logic: twice the 4,309 cells of the first synthesis, which replaced the estimate of 20,000
+cells = 8600
 
 [limits]
 # Share of the 3% static drop left to the top
@@ -87,3 +87,8 @@ max = 11
 [[goal]]
 figure = "bench_vector_latency_cycles"
 max = 18
+
+# Outline: 16 SRAMs, four tiles at 68% and the top's own cells at 62%, within the 6 mm2 budget
+[[goal]]
+figure = "die_area_um2"
+max = 3450000

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size: twice the estimate of 24,000 cells
-cells = 48000
+# Planned size: twice the 11,512 cells of the first synthesis, which replaced the estimate of 24,000
+cells = 23000
 
 [limits]
 # Share of the 3% static drop left inside a tile
@@ -25,3 +25,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# Outline at 68% utilization of the routed tile's cells (about 193,000 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 290000
