@@ -31,7 +31,7 @@ set_input_delay {*}$outside -min 0.0 [get_ports weight_data*]
 set_input_delay {*}$outside -max $sample_delay [get_ports {sample_load sample_data*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {sample_load sample_data*}]
 
-# Partial sums in: the previous tile's output register, 0.9 ns inside it and 0.3 ns across the 30 um channel
+# Partial sums in: the previous tile's output register, 1.1 ns inside it and 0.1 ns across the 20 um channel
 set_input_delay {*}$outside -max $psum_in_delay [get_ports psum_in_*]
 set_input_delay {*}$outside -min 0.0 [get_ports psum_in_*]
 

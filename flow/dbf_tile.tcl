@@ -1,16 +1,17 @@
 # Tile layout settings
 
 # Floorplan
-# The tile sits under two SRAM pairs and leaves a channel to its neighbour (617.88 um with the planned channels)
+# The tile stands in the slice's tile column, with its width from the plan and its height from its area
 source flow/plan.tcl
 set die_width $tile_width
 set core_margin_x 2.40
 set core_margin_y 3.78
 set site_name CoreSite
 
-# The height follows from the area. Scan flops (49 to 64 um2 each), the clock tree and repair add 15 to 20%
-# to the synthesis area, taken here as 17.5%, and that routed area must fill 68% of the core.
-set area_growth 1.175
+# The height follows from the area, in whole rows. Scan flops (49 to 64 um2 each), the clock tree and repair
+# add about 20% to the synthesis area (187,988 um2 routed from 157,192 on the first tile 860 um wide), and
+# that routed area must fill 68% of the core.
+set area_growth 1.196
 set target_utilization 0.68
 
 # Tracks on the cells' grid, Metal1 to Metal5; nothing routes above Metal5
@@ -21,18 +22,24 @@ set signal_layers Metal2-Metal5
 set top_layer Metal5
 
 # Pins
-# Slot e of weight_data (bits 32e+31:32e) comes from SRAM 4n+e. Pair channel 0 carries elements 0 and 1,
-# pair channel 1 elements 2 and 3. The tile starts half a tile channel east of its first pair.
-set first_centre [expr {$sram_width + $sram_channel / 2.0 - $tile_channel / 2.0}]
-set channel_centres [list $first_centre [expr {$first_centre + $pair_pitch}]]
-set north_layer Metal4
-set south_layer Metal4
-set side_layer Metal3
+# West edge: the four weight slots on Metal5, each in a gap between the Metal5 straps at the height where the
+# top's bus for it arrives over the SRAMs, and the samples and the clock, reset and test group on Metal3 in
+# the middle. Slot e of weight_data (bits 32e+31:32e) comes from SRAM 4n+e. The straps alternate VDD and VSS
+# every half pitch, and the gaps between them are counted from the south.
+set weight_layer Metal5
+set weight_gaps {0 2 7 9}
 set weight_pin_tracks 1
+set sample_layer Metal3
 set sample_pin_tracks 2
-set control_pin_tracks 4
+set control_layer Metal3
+set control_pin_tracks 2
+
+# South and north edges: the cascade on Metal4, each output straight above its input, east of the middle so
+# that the return from the last tile to the east channel stays short
+set psum_layer Metal4
 set psum_pin_tracks 2
-set pin_sides {north {weight_data* core_clk rst_n scan_en test_mode scan_in* scan_out*} south {sample_load sample_data*} west {psum_in_*} east {psum_out_*}}
+set psum_centre 0.70
+set pin_sides {west {weight_data* sample_load sample_data* core_clk rst_n scan_en test_mode scan_in* scan_out*} south {psum_in_*} north {psum_out_*}}
 
 # Scan: every flip-flop becomes its scan twin, and the chains are stitched after global placement
 set scan_twins {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
@@ -40,7 +47,8 @@ set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set scan_chains 4
 set scan_band 20.0
 
-# Power grid: Metal1 rails, Metal4 pairs clear of the pin groups, Metal5 straps as the supply pins
+# Power grid: Metal1 rails, Metal4 pairs clear of the cascade pins, Metal5 straps as the supply pins. The
+# Metal5 straps run east to west, VDD and VSS in turn every 30 um, and leave gaps of 28 um for the weight pins.
 set rail_width 0.44
 set metal4_width 2.0
 set metal4_spacing 2.0
@@ -89,7 +97,7 @@ set views_sdc constraints/dbf_tile_views.sdc
 
 # Checks: placed utilization band, and the pipeline stages of the multiply-add path by register name
 set placed_utilization {0.58 0.72}
-set routed_utilization {0.64 0.72}
+set routed_utilization {0.675 0.685}
 set stage_spread_limit 2.0
 set register_fanout_limit 12
 set pipeline_registers {operands {samples* weights*} partial {*.real_by_real* *.imag_by_imag* *.real_by_imag* *.imag_by_real*} product {*.product_i* *.product_q*} lane_sum {*.lane_sum_i* *.lane_sum_q*} psum_out {*.data_pipe*}}

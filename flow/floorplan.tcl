@@ -26,7 +26,7 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_width [expr {floor(($die_width - 2 * $core_margin_x) / $site_width) * $site_width}]
-set rows [expr {int(ceil($cell_area * $area_growth / $target_utilization / $core_width / $row_height))}]
+set rows [expr {int(round($cell_area * $area_growth / $target_utilization / $core_width / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
@@ -60,34 +60,35 @@ proc place_pin_row {names edge layer centre tracks} {
     }
 }
 
-# North: weight slots under their pair channels
+# West: each weight slot in its gap between the Metal5 straps
+proc strap_gap_centre {gap} {
+    expr {$::core_margin_y + $::metal5_offset + $::metal5_width / 2.0 + ($gap + 0.5) * $::metal5_pitch / 2.0}
+}
 set weight_bits [bus_ports weight_data*]
-set group [expr {[llength $weight_bits] / [llength $channel_centres]}]
+set group [expr {[llength $weight_bits] / [llength $weight_gaps]}]
 set start 0
-foreach centre $channel_centres {
-    place_pin_row [lrange $weight_bits $start [expr {$start + $group - 1}]] north $north_layer $centre $weight_pin_tracks
+foreach gap $weight_gaps {
+    place_pin_row [lrange $weight_bits $start [expr {$start + $group - 1}]] west $weight_layer [strap_gap_centre $gap] \
+        $weight_pin_tracks
     incr start $group
 }
 
-# North: clock, reset and test in the middle, the clock at the centre
+# West: the samples in the middle, between the weight slots, the load first, then the clock, reset and test
+# group below them
+set samples [concat sample_load [bus_ports sample_data*]]
+set sample_centre [expr {$die_height / 2}]
+place_pin_row $samples west $sample_layer $sample_centre $sample_pin_tracks
 set control [concat [bus_ports scan_in*] scan_en test_mode core_clk rst_n [bus_ports scan_out*]]
-place_pin_row $control north $north_layer [expr {$die_width / 2}] $control_pin_tracks
+set sample_span [expr {[llength $samples] * $sample_pin_tracks * $track_pitch_y}]
+set control_span [expr {[llength $control] * $control_pin_tracks * $track_pitch_y}]
+place_pin_row $control west $control_layer [expr {$sample_centre - ($sample_span + $control_span) / 2 - 2.0}] \
+    $control_pin_tracks
 
-# South: each half of the samples under the elements that read it, the load between them
-set sample_bits [bus_ports sample_data*]
-set group [expr {[llength $sample_bits] / [llength $channel_centres]}]
-set start 0
-foreach centre $channel_centres {
-    place_pin_row [lrange $sample_bits $start [expr {$start + $group - 1}]] south $south_layer $centre $sample_pin_tracks
-    incr start $group
-}
-place_pin_row sample_load south $south_layer [expr {$die_width / 2}] 1
-
-# West and east: the cascade in bit order at the same heights, so that neighbouring tiles join straight across
+# South and north: the cascade in bit order, each output above its input
 set psum_in [concat [bus_ports psum_in_valid*] [bus_ports psum_in_beam*] [bus_ports psum_in_data*]]
 set psum_out [concat [bus_ports psum_out_valid*] [bus_ports psum_out_beam*] [bus_ports psum_out_data*]]
-place_pin_row $psum_in west $side_layer [expr {$die_height / 2}] $psum_pin_tracks
-place_pin_row $psum_out east $side_layer [expr {$die_height / 2}] $psum_pin_tracks
+place_pin_row $psum_in south $psum_layer [expr {$psum_centre * $die_width}] $psum_pin_tracks
+place_pin_row $psum_out north $psum_layer [expr {$psum_centre * $die_width}] $psum_pin_tracks
 
 # Stop on any port left without a pin
 set unplaced {}

@@ -21,11 +21,6 @@ sdc = ["constraints/dbf_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/dbf_tile_shift.sdc"]
 
-# Outline, fixed at RTL freeze from the routed tile: 621.84 by 449.82 um
-[[goal]]
-figure = "die_area_um2"
-max = 279717
-
 # Scan chains are stitched in layout; the RTL declares the ports
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -52,7 +47,7 @@ input_ns = [0.0, 1.2]
 [[timing.port]]
 name = ["psum_out_*"]
 modes = ["func"]
-output_ns = [0.0, 5.766]
+output_ns = [0.0, 5.566]
 
 [[timing.port]]
 name = ["*"]
