@@ -18,3 +18,7 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {core_rst_n ctrl_rst_n}]
 # operations. Sign-off holds them constant in func mode and times them at the shift clock in shift mode.
 set_multicycle_path -setup 6 -from [get_ports {scan_en test_mode}]
 set_multicycle_path -hold 5 -from [get_ports {scan_en test_mode}]
+
+# Give the same six core periods to scan_en and test_mode where they reach the control clock's registers
+# through the crossing limit, which counts the core clock's whole insertion delay against them
+set_max_delay -ignore_clock_latency [expr {6 * $core_period}] -from [get_ports {scan_en test_mode}] -to [get_clocks ctrl_clk]

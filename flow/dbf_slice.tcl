@@ -18,34 +18,33 @@ set macro_libs [dict create \
     fast [list $tile_views/dbf_tile_fast.lib $sram_views/lib/${sram_master}_fast_1p32V_m55C.lib]]
 
 # Floorplan
-# The SRAM row sets the width. Beside tile 0 the west column holds the upstream partial-sum register and its
-# 102 wires up from the pins, and beside SRAM 0 the control block. Beside tile 3 the east column holds the
-# rounding stage and the output register, with 102 wires down to the pins.
+# The SRAMs stand in a block at the west side, two rows of four facing pairs, and the tiles in a column at
+# the east side, tile 0 at the south. A channel west of the column carries the sample buses up from the
+# feeder, and one east of it the partial sums back from the strip above tile 3. A strip along the south edge
+# holds the feeder, the psi register, the rounding stage, the pso register and the control block. Widths
+# are on the 0.48 um tracks and heights in whole rows.
 set core_margin_x 4.80
 set core_margin_y 3.78
-set west_column 48.0
-set east_column 48.0
+set west_margin 2.88
+set west_channel 90.0
+set east_channel 40.32
+set north_strip 25.0
+set south_strip_rows 18
 
-# Strip heights in rows. The south strip is sized from the cell area that placement puts there (32,000 um2
-# with these settings) at the target utilization, with two more rows for the keep-out below the tiles. The
-# middle strip carries the clock trunk and the port B bus, and its height brings the whole top to its planned
-# utilization: with 15 rows, four of them keep-outs, the free core is 513,275 um2, which the routed top's
-# cells fill to 61.1% (run 8 of the runs table; 10 rows gave 69.6%).
-set target_utilization 0.62
-set south_strip_area 32000
-set middle_strip_rows 15
+# The lower row of pairs feeds tiles 0 and 1, the upper row tiles 2 and 3. The upper row runs east to west,
+# so that pair p+1 always stands next to pair p and the port B read chain and the address chain take short
+# hops.
+set pair_columns {0 1 2 3 3 2 1 0}
 
 # Reset synchronizers, each with a bypass multiplexer cell that layout keeps whole
 set reset_bypass_count 3
 
-# Tiles sit on the routing grid, so that their pins lie on the slice's tracks
-set tile_offset 14.88
-
-# Keep-outs: rows are cut this far around every macro. Across, that clears the SRAMs' NWell (0.225 um beyond
-# the pin edge) by the NWell spacing of 1.8 um. Above and below, two rows stay free along the tiles' pin
-# edges and the SRAMs' ends, where the weight wires turn from the channel mouths into the tiles.
+# Keep-outs: rows are cut this far around every macro, which clears the SRAMs' NWell (0.225 um beyond the pin
+# edge) by the NWell spacing of 1.8 um. Above and below, that leaves one row free along the tiles' cascade edges
+# and the SRAMs' ends.
 set macro_halo_x 2.40
-set macro_halo_y 5.00
+set macro_halo_y 2.00
+set cascade_margin 10.0
 
 # Tracks on the cells' grid, Metal1 to Metal5
 set track_pitch_x 0.48
@@ -59,11 +58,13 @@ set signal_layers Metal2-TopMetal1
 set top_layer TopMetal1
 
 # Pins
+# South edge, west to east: upstream partial sums, the vector centred below the west channel, partial sums
+# out. West edge: clock, reset, control and test, packed from the south end at one track a pin.
 set south_layer Metal4
 set west_layer Metal3
 set psum_pin_tracks 2
 set sample_pin_tracks 2
-set west_pin_tracks 4
+set west_pin_tracks 1
 set pin_sides {south {psi_* smp_* pso_*} west {core_clk core_rst_n ctrl_clk ctrl_rst_n ctl_* scan_en test_mode scan_in* scan_out*}}
 set south_order {psi_* smp_* pso_*}
 
@@ -78,11 +79,12 @@ set tile_scan_gate sg13g2_and2_1
 set synchronizer_first_stages {*sync.first_stage*}
 
 # Power grid
-# TopMetal1 straps cross the tiles' Metal5 straps and the SRAMs' Metal4 stripes. Each pair pitch holds five
-# VDD and VSS sets, placed from the pair's west edge: over the west SRAM's array supply (VDDARRAY!), over its
-# periphery supply (VDD!, within 47 um of the pin edge), in the channel, over the east SRAM's periphery and
-# over its array. The columns beside the SRAM row get one set each.
-# The set in the channel is narrower, because its via stacks down to the rails close vertical tracks there.
+# TopMetal1 straps run north to south over the whole core and cross the SRAMs' Metal4 stripes and the tiles'
+# Metal5 straps. Each pair pitch of the SRAM block holds five VDD and VSS sets, placed from the pair's west
+# edge: over the west SRAM's array supply (VDDARRAY!), over its periphery supply (VDD!, within 47 um of the pin
+# edge), in the channel, over the east SRAM's periphery and over its array. The rows of pairs line up, so each
+# set serves both rows. The set in the channel is narrower, because its via stacks down to the rails close
+# vertical tracks there. The tile column gets evenly spaced sets, and each side channel one set.
 set rail_width 0.44
 set strap_width 5.0
 set strap_spacing 4.0
@@ -90,7 +92,7 @@ set strap_offsets {25.0 100.0 200.0 275.0}
 set channel_strap_width 1.64
 set channel_strap_spacing 1.64
 set channel_strap_offset 159.51
-set column_strap_offset 10.0
+set tile_strap_sets 8
 
 # Placement: input ports that meet a gate get a buffer of this kind. The test controls are left without one,
 # because every mode holds them constant and test_mode reaches the control clock's registers with little
@@ -109,6 +111,13 @@ set cts_cluster_diameter 60.0
 set cts_max_skew 0.15
 set cts_max_slew 0.2
 set cts_setup_margin 0.10
+
+# The tree runs about 3.8 mm from the clock pin at the south-west corner to the far corner of the tile column.
+# Built from every buffer size it took 20 levels and 3.3 ns of insertion delay, and the 5% derates on that
+# cost the port registers 0.35 ns of their input window. Buffers of four times the least drive and up keep it
+# to 11 levels and under 2 ns.
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_clock_pins {A_CLK B_CLK}
 
 # SRAM clocks come off the register tree through a buffer of their own, this far ahead of the registers that
@@ -143,13 +152,13 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Views for the chip: Liberty from a constraint file without drivers
 set views_sdc constraints/dbf_slice_views.sdc
 
-# Checks: the top's cells over the rows that the macros and keep-outs leave free, and the SRAM row's top
-# within the core margin and a row of the north edge
-set sram_north_gap 8.0
+# Checks: the top's cells over the rows that the macros and keep-outs leave free, the outline's aspect, and
+# the floorplan's channels and strips against the settings above
+set aspect_ratio {1.45 1.55}
 set scan_chain_spread 2
 set core_clock core_clk
 set control_clock ctrl_clk
 set placed_utilization {0.50 0.70}
-set routed_utilization {0.50 0.75}
+set routed_utilization {0.61 0.63}
 set register_fanout_limit 12
 set pipeline_registers {samples {u_feeder.samples*} weights {*pin_word*} psum_in {u_psum_input.psi_data_q*} psum_out {u_psum_output.*}}

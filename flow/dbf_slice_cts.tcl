@@ -28,7 +28,7 @@ puts "flow: [llength [concat {*}[dict values $sram_clocks]]] SRAM clock pins hel
 # Build the tree through the clock gates; the tiles' clock pins are reached early by the insertion delay of
 # their timing views
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr none
+    -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr none -root_buf $cts_root_buffer -buf_list $cts_buffers
 report_cts -out_file $build/5_1_cts_tree.rpt
 
 # Follow a pin of the clock tree back through buffers to its clock port; empty behind a clock gate

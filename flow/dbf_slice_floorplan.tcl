@@ -27,7 +27,7 @@ if {[llength $bypass_cells] != $reset_bypass_count} {
 set_dont_touch $bypass_cells
 puts "flow: [llength $bypass_cells] reset bypass cells kept from repair"
 
-# Find the macros by their masters, SRAMs by channel and side, tiles by their number
+# Find the macros by their masters, SRAMs by pair and side, tiles by their number
 set srams {}
 set tiles {}
 foreach inst [$block getInsts] {
@@ -47,8 +47,8 @@ foreach inst [$block getInsts] {
 }
 set pairs [dict size $srams]
 puts "flow: $pairs SRAM pairs and [dict size $tiles] tiles found"
-if {$pairs != 2 * [dict size $tiles]} {
-    error "flow: each tile needs two SRAM pairs above it"
+if {$pairs != 2 * [dict size $tiles] || $pairs != [llength $pair_columns]} {
+    error "flow: each tile needs two SRAM pairs, and each pair a column"
 }
 
 # Rows and sites
@@ -67,28 +67,31 @@ if {abs($tile_real_width - $tile_width) > 0.01} {
     puts "flow: the tile's view is [format %.2f $tile_real_width] um wide, the plan [format %.2f $tile_width] um"
 }
 
-# Width: the columns beside the SRAM row, on whole sites
+# Width: the SRAM block, the west channel, the tile column and the east channel, on the tracks
+proc on_track {value} {
+    expr {ceil($value / $::track_pitch_x - 1e-6) * $::track_pitch_x}
+}
 set core_x0 $core_margin_x
-set row_x0 [expr {$core_x0 + $west_column}]
-set row_width [expr {$pairs * $pair_pitch - $sram_gap}]
-set core_width [expr {ceil(($west_column + $row_width + $east_column) / $site_width - 1e-6) * $site_width}]
-set core_x1 [expr {$core_x0 + $core_width}]
+set block_x0 [expr {$core_x0 + $west_margin}]
+set block_width [expr {$pairs_per_row * $pair_pitch - $sram_gap}]
+set tile_x [on_track [expr {$block_x0 + $block_width + $west_channel}]]
+set core_x1 [on_track [expr {$tile_x + $tile_real_width + $east_channel}]]
 set die_width [expr {$core_x1 + $core_margin_x}]
 
-# Height: the south strip from its cell area, then the tiles, the middle strip and the SRAMs
-set keep_out_rows [expr {int(ceil($macro_halo_y / $row_height))}]
-set south_rows [expr {int(ceil($south_strip_area / $target_utilization / $core_width / $row_height)) + $keep_out_rows}]
+# Height: the south strip, then the taller of the SRAM block and the tile column with the strip above it
 set core_y0 $core_margin_y
-set tile_y [expr {$core_y0 + $south_rows * $row_height}]
-set sram_y [expr {$tile_y + $tile_height + $middle_strip_rows * $row_height}]
-set rows [expr {int(ceil(($sram_y + $sram_height - $core_y0) / $row_height - 1e-6))}]
+set block_y0 [expr {$core_y0 + $south_strip_rows * $row_height}]
+set block_height [expr {2 * $sram_height + $sram_gap}]
+set tile_pitch_y [expr {$tile_height + $tile_channel}]
+set column_height [expr {[dict size $tiles] * $tile_pitch_y - $tile_channel + $north_strip}]
+set rows [expr {int(ceil(($block_y0 - $core_y0 + max($block_height, $column_height)) / $row_height - 1e-6))}]
 set core_y1 [expr {$core_y0 + $rows * $row_height}]
 set die_height [expr {$core_y1 + $core_margin_y}]
-puts [format "flow: south strip %d rows (%.2f um), middle strip %d rows" $south_rows [expr {$south_rows * $row_height}] \
-    $middle_strip_rows]
+puts [format "flow: SRAM block %.2f x %.2f um, tile column %.2f x %.2f um, south strip %d rows" \
+    $block_width $block_height $tile_real_width $column_height $south_strip_rows]
 puts [format "flow: die %.2f x %.2f um (%.3f mm2, aspect %.2f), core %.2f x %.2f um" \
     $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}] \
-    $core_width [expr {$core_y1 - $core_y0}]]
+    [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
     -site $site_name
@@ -101,18 +104,19 @@ set top_track_offset [expr {$top_track_pitch / 2}]
 make_tracks TopMetal1 -x_offset $top_track_offset -x_pitch $top_track_pitch -y_offset $top_track_offset -y_pitch $top_track_pitch
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# SRAM row along the north edge: pair p holds SRAM 2p turned R90 (pins east) and SRAM 2p+1 turned R270
-# (pins west), so that both pin edges face the pair's channel
+# SRAM block: pair p holds SRAM 2p turned R90 (pins east) and SRAM 2p+1 turned R270 (pins west), so that both
+# pin edges face the pair's channel. Pairs 0 to 3 form the lower row, and the channels line up through both rows.
 for {set pair 0} {$pair < $pairs} {incr pair} {
-    set west_x [expr {$row_x0 + $pair * $pair_pitch}]
+    set west_x [expr {$block_x0 + [lindex $pair_columns $pair] * $pair_pitch}]
     set east_x [expr {$west_x + $sram_width + $sram_channel}]
-    place_macro -macro_name [[dict get $srams $pair west] getName] -location [list $west_x $sram_y] -orientation R90 -exact
-    place_macro -macro_name [[dict get $srams $pair east] getName] -location [list $east_x $sram_y] -orientation R270 -exact
+    set y [expr {$block_y0 + ($pair / $pairs_per_row) * ($sram_height + $sram_gap)}]
+    place_macro -macro_name [[dict get $srams $pair west] getName] -location [list $west_x $y] -orientation R90 -exact
+    place_macro -macro_name [[dict get $srams $pair east] getName] -location [list $east_x $y] -orientation R270 -exact
 }
 
-# Tiles in one row below, R0, each under its two pairs, the cascade running west to east
+# Tile column, R0, tile 0 at the south, the cascade running north
 dict for {number tile} $tiles {
-    place_macro -macro_name [$tile getName] -location [list [expr {$row_x0 + $number * $tile_pitch + $tile_offset}] $tile_y] \
+    place_macro -macro_name [$tile getName] -location [list $tile_x [expr {$block_y0 + $number * $tile_pitch_y}]] \
         -orientation R0 -exact
 }
 
@@ -147,31 +151,45 @@ dict for {pair sides} $srams {
 }
 puts "flow: every SRAM pin lies on its channel edge"
 
-# Cut the rows under and around the macros, and keep cells out of the tile channels, where the cascade runs
-# straight across
+# Cut the rows under and around the macros, and keep cells out from under the cascade, where it runs straight
+# up across the channels between tiles. The rest of those channels takes cells.
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 for {set number 1} {$number < [dict size $tiles]} {incr number} {
-    set west_box [[dict get $tiles [expr {$number - 1}]] getBBox]
-    set east_box [[dict get $tiles $number] getBBox]
-    create_blockage -region [list [expr {double([$west_box xMax]) / $dbu}] [expr {double([$west_box yMin]) / $dbu}] \
-        [expr {double([$east_box xMin]) / $dbu}] [expr {double([$west_box yMax]) / $dbu}]]
+    set south_tile [dict get $tiles [expr {$number - 1}]]
+    set xs {}
+    foreach iterm [$south_tile getITerms] {
+        if {[string match psum_out_* [[$iterm getMTerm] getName]]} {
+            lappend xs [[$iterm getBBox] xCenter]
+        }
+    }
+    set south_box [$south_tile getBBox]
+    set north_box [[dict get $tiles $number] getBBox]
+    create_blockage -region [list [expr {double([tcl::mathfunc::min {*}$xs]) / $dbu - $cascade_margin}] \
+        [expr {double([$south_box yMax]) / $dbu}] [expr {double([tcl::mathfunc::max {*}$xs]) / $dbu + $cascade_margin}] \
+        [expr {double([$north_box yMin]) / $dbu}]]
 }
 
-# Close the gaps between neighbouring pairs to wires below Metal5. A gap is only the SRAMs' spacing, and
-# the global router would otherwise take it for a narrow vertical channel.
+# Close the gaps between neighbouring pairs and between the two rows to wires below Metal5. A gap is only the
+# SRAMs' spacing, and the global router would otherwise take it for a narrow channel.
 set tech [$db getTech]
-for {set pair 1} {$pair < $pairs} {incr pair} {
-    set west_box [[dict get $srams [expr {$pair - 1}] east] getBBox]
-    set east_box [[dict get $srams $pair west] getBBox]
+set sram_boxes [lmap inst [concat {*}[lmap sides [dict values $srams] {dict values $sides}]] {$inst getBBox}]
+proc close_gap {x0 y0 x1 y1} {
     foreach layer {Metal1 Metal2 Metal3 Metal4} {
-        odb::dbObstruction_create $block [$tech findLayer $layer] [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
+        odb::dbObstruction_create [ord::get_db_block] [$::tech findLayer $layer] $x0 $y0 $x1 $y1
     }
 }
-
-# Keep cells out of the east column beside the SRAM row, so that the rounding stage and the output register
-# stay beside the last tile and above their pins
-set last_box [[dict get $tiles [expr {[dict size $tiles] - 1}]] getBBox]
-create_blockage -region [list [expr {double([$last_box xMax]) / $dbu}] [expr {double([$last_box yMax]) / $dbu}] $core_x1 $core_y1]
+foreach box $sram_boxes {
+    foreach other $sram_boxes {
+        set gap_x [expr {[$other xMin] - [$box xMax]}]
+        if {$gap_x > 0 && $gap_x < $sram_channel * $dbu / 2 && [$other yMin] == [$box yMin]} {
+            close_gap [$box xMax] [$box yMin] [$other xMin] [$box yMax]
+        }
+        set gap_y [expr {[$other yMin] - [$box yMax]}]
+        if {$gap_y > 0 && $gap_y < $sram_channel * $dbu / 2 && [$other xMin] == [$box xMin]} {
+            close_gap [$box xMin] [$box yMax] [$box xMax] [$other yMin]
+        }
+    }
+}
 
 # Place a row of pins on an edge, from a first point on the tracks, at a pitch of whole tracks
 proc place_pin_row {names edge layer first tracks} {
@@ -195,31 +213,23 @@ set psum_step [expr {$psum_pin_tracks * $track_pitch_x}]
 set psi [concat [bus_ports psi_valid*] [bus_ports psi_beam*] [bus_ports psi_data*]]
 place_pin_row $psi south $south_layer [expr {$core_x0 + $psum_step}] $psum_pin_tracks
 
-# South: each sample bit straight below the tile pin that it feeds, the vector's valid, sync and subband ahead
-set sample_bits [bus_ports smp_data*]
-set width [expr {[llength $sample_bits] / [dict size $tiles]}]
-dict for {number tile} $tiles {
-    for {set bit 0} {$bit < $width} {incr bit} {
-        set iterm [$tile findITerm "sample_data\[$bit\]"]
-        set x [expr {double([[$iterm getBBox] xCenter]) / $dbu}]
-        place_pin_row [list [lindex $sample_bits [expr {$number * $width + $bit}]]] south $south_layer $x 1
-    }
-}
-set first_pin [[dict get $tiles 0] findITerm "sample_data\[0\]"]
-set first_sample [expr {double([[$first_pin getBBox] xCenter]) / $dbu}]
-set heads [concat smp_valid smp_sync [bus_ports smp_subband*]]
+# South: the vector, centred below the west channel, where the feeder sends the samples north
+set vector [concat smp_valid smp_sync [bus_ports smp_subband*] [bus_ports smp_data*]]
 set sample_step [expr {$sample_pin_tracks * $track_pitch_x}]
-place_pin_row $heads south $south_layer [expr {$first_sample - [llength $heads] * $sample_step}] $sample_pin_tracks
+set west_channel_centre [expr {($block_x0 + $block_width + $tile_x) / 2}]
+place_pin_row $vector south $south_layer [expr {$west_channel_centre - [llength $vector] * $sample_step / 2}] \
+    $sample_pin_tracks
 
 # South, east end: partial sums to the downstream slice
 set pso [concat [bus_ports pso_valid*] [bus_ports pso_beam*] [bus_ports pso_data*]]
 place_pin_row $pso south $south_layer [expr {$core_x1 - [llength $pso] * $psum_step}] $psum_pin_tracks
 
-# West: the core clock at the middle strip, where its trunk starts, then reset, control and test going north
+# West: clock, reset, control and test going north from the south end of the edge
 set west [concat core_clk core_rst_n ctrl_clk ctrl_rst_n ctl_req ctl_we [bus_ports ctl_addr*] [bus_ports ctl_wdata*] \
     ctl_ack ctl_err [bus_ports ctl_rdata*] scan_en test_mode [bus_ports scan_in*] [bus_ports scan_out*]]
-set middle_y [expr {($tile_y + $tile_height + $sram_y) / 2}]
-place_pin_row $west west $west_layer $middle_y $west_pin_tracks
+set last [place_pin_row $west west $west_layer [expr {$core_y0 + $track_pitch_y}] $west_pin_tracks]
+puts [format "flow: west pins from %.2f to %.2f um, the south strip ends at %.2f um" [expr {$core_y0 + $track_pitch_y}] \
+    [expr {$last - $west_pin_tracks * $track_pitch_y}] [expr {$block_y0 - $macro_halo_y}]]
 
 # Stop on any port left without a pin
 set unplaced {}

@@ -16,37 +16,52 @@ add_global_connection -net VSS -inst_pattern {.*u_sram} -pin_pattern {^VSS!$} -g
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Find the west edge of the SRAM row from the placed SRAMs
-set row_x0 {}
+# Find the SRAM block and the tile column from the placed macros
+set block_x0 {}
+set tile_x0 {}
+set tile_x1 {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $sram_master} {
-        set x [[$inst getBBox] xMin]
-        if {$row_x0 eq "" || $x < $row_x0} {
-            set row_x0 $x
-        }
-    }
+    set box [$inst getBBox]
+    switch [[$inst getMaster] getName] \
+        $sram_master {set block_x0 [expr {$block_x0 eq "" ? [$box xMin] : min($block_x0, [$box xMin])}]} \
+        $tile_master {set tile_x0 [$box xMin]; set tile_x1 [$box xMax]}
 }
 set core [$block getCoreArea]
-set row_offset [expr {double($row_x0 - [$core xMin]) / $dbu}]
-set core_width [expr {double([$core dx]) / $dbu}]
+proc from_core {x} {
+    set block [ord::get_db_block]
+    expr {double($x - [[$block getCoreArea] xMin]) / [$block getDbUnitsPerMicron]}
+}
+set set_width [expr {2 * $strap_width + $strap_spacing}]
 
 # Core grid: Metal1 rails under the cells and TopMetal1 straps, which are the slice's supply pins
 define_pdn_grid -name slice_grid -voltage_domains CORE -starts_with POWER -pins TopMetal1
 add_pdn_stripe -grid slice_grid -layer Metal1 -width $rail_width -followpins
 
-# Five sets in every pair pitch, counted from the SRAM row's west edge: four over the SRAMs, one in the channel
+# SRAM block: five sets in every pair pitch, counted from the pair's west edge, four over the SRAMs and one in
+# the channel
 foreach offset $strap_offsets {
     add_pdn_stripe -grid slice_grid -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
-        -pitch $pair_pitch -offset [expr {$row_offset + $offset}] -starts_with POWER
+        -pitch $pair_pitch -offset [expr {[from_core $block_x0] + $offset}] -number_of_straps $pairs_per_row \
+        -starts_with POWER
 }
 add_pdn_stripe -grid slice_grid -layer TopMetal1 -width $channel_strap_width -spacing $channel_strap_spacing \
-    -pitch $pair_pitch -offset [expr {$row_offset + $channel_strap_offset}] -starts_with POWER
+    -pitch $pair_pitch -offset [expr {[from_core $block_x0] + $channel_strap_offset}] -number_of_straps $pairs_per_row \
+    -starts_with POWER
 
-# One set in each column beside the SRAM row
-set set_width [expr {2 * $strap_width + $strap_spacing}]
-foreach offset [list $column_strap_offset [expr {$core_width - $column_strap_offset - $set_width}]] {
+# Tile column: sets spread evenly, each centred in its share of the width
+set column_width [expr {double($tile_x1 - $tile_x0) / $dbu}]
+set tile_strap_pitch [expr {$column_width / $tile_strap_sets}]
+add_pdn_stripe -grid slice_grid -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
+    -pitch $tile_strap_pitch -offset [expr {[from_core $tile_x0] + ($tile_strap_pitch - $set_width) / 2}] \
+    -number_of_straps $tile_strap_sets -starts_with POWER
+
+# Side channels: one set centred in each
+set block_x1 [expr {$block_x0 + round(($pairs_per_row * $pair_pitch - $sram_gap) * $dbu)}]
+set core_width [expr {double([$core dx]) / $dbu}]
+foreach centre [list [expr {([from_core $block_x1] + [from_core $tile_x0]) / 2}] \
+        [expr {([from_core $tile_x1] + $core_width) / 2}]] {
     add_pdn_stripe -grid slice_grid -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
-        -pitch $core_width -offset $offset -number_of_straps 1 -starts_with POWER
+        -pitch $core_width -offset [expr {$centre - $set_width / 2}] -number_of_straps 1 -starts_with POWER
 }
 add_pdn_connect -grid slice_grid -layers {Metal1 TopMetal1}
 

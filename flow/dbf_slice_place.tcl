@@ -49,8 +49,8 @@ foreach bterm [$block getBTerms] {
 }
 puts "flow: $buffered input ports that meet a gate buffered"
 
-# Leave the cascade nets between neighbouring tiles as they are: each runs 30 um straight across its channel,
-# and a miss on it belongs to the tiles' own budgets
+# Leave the cascade nets between neighbouring tiles as they are: each runs 20 um straight up across its
+# channel, and a miss on it belongs to the tiles' own budgets
 set cascade {}
 foreach net [$block getNets] {
     set tiles_on_net 0
@@ -165,7 +165,7 @@ foreach inst [$block getInsts] {
         lappend tile_entries [list tile [list $inst $chain] [$box xCenter] [$box yCenter]]
     }
 }
-set tile_entries [lsort -integer -index 2 $tile_entries]
+set tile_entries [lsort -integer -index 3 $tile_entries]
 
 # Share the tile chains over the core chains as evenly as they go, and fill each chain with top flip-flops,
 # taken west to east, to the same length
@@ -235,8 +235,8 @@ proc output_net {iterm name} {
     return $net
 }
 
-# Gate a tile's scan input with the scan enable beside its pin. The RTL ties the input low, and the gate keeps
-# it low outside scan shift, so the tile's inputs stay equal to the RTL's there.
+# Gate a tile's scan input with the scan enable beside its pin, west of the tile. The RTL ties the input low,
+# and the gate keeps it low outside scan shift, so the tile's inputs stay equal to the RTL's there.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_gate_master [[ord::get_db] findMaster $tile_scan_gate]
 proc gate_scan_input {net input name} {
@@ -246,7 +246,7 @@ proc gate_scan_input {net input name} {
     set gated [odb::dbNet_create [ord::get_db_block] "${name}_out"]
     [$gate findITerm X] connect $gated
     set box [$input getBBox]
-    $gate setLocation [$box xCenter] [$box yMax]
+    $gate setLocation [expr {[$box xMin] - [[$gate getMaster] getWidth] - round(2 * $::macro_halo_x * $::dbu)}] [$box yMin]
     $gate setPlacementStatus PLACED
     return $gated
 }

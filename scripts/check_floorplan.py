@@ -129,6 +129,7 @@ def read_def(path, sites):
             raise ParseError(f"{path}: row of site {match.group(1)}, which no LEF describes")
         x, y, count, step = (int(value) for value in match.groups()[1:])
         rows.append((x / scale, y / scale, (x + count * step) / scale, y / scale + sites[match.group(1)]))
+        design["row_site"] = match.group(1)
     if not rows:
         raise ParseError(f"{path}: no ROW statements")
     design["rows"] = rows
@@ -511,20 +512,19 @@ def main():
 
     sram_master = settings.get("sram_master")
     if sram_master:
-        # SRAMs: one row along the north edge, in facing pairs with the pins toward the pair's channel
-        srams = sorted(((placed_box(component, cells[component["master"]]), name, component)
-                        for name, component in macros.items() if component["master"] == sram_master))
+        # SRAMs: a block of rows of facing pairs, pins toward the pair's channel, channels lined up through the rows
         master = cells[sram_master]
         signal = [rect for pin in master["pins"].values() if pin["use"] not in ("POWER", "GROUND") for rect in pin["rects"]]
         pin_centre = (sum((rect[0] + rect[2]) / 2 for rect in signal) / len(signal),
                       sum((rect[1] + rect[3]) / 2 for rect in signal) / len(signal))
-        print(f"srams {len(srams)}")
-        if not srams or len(srams) % 2:
-            faults.append(f"{len(srams)} SRAMs cannot stand in facing pairs")
-        if srams and any(abs(box[1] - srams[0][0][1]) > 0.001 for box, _, _ in srams):
-            faults.append("the SRAMs do not stand in one row")
-        if srams and any(die[3] - box[3] > float(settings["sram_north_gap"]) for box, _, _ in srams):
-            faults.append(f"the SRAM row stands more than {settings['sram_north_gap']} um below the north edge")
+        srams = sorted(((placed_box(component, cells[component["master"]]), name, component)
+                        for name, component in macros.items() if component["master"] == sram_master),
+                       key=lambda entry: (round(entry[0][1], 3), entry[0][0]))
+        per_row = 2 * int(settings["pairs_per_row"])
+        row_ys = sorted({round(box[1], 3) for box, _, _ in srams})
+        print(f"srams {len(srams)} in {len(row_ys)} rows")
+        if not srams or len(srams) % per_row or len(row_ys) != len(srams) // per_row:
+            faults.append(f"{len(srams)} SRAMs do not stand in rows of {per_row}")
         channels = []
         for index in range(0, len(srams) - 1, 2):
             for (box, name, component), side, wanted in zip(srams[index:index + 2], ("east", "west"), ("R90", "R270")):
@@ -533,34 +533,77 @@ def main():
                 facing = "east" if abs(x - box[2]) < 1.0 else "west" if abs(x - box[0]) < 1.0 else "neither side"
                 if orientation != wanted or facing != side:
                     faults.append(f"SRAM {name} is {orientation} with its pins {facing}, not {wanted} with its pins {side}")
-            channels.append(srams[index + 1][0][0] - srams[index][0][2])
-        print(f"sram_channels_um {' '.join(f'{width:.2f}' for width in channels)}")
-        if "sram_channel" in settings and any(abs(width - float(settings["sram_channel"])) > 0.01 for width in channels):
+            channels.append((round(srams[index][0][1], 3), srams[index][0][2], srams[index + 1][0][0]))
+        widths = [x1 - x0 for _, x0, x1 in channels]
+        print(f"sram_channels_um {' '.join(f'{width:.2f}' for width in widths)}")
+        if any(abs(width - float(settings["sram_channel"])) > 0.01 for width in widths):
             faults.append(f"SRAM channels are not {settings['sram_channel']} um wide")
+        rows = [sorted((x0, x1) for y, x0, x1 in channels if y == row_y) for row_y in row_ys]
+        if any(len(row) != len(rows[0]) or any(abs(a[0] - b[0]) > 0.01 for a, b in zip(row, rows[0])) for row in rows):
+            faults.append("the pair channels do not line up through the rows")
+        block = (min(box[0] for box, _, _ in srams), min(box[1] for box, _, _ in srams),
+                 max(box[2] for box, _, _ in srams), max(box[3] for box, _, _ in srams)) if srams else None
 
-        # Tiles: R0, in one row below the SRAMs, cascade channels no wider than planned, each under its two pairs
-        tiles = sorted(((placed_box(component, cells[component["master"]]), name, component)
-                        for name, component in macros.items() if component["master"] == settings.get("tile_master")))
+        # Tiles: R0, one column east of the SRAM block, tile 0 at the south, channels no wider than planned
+        tile_master = settings.get("tile_master")
+        tiles = []
+        for name, component in macros.items():
+            if component["master"] == tile_master:
+                number = re.search(r"(\d+)$", name)
+                tiles.append((int(number.group(1)) if number else -1, placed_box(component, cells[tile_master]), name, component))
+        tiles.sort()
         print(f"tiles {len(tiles)}")
-        for box, name, component in tiles:
+        for number, box, name, component in tiles:
             if DEF_ORIENTATIONS.get(component["orientation"]) != "R0":
                 faults.append(f"tile {name} is not R0")
-            if srams and box[3] > srams[0][0][1]:
-                faults.append(f"tile {name} reaches into the SRAM row")
-        if tiles and any(abs(box[1] - tiles[0][0][1]) > 0.001 for box, _, _ in tiles):
-            faults.append("the tiles do not stand in one row")
-        gaps = [right[0][0] - left[0][2] for left, right in zip(tiles, tiles[1:])]
+            if block and box[0] < block[2]:
+                faults.append(f"tile {name} does not stand east of the SRAM block")
+        if tiles and any(abs(box[0] - tiles[0][1][0]) > 0.001 for _, box, _, _ in tiles):
+            faults.append("the tiles do not stand in one column")
+        if any(upper[1][1] <= lower[1][1] for lower, upper in zip(tiles, tiles[1:])):
+            faults.append("the tiles do not stand in order from the south")
+        gaps = [upper[1][1] - lower[1][3] for lower, upper in zip(tiles, tiles[1:])]
         print(f"tile_channels_um {' '.join(f'{gap:.2f}' for gap in gaps)}")
-        if "tile_channel" in settings and any(gap > float(settings["tile_channel"]) + 0.005 for gap in gaps):
-            faults.append(f"tile channels are wider than {settings['tile_channel']} um")
-        if len(srams) == 4 * len(tiles):
-            for number, (box, name, _) in enumerate(tiles):
-                pair_span = (srams[4 * number][0][0], srams[4 * number + 3][0][2])
-                offset = (box[0] + box[2]) / 2 - sum(pair_span) / 2
-                if abs(offset) > 2.0:
-                    faults.append(f"tile {name} stands {offset:.2f} um off the middle of its two pairs")
-        elif tiles:
-            faults.append(f"{len(srams)} SRAMs for {len(tiles)} tiles, not four to a tile")
+        if any(gap > float(settings["tile_channel_max"]) + 0.005 for gap in gaps):
+            faults.append(f"channels between tiles are wider than {settings['tile_channel_max']} um")
+
+        # Each pair in the row beside the tile that it feeds: pair p feeds tile p/2
+        for box, name, _ in srams:
+            pair = re.search(r"g_channel\[(\d+)\]", name)
+            if not pair or not tiles:
+                faults.append(f"SRAM {name} has no pair number, or there is no tile")
+                continue
+            tile_box = {number: box for number, box, _, _ in tiles}.get(int(pair.group(1)) // 2)
+            if tile_box is None or not box[1] <= (tile_box[1] + tile_box[3]) / 2 <= box[3]:
+                faults.append(f"SRAM {name} does not stand in the row beside the tile that it feeds")
+
+        # Channels beside the column, the strips above it and along the south edge, and the west pins
+        core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
+                max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"]))
+        if block and tiles:
+            sizes = {"west_channel": tiles[0][1][0] - block[2], "east_channel": core[2] - tiles[0][1][2],
+                     "north_strip": core[3] - tiles[-1][1][3], "south_strip": min(block[1], tiles[0][1][1]) - core[1]}
+            for key, value in sizes.items():
+                print(f"{key}_um {value:.2f}")
+            wanted = {"west_channel": float(settings["west_channel"]), "east_channel": float(settings["east_channel"]),
+                      "north_strip": float(settings["north_strip"]),
+                      "south_strip": int(settings["south_strip_rows"]) * sites[design["row_site"]]}
+            # Widths round up to the tracks, and heights to whole rows
+            row_height = sites[design["row_site"]]
+            for key, value in sizes.items():
+                if value < wanted[key] - 0.01 or value > wanted[key] + row_height:
+                    faults.append(f"{key.replace('_', ' ')} is {value:.2f} um, planned {wanted[key]:.2f} um")
+            west = [pin["location"][1] for name, pin in design["pins"].items()
+                    if not pin["supply"] and pin["location"] and edge_of(pin["location"], die) == "west"]
+            strip_top = min(block[1], tiles[0][1][1]) - float(settings["macro_halo_y"])
+            if west:
+                print(f"west_pins_um {min(west):.2f} to {max(west):.2f}")
+                if max(west) > strip_top:
+                    faults.append(f"west pins reach {max(west):.2f} um, above the south strip at {strip_top:.2f} um")
+        aspect_band = [float(value) for value in settings["aspect_ratio"]]
+        aspect = (die[2] - die[0]) / (die[3] - die[1])
+        if not aspect_band[0] <= aspect <= aspect_band[1]:
+            faults.append(f"aspect ratio {aspect:.2f} lies outside {aspect_band[0]:.2f} to {aspect_band[1]:.2f}")
     else:
         # Any other level: macros stand in facing pairs, R90 to the west and R270 to the east
         pairs = sorted((component["location"][0], name, DEF_ORIENTATIONS.get(component["orientation"], component["orientation"]))
