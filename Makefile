@@ -9,6 +9,7 @@ include flow/flow.mk
 include model/model.mk
 include tb/tb.mk
 include scripts/scripts.mk
+include scripts/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -20,21 +21,6 @@ LEVELS := dbf_tile dbf_slice
 all: layout
 
 layout: dbf_tile-final dbf_tile-views dbf_slice-final
-
-# Views for chip integration, from the routed levels
-HANDOFF := build/handoff
-handoff: layout dbf_slice-views
-	@mkdir -p $(HANDOFF)
-	@for level in $(LEVELS); do \
-		cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
-		cp build/$$level/$$level.lef $(HANDOFF)/$$level.lef; \
-		cp build/$$level/final.v $(HANDOFF)/$$level.v; \
-		cp build/$$level/final.spef $(HANDOFF)/$$level.spef; \
-		for corner in slow typ fast; do cp build/$$level/$${level}_$$corner.lib $(HANDOFF)/; done; \
-		cp constraints/$${level}_*.sdc $(HANDOFF)/; \
-	done
-	@cp doc/pin_order.rst $(HANDOFF)/
-	@echo "handoff: views in $(HANDOFF)"; ls $(HANDOFF)
 
 # Testbench, coverage and mutants in sign-off, at both levels side by side
 .PHONY: function-signoff

@@ -1,84 +1,283 @@
 Peridotite-DBF integration notes
 ================================
 
-These notes are for the chip team that places four ``dbf_slice`` instances
-and connects them through the fabric. The ports, registers and cycle
-behaviour are defined in Peridotite-DBF interface, and the structure and
-budgets in Peridotite-DBF specification.
+The chip holds four ``dbf_slice`` instances, chained through the fabric by
+their partial sums. Each slice contains four ``dbf_tile`` instances and 16
+SRAMs, routes on Metal1 to TopMetal1, and leaves TopMetal2 to you. These
+notes tell you how to place, clock, reset, power and connect the slices
+with the views that ``make handoff`` delivers. The ports and registers are
+defined in Peridotite-DBF interface, and the structure and budgets in
+Peridotite-DBF specification.
+
+The floorplan of the slice is still being revised. The pins keep their
+order, edges and layers, but the outline, the pin positions, the clock
+arrival and the supply straps move with it. This document therefore gives
+no such figure. Each one stands in the figures of the README in the
+hand-off folder, which is generated with the views of the same build.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of the slice from a clean checkout into
-``build/handoff/``:
+``make handoff`` builds both levels from a clean checkout and writes the
+views to ``build/handoff/``. It then reads every view back in the tool that
+takes it and stops on a fault. ``make handoff-check`` repeats the read-back
+on the folder as it stands.
 
-==============================  ====================================================
-View                            Contents
-==============================  ====================================================
-``dbf_slice.gds``               layout, with the tiles and the SRAMs merged
-``dbf_slice.lef``               abstract: pins, obstructions, supply pins on TopMetal1
-``dbf_slice_slow.lib``          timing view at 1.08 V, 125 C
-``dbf_slice_fast.lib``          timing view at 1.32 V, -40 C
-``dbf_slice.v``                 routed netlist, with the tiles as instances
-``dbf_slice.spef``              parasitics of the slice level
-``dbf_slice_func.sdc``          functional mode, with the common and crossing files
-``dbf_slice_shift.sdc``         scan shift mode
-==============================  ====================================================
+==============================  =============================================================
+File                            Contents
+==============================  =============================================================
+``dbf_slice.gds``               layout, with the tiles, the SRAMs and the cells merged in
+``dbf_slice.lef``               abstract: signal pins, supply pins, obstructions
+``dbf_slice_slow.lib``          timing view at 1.08 V, 125 C, functional mode
+``dbf_slice_typ.lib``           timing view at 1.20 V, 25 C, functional mode
+``dbf_slice_fast.lib``          timing view at 1.32 V, -40 C, functional mode
+``dbf_slice.v``                 routed netlist, with the tiles and SRAMs as instances
+``dbf_slice_CORNER.spef``       parasitics of the slice level, under each corner's name
+``dbf_slice_func.sdc``          constraints in functional mode, self-contained
+``dbf_slice_shift.sdc``         constraints in scan shift mode, self-contained
+``dbf_slice_pin_order.rst``     edge, layer and position of every signal pin
+``dbf_slice_feed_points.toml``  supply feed points that the IR-drop analysis assumed
+``dbf_tile.*``                  the tile's layout, abstract, netlist, parasitics and timing views
+``README.rst``                  what each file is, the build that made it, its estimates and
+                                the figures of the floorplan
+==============================  =============================================================
 
-The slice is 2711.04 by 1247.40 um, with its supply pins on TopMetal1; the
-tiles inside it are 621.84 by 449.82 um. The tile's own views (``dbf_tile.gds``, ``dbf_tile.lef``, its netlist,
-parasitics and timing views) come with them, because the slice's netlist and
-parasitics stop at the tile boundary. For timing across the hierarchy, read
-the slice netlist with the four tile netlists and each tile's parasitics at
-its instance path (``make flat-timing`` does this).
+For timing at the chip level, use the slice's timing views. For timing
+across the hierarchy, read ``dbf_slice.v`` with ``dbf_tile.v``, the slice's
+parasitics at the top and the tile's parasitics under each instance
+(``u_tile0`` to ``u_tile3``), because the slice's netlist and parasitics
+stop at the tile boundary.
+
+The constraint files constrain the slice on its own, as it was signed off.
+Their object names are those of the slice, so prefix the instance path if
+you apply them inside the chip. The port budgets count from one register of
+the slice whose clock arrives nearest the mean arrival at its registers.
+The files name that register, which the build finds on the routed slice,
+and the README gives its arrival against the mean at each corner.
+
+Placing the slice
+-----------------
+
+The slice is a block of the size that the README gives, placed R0 so that
+its wide buses face south. All wide interfaces are on the south edge on
+Metal4, in the order of dbf_slice pin order: ``psi`` at the west end, the
+sample bus in eight groups of 32 bits, two under each tile, and ``pso`` at
+the east end. Clocks, resets, the control port and the test
+ports are on the west edge on Metal3. Route ``pso`` of one slice to ``psi``
+of the next along the south side of the chain. The read-back checks that
+every pin of the abstract lies on the documented edge and layer in the
+documented order, so a new floorplan that moves the pins keeps this
+arrangement.
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline. Reach
+every signal pin from outside its edge on its own layer. TopMetal2 is free
+over the slice for your signals and your supply grid, and the slice's
+layout has no shape on TopMetal2 or TopVia2.
+
+Note that the TopMetal1 obstruction also covers the slice's supply straps,
+as the tile's Metal5 obstruction covers its straps inside the slice. The
+router's grid generator connected the tiles through such an abstract. If
+your tool treats the overlap as a blockage of the supply pins, cut the
+straps out of the obstruction.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Scan shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 150 MHz (6.666 ns)
+     - 25 MHz (40 ns)
+     - 0.2 ns
+     - 0.05 ns
+   * - ``ctrl_clk``
+     - 50 MHz (20 ns), asynchronous to ``core_clk``
+     - 25 MHz (40 ns)
+     - 0.6 ns
+     - 0.05 ns
+
+Both clocks enter on the west edge on Metal3, ``core_clk`` first and
+``ctrl_clk`` two pins above it. Inside the slice ``core_clk`` runs as a
+trunk along the strip between the SRAMs and the tiles, and ``ctrl_clk``
+serves only the control block at the west end. Every crossing between the
+two clocks goes through a two-stage synchronizer or is held stable by the
+control handshake, and the constraints bound it to one core period.
+
+The port budgets count from the mean clock arrival at the slice's
+registers, not from the clock pin. The slice's own tree therefore adds an
+insertion delay between its clock pin and its registers, which the README
+gives for each corner. Balance your tree so that the fabric's registers on
+the other side of each port see the clock at the same time as the slice's
+registers, which means that the slice's clock pin must be reached earlier
+by that insertion delay. The timing views carry the insertion delay as
+clock tree path arcs of each clock pin, so a clock tree tool that reads
+them can balance it for you. If the slice's clock pin and the fabric's
+registers are reached at the same time, the slice's inputs miss hold by
+up to about the insertion delay.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each is
+synchronized inside the slice for assertion and release, so you may assert
+and release them at any time while their clocks run. Hold each low for at
+least its minimum length:
+
+===============  =====================================================
+Reset            Minimum length
+===============  =====================================================
+``core_rst_n``   4 ``core_clk`` cycles (26.7 ns)
+``ctrl_rst_n``   5 ``ctrl_clk`` cycles (100 ns, 15 ``core_clk`` cycles)
+===============  =====================================================
+
+You may assert both together and in any order, each for at least its own
+length. The constraints bound each reset input to one core period from the
+pin (6.666 ns) and leave its hold unchecked in functional mode, so the
+timing views have a setup arc on each reset pin and no hold arc.
+
+A normal start takes this order:
+
+1. Assert both resets, and release them.
+2. Wait 3 ``ctrl_clk`` cycles after ``core_rst_n`` rises, because a request
+   that starts while the control side still sees the core in reset is
+   refused with ``ctl_err``.
+3. Write ``CTRL`` (``FIRST`` and ``LAST``), then the weights of the shadow
+   bank, then ``COMMAND`` with ``SWAP`` set.
+4. Send vectors. The next vector with ``smp_sync`` set makes the swap and
+   sets ``STATUS.RUN``.
+
+The first edge that can accept a vector is the third edge of ``core_clk``
+that samples ``core_rst_n`` high. The first edge that can take a request is
+the third edge of ``ctrl_clk`` that samples ``ctrl_rst_n`` high. What each
+reset alone does to a request or a vector in flight is defined in
+Peridotite-DBF interface, under Resets.
+
+Port timing
+-----------
+
+Every port is registered next to its pins. The budgets below are what the
+slice leaves to the fabric outside it, counted from the mean clock arrival
+at the slice's registers. The minimum delay is 0 on every port, so data
+must not change before that arrival. The budgets assume a ``sg13g2_buf_4``
+driving each input and 20 fF on each output, and the slice holds its pins
+to a transition of 1.263 ns and a fanout of 8.
+
+=====================================================  ========  ===============  ===============
+Ports                                                  Clock     Outside          Inside
+=====================================================  ========  ===============  ===============
+``smp_valid``, ``smp_sync``, ``smp_subband``,          core      2.7 ns           3.77 ns
+``smp_data`` (in)
+``psi_valid``, ``psi_beam``, ``psi_data`` (in)         core      3.3 ns           3.17 ns
+``pso_valid``, ``pso_beam``, ``pso_data`` (out)        core      3.3 ns           3.17 ns
+``ctl_req``, ``ctl_we``, ``ctl_addr``, ``ctl_wdata``   ctrl      9.0 ns           10.4 ns
+(in)
+``ctl_ack``, ``ctl_err``, ``ctl_rdata`` (out)          ctrl      9.0 ns           10.4 ns
+``scan_in[6:0]``, ``scan_out[6:0]``                    core      2.0 ns (30%)     4.47 ns
+``scan_in[7]``, ``scan_out[7]``                        ctrl      6.0 ns (30%)     13.4 ns
+=====================================================  ========  ===============  ===============
+
+"Inside" is the period less the budget and the setup uncertainty, the most
+that the slice may use. In scan shift mode every port, the resets
+included, has 12 ns (30% of 40 ns) outside. ``scan_en`` and ``test_mode``
+are held constant in each mode and have no budget.
+
+The timing views show how much of each budget the slice actually uses.
+Each functional input has a setup and a hold arc to its clock pin, and each
+functional output a clock-to-output arc. The README's port timing table
+gives, for each port group, its budget, its arcs and its slack on the
+routed netlist and through the timing view, and the read-back fails if the
+two differ by more than 0.15 ns.
+
+The timing views carry the slice's 5% on-chip variation derate in their
+arcs. Give the slice instance a derate of 1.0 in your constraints, or it is
+derated twice.
 
 Chaining the slices
 -------------------
 
-Connect ``pso`` of one slice to ``psi`` of the next. The downstream slice
-must accept the same vector 7 core cycles after the upstream one, so feed it
-``smp_valid`` and the vector 7 cycles later. Set ``FIRST`` in the first slice
-and ``LAST`` in the last, then arm the swap in all four as described in the
-interface under "Where requests meet". ``STATUS.ALIGN_ERROR`` in a slice
-that is not first shows a wrong lag.
+Connect ``pso`` of each slice to ``psi`` of the next. Set ``FIRST`` in the
+first slice and ``LAST`` in the last, whose ``pso`` then carries the
+rounded beams. A partial sum takes 7 core cycles from ``psi`` to ``pso``,
+and a vector takes 14 cycles from the edge that accepts it to its first
+beam on ``pso``.
 
-Pins
-----
+Each downstream slice must accept the same vector exactly 7 core cycles
+after the slice before it. Feed it ``smp_valid`` and the vector 7 cycles
+later, so that slice k of the chain (0 to 3) accepts the vector 7k cycles
+after the first one. The rounded beams of the last slice then leave
+7 x 3 + 14 = 35 cycles after the first slice accepts the vector, one beam
+group a cycle. ``STATUS.ALIGN_ERROR`` in a slice that is not first shows a
+wrong lag. To swap the weight banks of all four slices on the same frame,
+follow Peridotite-DBF interface, under Where requests meet.
 
-All wide interfaces are on the south edge in the order of Peridotite-DBF pin
-order: ``psi`` at the west end, the sample bus under the tiles, ``pso`` at
-the east end. Clocks, resets, the control port and the test ports are on the
-west edge. Route ``pso`` of one slice to ``psi`` of the next along the
-fabric: the budgets leave 3.3 ns outside each slice for the wire between
-them.
-
-Clocks and resets
------------------
-
-``core_clk`` (150 MHz) and ``ctrl_clk`` (50 MHz) are asynchronous to each
-other. Port budgets count from the mean clock arrival at the slice's
-registers, so the chip's clock tree must deliver ``core_clk`` to all four
-slices with the skew that the fabric's budgets allow. Both resets are
-synchronized inside the slice for assertion and release. Hold each low for
-at least its minimum length (4 core cycles, 5 control cycles) with its clock
-running.
+Between two slices the budgets overlap. ``pso`` leaves 3.3 ns outside, of
+which the next slice's ``psi`` may use 3.17 ns inside, so the budgets alone
+guarantee the wire only 6.466 - 3.17 - 3.17 = 0.13 ns. The slices use less
+than their share, and the wire between them can take 0.13 ns plus the
+setup slack of ``pso`` and of ``psi`` in the README's port timing table.
 
 Power
 -----
 
-The slice's grid ends on TopMetal1 straps. The chip's TopMetal2 grid lands on
-them and feeds the slice. Static IR drop was computed with feed points where
-that grid is assumed to cross the TopMetal1 straps. If the chip's strap
-pitch differs, run ``make dbf_slice-power-sources`` with its pitch and
-offsets and repeat the IR check. The slice's share of the 3% drop is 2.0%
-at its level and 1.0% inside each tile.
+The slice's grid ends on TopMetal1 straps of VDD and VSS that run north to
+south across the whole slice. The README gives their number and positions.
+There is no supply pin on any other layer.
+
+Your TopMetal2 grid must run east to west across the slice and drop a
+TopVia2 stack at each crossing with a strap of its own net. Static IR drop
+was analysed with ideal sources at those crossings, assuming a strap of
+each net every 75.6 um, the first VDD strap 13.6 um and the first VSS strap
+51.4 um above the slice's origin. ``dbf_slice_feed_points.toml`` lists the
+feed points that follow from this, and the README counts them. If your
+pitch or offsets differ, run
+``make dbf_slice-power-sources CHIP_STRAP_PITCH=... CHIP_STRAP_OFFSETS="VDD VSS"``
+with yours and repeat the IR-drop analysis of the slice, because fewer feed
+points raise the drop.
+
+The specification splits the 3% static limit between the levels: 2.0% at
+the slice level and 1.0% in each tile, with the feed points taken as ideal.
+It therefore leaves no share of the 3% to your grid. Sign-off run 10 in
+Peridotite-DBF, Targets and results, measured 0.165% at the slice level and
+0.150% in a tile. If your cells are held to 3% from the pads, your grid down
+to the feed points may take up to 3% less the 0.315% that the slice uses
+now, about 2.7%. Note that this margin is what the slice leaves unused of
+its own limits, not a share that the specification gives you.
 
 Test
 ----
 
 Scan has eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]`` on
-``core_clk`` (989 or 990 flip-flops each, through the tiles) and
-``scan_in[7]`` to ``scan_out[7]`` on ``ctrl_clk`` (92 flip-flops). Shift with
-``scan_en`` and ``test_mode`` high and both clocks at 25 MHz. The SRAM
-enables are held off while ``scan_en`` is high, so shifting never writes a
-weight.
+``core_clk``, through the tiles, and ``scan_in[7]`` to ``scan_out[7]`` on
+``ctrl_clk``. The scan shift simulation of the routed slice counts 989 or
+990 flip-flops on each core chain and 92 on the control chain. Shift with
+``scan_en`` and ``test_mode`` high and both clocks at 25 MHz. The reset
+synchronizers are then bypassed, so the reset pins act on the flip-flops
+directly, and the SRAM enables are held off, so shifting never writes a
+weight. In functional mode hold ``scan_en`` and ``test_mode`` low.
+
+What the views leave out
+------------------------
+
+- The timing views cover functional mode only, with ``scan_en`` and
+  ``test_mode`` low. Time scan shift on the netlist with its parasitics and
+  ``dbf_slice_shift.sdc``.
+- The kit's platform has one set of extraction rules, the nominal one. The
+  parasitics are therefore the same wires under every corner's name, and
+  the slow and fast timing views leave out the RC spread of those corners.
+  The sign-off command times the slow corner with maximum and the fast
+  corner with minimum RC, about 11% either side of nominal. The README
+  marks these views as estimates.
+- The timing views carry no port delays, loads, drivers or uncertainty,
+  which you give. They also leave out the exceptions that name a
+  ``-through`` or ``-to`` point, which can only make them tighter.
+- The timing views hold no power data. The project's README gives the
+  power of the workload at the typical corner.
+- The layout holds no metal fill. Fill over the slice adds capacitance that
+  the parasitics do not include.
+- The abstract gives no keep-out or halo around the slice.

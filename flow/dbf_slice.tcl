@@ -146,6 +146,14 @@ set bottom_routing_layer Metal2
 set route_setup_margin 0.05
 set route_repair_rounds 3
 
+# ECO on the routed database: repair_design -slew_margin and -cap_margin in percent, repair_timing -setup_margin
+# at the slow corner and -hold_margin at the fast one in ns. The wires are final here, so hold keeps the cells'
+# margin of 0.03 ns rather than the 0.10 ns that covered the SRAM inputs until routing.
+set eco_slew_margin 0
+set eco_cap_margin 0
+set eco_setup_margin 0.0
+set eco_hold_margin 0.03
+
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/corners.tcl
 
 set ::clock_tree_built 1
-load_corner_stage 7_route $setup_corner
+load_corner_stage 8_eco $setup_corner
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

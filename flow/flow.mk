@@ -109,7 +109,21 @@ $$($(1)_BUILD)/7_route.odb $$($(1)_BUILD)/7_route.def &: $$($(1)_BUILD)/7_route.
 	@$$(call run_layout,$(1),$$($(1)_BUILD),$$($(1)_SDC),flow/detailed_route.tcl,7_route)
 	@grep -h '^flow:\|^Total wire length =' $$($(1)_BUILD)/7_route.out
 
-$$($(1)_BUILD)/final.stamp: $$($(1)_BUILD)/7_route.odb flow/finish.tcl flow/report.tcl flow/corners.tcl \
+$$($(1)_BUILD)/8_eco.stamp: $$($(1)_BUILD)/7_route.odb flow/eco.tcl flow/report.tcl flow/corners.tcl $$($(1)_FLOW) FORCE
+	$$(write_stamp)
+
+# Repair at the slow corner, then hold at the fast corner in a session of its own, each routing what it changed
+$$($(1)_BUILD)/8_eco.odb $$($(1)_BUILD)/8_eco.def $$($(1)_BUILD)/8_eco.spef &: $$($(1)_BUILD)/8_eco.stamp
+	@echo "flow: ECO of $(1)"
+	@$$(call corner_step,$(1),eco,7_route,slow,extraction,8_1_eco)
+	@$$(call corner_step,$(1),eco,8_1_eco,fast,extraction,8_eco)
+	@$$(call corner_step,$(1),report,8_eco,slow,extraction)
+	@grep -h '^flow:\|^Total wire length =' $$(addprefix $$($(1)_BUILD)/,8_1_eco.out 8_eco.out 8_eco_slow.out)
+
+.PHONY: $(1)-eco
+$(1)-eco: $$($(1)_BUILD)/8_eco.odb
+
+$$($(1)_BUILD)/final.stamp: $$($(1)_BUILD)/8_eco.odb flow/finish.tcl flow/report.tcl flow/corners.tcl \
 		scripts/stream_gds.py scripts/layout_picture.py $$($(1)_FLOW) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_GDS) FORCE
 	$$(write_stamp)
 

@@ -216,6 +216,7 @@ module dbf_slice_tb;
   int       crst_low_run;
   int       crst_high_run;
   logic     core_resetting;
+  logic     shift_mode;
   logic     core_judged;
   realtime  crst_fall_time;
   realtime  crst_rise_time;
@@ -664,11 +665,11 @@ module dbf_slice_tb;
     if (core_rst_n !== 1'b1) begin
       crst_high_run = 0;
       crst_low_run = crst_low_run + 1;
-      if (crst_low_run >= 3) core_resetting = 1;
+      if (crst_low_run >= 3 || shift_mode) core_resetting = 1;
     end else begin
       crst_low_run = 0;
       crst_high_run = crst_high_run + 1;
-      if (crst_high_run >= 3) core_resetting = 0;
+      if (crst_high_run >= 3 || shift_mode) core_resetting = 0;
     end
     e_in_reset = core_resetting;
     if (e_in_reset) core_judged = 1;
@@ -952,6 +953,9 @@ module dbf_slice_tb;
     kept = 0;
     for (int i = 0; i < state_count; i++) begin
       expect_pso(states[i], exp_valid, exp_beam, exp_data, mask);
+
+      // Compare only valid and beam tag of beams read in shift mode, where the SRAMs are held off
+      if (shift_mode && exp_valid != 2'b00) mask = '0;
       if (i == 0) begin
         first_valid = exp_valid;
         first_beam = exp_beam;
@@ -1741,6 +1745,11 @@ module dbf_slice_tb;
       say($sformatf("drop at request edge + %0d: OVERRUN %b", x, status[8]));
     end
     ctl_read_ok(REG_FRAMES, frames);
+
+    // Read the count once it has passed 32, so that its low six bits have all been set
+    ctl_read_ok(REG_DROPPED, dropped);
+    check(dropped >= 32, $sformatf("only %0d drops in the spacing run", dropped));
+    say($sformatf("DROPPED %0d, as counted", dropped));
     drain();
   endtask
 
@@ -2052,6 +2061,36 @@ module dbf_slice_tb;
       end
     end
     drain();
+
+    // The clocks keep their functional periods here: the RTL has no delays, and the model counts edges
+    say("shift mode: the core reset port acts at the edge that samples it, without the synchronizer");
+    scan_en = 1;
+    test_mode = 1;
+    shift_mode = 1;
+    core_step();
+    a = cyc + 3;
+    plan_vector(a, 0, 4'd4, PATTERN_RANDOM);
+    plan_vector(a + GROUPS, 0, 4'd11, PATTERN_RANDOM);
+    core_wait_until(a + GROUPS + PSO_EDGE + GROUPS / 2);
+    core_reset_pulse(1);
+    rise = cyc + 2;
+    plan_vector(rise, 0, 4'd4, PATTERN_RANDOM);
+    core_wait_until(rise + PSO_EDGE + GROUPS + 4);
+    say("one-cycle core reset in shift mode cut a vector short, and the next vector ran");
+
+    // Leave shift mode, and clear the counters that ran with their gates held open
+    scan_en = 0;
+    test_mode = 0;
+    shift_mode = 0;
+    core_wait(4);
+    core_reset_pulse(4);
+    core_wait(30);
+    ctl_read_ok(REG_ACCEPTED, value);
+    check(value == 0, $sformatf("ACCEPTED %0d after the core reset that ends shift mode", value));
+    core_step();
+    plan_vector(cyc + 3, 0, 4'd11, PATTERN_RANDOM);
+    core_wait(PSO_EDGE + GROUPS + 4);
+    drain();
   endtask
 
   // ---------------------------------------------------------------------
@@ -2358,6 +2397,7 @@ module dbf_slice_tb;
     crst_low_run = 0;
     crst_high_run = 0;
     core_resetting = 0;
+    shift_mode = 0;
     core_judged = 0;
     crst_fall_time = 0;
     crst_rise_time = 0;

@@ -76,12 +76,20 @@ module dbf_tile_tb;
   int      reset_pct;
   int      partial_valid_pct;
   int      random_beam_pct;
+  int      idle_valid_pct;
   int      pattern_mode;
   logic    psum_extreme;
   logic    traffic_on;
   int      window_load [MAX_VECTORS];
   int      window_count;
   int      pattern_of_load;
+
+  // Operands held in one pipeline register bank
+  typedef struct {
+    logic         known;
+    logic [63:0]  samples;
+    logic [127:0] weights;
+  } operands_t;
 
   // Model
   int          cyc;
@@ -92,11 +100,21 @@ module dbf_tile_tb;
   logic [95:0] exp_data;
   logic [95:0] exp_mask;
 
+  // Registers behind the clock gates, as the gating rules leave them
+  logic [63:0]  held_samples;
+  logic [127:0] held_weights;
+  logic         samples_known;
+  logic         weights_known;
+  operands_t    held_stage [3];
+  logic [2:0]   stage_busy;
+  int           weight_loads_left;
+
   // Figures
   int      vectors_loaded;
   int      beams_checked;
   int      cycles_checked;
   int      resets_applied;
+  int      idle_sums_checked;
   int      spacing_seen [int];
   int      last_load_edge;
 
@@ -232,6 +250,7 @@ module dbf_tile_tb;
   task automatic drive(int next);
     int age;
     int group;
+    logic due;
 
     // Reset pulse, from its first low edge
     if (traffic_on && reset_edge < 0 && chance(reset_pct)) begin
@@ -270,13 +289,21 @@ module dbf_tile_tb;
     psum_in_valid = 0;
     psum_in_beam = 4'(rand32());
     psum_in_data = {rand32(), rand32(), rand32()};
+    due = 0;
     for (int v = 0; v < window_count; v++) begin
       group = next - window_load[v] - RESULT_EDGE;
       if (group >= 0 && group < GROUPS) begin
+        due = 1;
         psum_in_valid = chance(partial_valid_pct) ? 2'(rand32()) : 2'b11;
         psum_in_beam = chance(random_beam_pct) ? 4'(rand32()) : 4'(BUS_LANES * group);
         psum_in_data = {psum_field(), psum_field(), psum_field(), psum_field()};
       end
+    end
+
+    // Partial sums with no beam group due, which meet the lane sums that the pipeline holds
+    if (idle_valid_pct > 0 && !due && chance(idle_valid_pct)) begin
+      psum_in_valid = 2'(rand_range(1, 3));
+      psum_in_data = {psum_field(), psum_field(), psum_field(), psum_field()};
     end
 
     // Valid partial sums while the tile is in reset
@@ -288,6 +315,39 @@ module dbf_tile_tb;
       window_count = window_count - 1;
     end
   endtask
+
+  // ---------------------------------------------------------------------
+  // Gated registers. The sample register loads with its vector and the weight register with each beam group,
+  // each stage of the lane pipeline loads while it holds a beam group, and every gate is open while the reset
+  // is asserted. A stage that holds no beam group keeps its last value.
+
+  function automatic void follow_gating(logic in_reset);
+    logic weight_load;
+    weight_load = sample_load === 1'b1 || weight_loads_left > 0;
+
+    // Move the stages, the last first
+    if (in_reset || stage_busy[2]) held_stage[2] = held_stage[1];
+    if (in_reset || stage_busy[1]) held_stage[1] = held_stage[0];
+    if (in_reset || stage_busy[0]) held_stage[0] = '{samples_known && weights_known, held_samples, held_weights};
+    if (in_reset || weight_load) begin
+      held_weights = weight_data;
+      weights_known = 1;
+    end
+    if (in_reset || sample_load === 1'b1) begin
+      held_samples = sample_data;
+      samples_known = 1;
+    end
+
+    // Track which stages hold a beam group
+    if (in_reset) begin
+      stage_busy = '0;
+      weight_loads_left = 0;
+    end else begin
+      stage_busy = {stage_busy[1:0], weight_load};
+      if (sample_load === 1'b1) weight_loads_left = GROUPS - 1;
+      else if (weight_loads_left > 0) weight_loads_left = weight_loads_left - 1;
+    end
+  endfunction
 
   // ---------------------------------------------------------------------
   // Model, updated at each edge from the inputs it samples
@@ -309,6 +369,7 @@ module dbf_tile_tb;
       exp_beam = 0;
       exp_data = 0;
       exp_mask = '1;
+      follow_gating(1);
       return;
     end
 
@@ -348,8 +409,16 @@ module dbf_tile_tb;
           found = 1;
         end
       end
-      if (!found) exp_mask[48*l +: 48] = '0;
+      // With no beam group due, the sum meets the lane sum that the last stage holds
+      if (!found && held_stage[2].known) begin
+        exp_data[48*l +: 48] = add_lane(psum_in_data[48*l +: 48], lane_sum(held_stage[2].samples,
+                                                                            held_stage[2].weights, l));
+        idle_sums_checked = idle_sums_checked + 1;
+      end else if (!found) begin
+        exp_mask[48*l +: 48] = '0;
+      end
     end
+    follow_gating(0);
 
     // Keep the vectors that still have results to come
     while (vectors.size() > 0 && cyc - vectors[0].load_edge - RESULT_EDGE >= GROUPS - 1) void'(vectors.pop_front());
@@ -386,6 +455,7 @@ module dbf_tile_tb;
     reset_pct = resets;
     partial_valid_pct = partial;
     random_beam_pct = random_beam;
+    idle_valid_pct = 0;
     pattern_mode = pattern;
     psum_extreme = extreme;
   endtask
@@ -406,6 +476,11 @@ module dbf_tile_tb;
     run_traffic(1500, "random mix with resets in mid-traffic");
     settings(GROUPS, GROUPS, 100, 0, 0, 0, PATTERN_RANDOM, 0);
     run_traffic(400, "vectors every 8 cycles");
+    settings(GROUPS + 1, 5 * GROUPS, 20, 6, 0, 0, -1, 0);
+    idle_valid_pct = 40;
+    restart_max = 3 * GROUPS;
+    run_traffic(1500, "partial sums between vectors, with short resets");
+    restart_max = 10;
   endtask
 
   task automatic test_extremes();
@@ -420,6 +495,7 @@ module dbf_tile_tb;
   // Reset pulses at every offset of a vector, then a vector at the first edge out of reset
   task automatic test_resets();
     settings(GROUPS, GROUPS, 100, 0, 10, 10, -1, 0);
+    idle_valid_pct = 30;
     restart_max = 0;
     for (int offset = 0; offset < GROUPS + RESULT_EDGE + 4; offset++) begin
       for (int length = 1; length <= 3; length++) begin
@@ -481,6 +557,14 @@ module dbf_tile_tb;
     beams_checked = 0;
     cycles_checked = 0;
     resets_applied = 0;
+    idle_sums_checked = 0;
+    samples_known = 0;
+    weights_known = 0;
+    held_samples = 0;
+    held_weights = 0;
+    foreach (held_stage[s]) held_stage[s] = '{0, 0, 0};
+    stage_busy = 0;
+    weight_loads_left = 0;
     say($sformatf("seed %0d, core clock %0.3f ns", seed, period_ns));
     if (LANES != 2) fail("the tile bench is written for two lanes");
 
@@ -517,6 +601,7 @@ module dbf_tile_tb;
                   spacing_seen[GROUPS] : 0, spaced, GROUPS + 1, widest));
     say($sformatf("%0d vectors, %0d resets, %0d lane results checked over %0d cycles", vectors_loaded, resets_applied,
                   beams_checked, cycles_checked));
+    say($sformatf("%0d partial sums checked against held lane sums", idle_sums_checked));
     $display("BENCH PASS");
     $finish;
   end
