@@ -1,0 +1,85 @@
+# Hand-off views for chip integration
+
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_CHECK := build/handoff_check
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
+HANDOFF_CELL_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
+	$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
+
+# The scan ports get no arcs in the functional timing views, because the chains shift only in shift mode
+HANDOFF_SHIFT_PORTS := scan_in* scan_out*
+
+.PHONY: handoff-views handoff-check handoff-check-bad
+
+# One router session on hand-off views, with its log judged later: $(call handoff_session,VIEWS,SDC,SCRIPT,LOG)
+handoff_session = DBF_TILE_VIEWS=$(1) HANDOFF_VIEWS=$(1) HANDOFF_OUT=$(basename $(4)) \
+	$(call run_timing,dbf_slice,$(dbf_slice_BUILD),$(2),$(3),) > $(4) 2>&1 || echo "handoff: the session ended with status $$?" >> $(4)
+
+# Read every view back in the tool that takes it, then judge the logs: $(call handoff_read_back,VIEWS,OUT)
+define handoff_read_back
+	@rm -rf $(2) && mkdir -p $(2)
+	@echo "handoff: reading back the views in $(1)"
+	@$(HANDOFF_PYTHON) scripts/handoff_check.py prepare --views $(1) --out $(2)
+	@HANDOFF_LEFS="$(1)/dbf_slice.lef $(1)/dbf_tile.lef" $(call handoff_session,$(1),,scripts/handoff_lef.tcl,$(2)/lef.log)
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_VIEW=netlist HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+			$(call handoff_session,$(1),$(1)/dbf_slice_$$mode.sdc,scripts/handoff_timing.tcl,$(2)/netlist_$${mode}_$$corner.log); \
+	done; done
+	@for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_VIEW=liberty HANDOFF_MODE=func HANDOFF_CORNER=$$corner HANDOFF_WRAPPER=$(2)/wrapper.v \
+			$(call handoff_session,$(1),$(2)/boundary_func.sdc,scripts/handoff_timing.tcl,$(2)/liberty_func_$$corner.log); \
+		HANDOFF_VIEW=tile HANDOFF_MODE=none HANDOFF_CORNER=$$corner \
+			$(call handoff_session,$(1),,scripts/handoff_timing.tcl,$(2)/tile_none_$$corner.log); \
+	done
+	@$(HANDOFF_PYTHON) scripts/handoff_check.py judge --views $(1) --out $(2) --pin-order doc/pin_order.rst \
+		--layer-map $(PLATFORM_DIR)/sg13g2.map --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+		--cell-libs $(HANDOFF_CELL_LIBS) --top-layer dbf_slice=TopMetal1 dbf_tile=Metal5 --shift-ports $(HANDOFF_SHIFT_PORTS) \
+		--settings flow/dbf_slice.tcl --manifest $(HANDOFF_WORK)/manifest.json
+endef
+
+# Views of the routed levels, with the budget references of the constraints resolved on the routed slice
+handoff-views: layout dbf_slice-views dbf_slice-power-sources
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@for mode in $(HANDOFF_MODES); do \
+		HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF_WORK)/reference_$$mode.txt \
+			$(call run_timing,dbf_slice,$(dbf_slice_BUILD),constraints/dbf_slice_$$mode.sdc,scripts/handoff_sdc.tcl,) \
+			> $(HANDOFF_WORK)/reference_$$mode.log 2>&1 || { grep -E 'Error|ERROR' $(HANDOFF_WORK)/reference_$$mode.log; exit 1; }; \
+		grep '^handoff:' $(HANDOFF_WORK)/reference_$$mode.log; \
+	done
+	@$(PYTHON) scripts/pin_order.py --def $(dbf_slice_BUILD)/final.def --out $(HANDOFF)/dbf_slice_pin_order.rst --design dbf_slice
+	@$(PYTHON) scripts/handoff_views.py --slice $(dbf_slice_BUILD) --tile $(dbf_tile_BUILD) --out $(HANDOFF) \
+		--modes $(HANDOFF_MODES) --references $(HANDOFF_WORK) --feed-points $(dbf_slice_BUILD)/power_sources.toml \
+		--strap-pitch $(CHIP_STRAP_PITCH) --strap-offsets $(CHIP_STRAP_OFFSETS) --manifest $(HANDOFF_WORK)/manifest.json
+
+# Views, their read-back and the README that records both
+handoff: handoff-views
+	$(call handoff_read_back,$(HANDOFF),$(HANDOFF_CHECK))
+	@$(PYTHON) scripts/handoff_readme.py --views $(HANDOFF) --manifest $(HANDOFF_WORK)/manifest.json \
+		--read-back $(HANDOFF_CHECK)/results.json --out $(HANDOFF)/README.rst
+	@echo "handoff: views in $(HANDOFF)"; ls $(HANDOFF)
+
+# Read back the views that stand in the hand-off folder now
+handoff-check:
+	$(call handoff_read_back,$(HANDOFF),$(HANDOFF_CHECK))
+
+# A copy of the views with a broken abstract and stale constraints must fail the read-back on each. The copy
+# links the good views, so each replaced file is removed before the bad one takes its name.
+HANDOFF_BAD := build/handoff_bad
+HANDOFF_BAD_FAULTS := 'lef dbf_slice obstruction on TopMetal2' 'lef dbf_slice pins on the south edge' \
+	'gds dbf_slice outline' 'timing netlist func slow names that match nothing'
+handoff-check-bad: handoff
+	@rm -rf $(HANDOFF_BAD) $(HANDOFF_BAD)_check && cp -rl $(HANDOFF) $(HANDOFF_BAD)
+	@rm $(HANDOFF_BAD)/dbf_slice.lef $(HANDOFF_BAD)/dbf_slice_func.sdc
+	@cp tests/cases/handoff_bad_slice.lef $(HANDOFF_BAD)/dbf_slice.lef
+	@cp tests/cases/handoff_bad_func.sdc $(HANDOFF_BAD)/dbf_slice_func.sdc
+	@status=0; $(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF_BAD) HANDOFF_CHECK=$(HANDOFF_BAD)_check \
+		> $(HANDOFF_BAD)_check.log 2>&1 || status=$$?; \
+	grep '^handoff: FAIL' $(HANDOFF_BAD)_check.log; \
+	missing=0; for fault in $(HANDOFF_BAD_FAULTS); do \
+		grep -q "^handoff: FAIL $$fault" $(HANDOFF_BAD)_check.log || { echo "handoff: no fault '$$fault' reported"; missing=1; }; \
+	done; \
+	if [ $$status -ne 0 ] && [ $$missing -eq 0 ]; then echo "handoff: the broken views failed the read-back, as expected"; \
+	else echo "handoff: the read-back of the broken views gave status $$status"; exit 1; fi
