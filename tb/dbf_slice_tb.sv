@@ -216,7 +216,6 @@ module dbf_slice_tb;
   int       crst_low_run;
   int       crst_high_run;
   logic     core_resetting;
-  logic     shift_mode;
   logic     core_judged;
   realtime  crst_fall_time;
   realtime  crst_rise_time;
@@ -661,15 +660,15 @@ module dbf_slice_tb;
     cyc = cyc + 1;
     last_core_time = $realtime;
 
-    // Track the core reset as its synchronizer sees it
+    // Track the core reset as its synchronizer sees it, or at once in test mode, which bypasses it
     if (core_rst_n !== 1'b1) begin
       crst_high_run = 0;
       crst_low_run = crst_low_run + 1;
-      if (crst_low_run >= 3 || shift_mode) core_resetting = 1;
+      if (crst_low_run >= 3 || test_mode === 1'b1) core_resetting = 1;
     end else begin
       crst_low_run = 0;
       crst_high_run = crst_high_run + 1;
-      if (crst_high_run >= 3 || shift_mode) core_resetting = 0;
+      if (crst_high_run >= 3 || test_mode === 1'b1) core_resetting = 0;
     end
     e_in_reset = core_resetting;
     if (e_in_reset) core_judged = 1;
@@ -954,8 +953,6 @@ module dbf_slice_tb;
     for (int i = 0; i < state_count; i++) begin
       expect_pso(states[i], exp_valid, exp_beam, exp_data, mask);
 
-      // Compare only valid and beam tag of beams read in shift mode, where the SRAMs are held off
-      if (shift_mode && exp_valid != 2'b00) mask = '0;
       if (i == 0) begin
         first_valid = exp_valid;
         first_beam = exp_beam;
@@ -2062,11 +2059,11 @@ module dbf_slice_tb;
     end
     drain();
 
-    // The clocks keep their functional periods here: the RTL has no delays, and the model counts edges
-    say("shift mode: the core reset port acts at the edge that samples it, without the synchronizer");
-    scan_en = 1;
+    // Test mode with the scan enable low, as in a capture cycle: only the reset synchronizers are bypassed.
+    // With the scan enable high the netlist's flip-flops would shift instead of working.
+    say("test mode: the core reset port acts at the edge that samples it, without the synchronizer");
+    scan_en = 0;
     test_mode = 1;
-    shift_mode = 1;
     core_step();
     a = cyc + 3;
     plan_vector(a, 0, 4'd4, PATTERN_RANDOM);
@@ -2076,17 +2073,16 @@ module dbf_slice_tb;
     rise = cyc + 2;
     plan_vector(rise, 0, 4'd4, PATTERN_RANDOM);
     core_wait_until(rise + PSO_EDGE + GROUPS + 4);
-    say("one-cycle core reset in shift mode cut a vector short, and the next vector ran");
+    say("one-cycle core reset in test mode cut a vector short, and the next vector ran");
 
-    // Leave shift mode, and clear the counters that ran with their gates held open
+    // Leave test mode, and clear the counters
     scan_en = 0;
     test_mode = 0;
-    shift_mode = 0;
     core_wait(4);
     core_reset_pulse(4);
     core_wait(30);
     ctl_read_ok(REG_ACCEPTED, value);
-    check(value == 0, $sformatf("ACCEPTED %0d after the core reset that ends shift mode", value));
+    check(value == 0, $sformatf("ACCEPTED %0d after the core reset that ends test mode", value));
     core_step();
     plan_vector(cyc + 3, 0, 4'd11, PATTERN_RANDOM);
     core_wait(PSO_EDGE + GROUPS + 4);
@@ -2397,7 +2393,6 @@ module dbf_slice_tb;
     crst_low_run = 0;
     crst_high_run = 0;
     core_resetting = 0;
-    shift_mode = 0;
     core_judged = 0;
     crst_fall_time = 0;
     crst_rise_time = 0;
