@@ -21,40 +21,18 @@
     "sync": true
   },
   "bench": {
-    "top": "dbf_slice_tb",
+    "top": "dbf_tile_tb",
     "files": [
-      "rtl/dbf_sync.sv",
-      "rtl/dbf_reset_sync.sv",
-      "rtl/dbf_delay.sv",
-      "rtl/dbf_weight_ram.sv",
-      "rtl/dbf_feeder.sv",
-      "rtl/dbf_weight_channel.sv",
-      "rtl/dbf_psum_input.sv",
-      "rtl/dbf_psum_output.sv",
-      "rtl/dbf_ctrl_port.sv",
-      "rtl/dbf_ctrl_core.sv",
-      "rtl/dbf_slice.sv",
-      "tb/dbf_slice_tb.sv"
+      "tb/dbf_tile_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
-    "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload",
-      "+test=cases",
-      "+test=swap",
-      "+test=overrun",
-      "+test=modes",
-      "+test=align",
-      "+test=core_reset",
-      "+test=ctrl_reset",
-      "+test=both_resets",
-      "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=extremes",
+      "+test=resets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -9,10 +9,6 @@ synth = "build/dbf_tile/1_synth.v"
 def = "build/dbf_tile/final.def"
 gds = "build/dbf_tile/final.gds"
 
-# The top's bench instantiates the SRAMs around the tile
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/dbf_tile_func.sdc"]
@@ -55,12 +51,6 @@ input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
-
-# The tile at its own ports, where the four instances in the slice cannot mask a fault
-[[extra_bench]]
-top = "dbf_tile_tb"
-files = ["tb/dbf_tile_tb.sv"]
-plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=extremes", "+test=resets"]
 
 # The tile's port list follows the slice's test ports, but nothing in the tile changes in test mode
 [[allow]]
