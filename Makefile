@@ -63,17 +63,38 @@ reset-query-bad:
 # Own checks shown to fail on a bad input
 .PHONY: bad-inputs
 bad-inputs: check-floorplan-bad reset-query-bad check-pipeline-bad check-equivalence-bad \
-	dbf_tile-scan-shift-bad dbf_slice-scan-shift-bad flat-timing-bad bench-stage-bad
+	dbf_tile-scan-shift-bad dbf_slice-scan-shift-bad flat-timing-bad bench-stage-bad handoff-check-bad
 
 # Everything that a landing must pass
 ci: model cases-check function-signoff bench-sim layout early routed-signoff dbf_tile-checks-routed dbf_slice-checks-routed \
 	dbf_tile-checks dbf_slice-checks dbf_tile-equivalence-final dbf_slice-equivalence-final \
-	dbf_tile-scan-shift dbf_slice-scan-shift flat-timing reset-query bad-inputs
+	dbf_tile-scan-shift dbf_slice-scan-shift flat-timing reset-query dbf_slice-sram-clock handoff bad-inputs
 
-# Every check of the sign-off command at both levels, the tile first
+# The project's own checks on the built levels, beside sign-off
+OWN_CHECKS := bench-sim dbf_tile-checks dbf_slice-checks dbf_tile-checks-routed dbf_slice-checks-routed \
+	dbf_tile-scan-shift dbf_slice-scan-shift flat-timing reset-query dbf_tile-equivalence-final \
+	dbf_slice-equivalence-final dbf_slice-sram-clock
+
+# Every check of the sign-off command at both levels, the tile first, then the project's own checks. Each
+# step runs even when one before it fails, and the verdict lines of all of them close the log.
+SIGNOFF_LOG := build/signoff/signoff.log
+.PHONY: own-checks
+own-checks: $(OWN_CHECKS)
+
 signoff: layout
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_tile.toml --out build/signoff/dbf_tile
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_slice.toml --out build/signoff/dbf_slice
+	@mkdir -p build/signoff
+	@status=0; \
+	for level in $(LEVELS); do \
+		$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$$level.toml --out build/signoff/$$level \
+			> build/signoff/$$level.log 2>&1 || status=1; \
+		tail -1 build/signoff/$$level.log; \
+	done; \
+	$(MAKE) --no-print-directory -k own-checks > build/signoff/own_checks.log 2>&1 || status=1; \
+	{ for level in $(LEVELS); do tail -1 build/signoff/$$level.log; done; \
+	  grep -hE '^(FLOORPLAN|STAGE SPREAD|REGISTER FANOUT|SCAN SHIFT|FLAT TIMING) |^reset_query: async|^sram_clock_lead:|Verdict:|^bench: .* (pass|FAIL)' \
+		build/signoff/own_checks.log; } | tee $(SIGNOFF_LOG); \
+	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see build/signoff/"; fi; \
+	exit $$status
 
 clean:
 	rm -rf build/*

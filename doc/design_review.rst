@@ -2,9 +2,11 @@ Peridotite-DBF design review
 ============================
 
 The findings came from reading the plan against the requirements: R1 to R12
-from the first plan, and S1 to S3 from a second reading of the revised plan.
-Bench runs are runs of ``dbf_slice_tb`` selected by the ``+test`` plusarg.
-All named runs pass on the RTL.
+from the first plan, S1 to S3 from a second reading of the revised plan, and
+R13 to R15 from a reading of the revised floorplan, which replaces the SRAM
+row of R1 with a block of SRAMs beside a column of tiles. Bench runs are runs
+of ``dbf_slice_tb`` selected by the ``+test`` plusarg. All named runs pass on
+the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +164,38 @@ All named runs pass on the RTL.
      - ``+test=ctrl_reset``: vectors after a control reset alone in
        mid-traffic are ignored until the next swap, and vectors in flight
        finish.
+   * - R13
+     - With every tile's sample pins on its east edge, the 3 x 65 sample wires
+       and the 102 returning partial-sum wires shared one 40 um channel east
+       of the tile column, 297 wires on about 140 usable vertical tracks.
+     - high
+     - The tiles' sample pins are on their west edge, and the sample buses
+       climb a channel between the SRAM block and the column, so the east
+       channel carries only the returning partial sums. The west channel is
+       90 um, because at 60 um the global router overflowed it by up to 178%.
+     - Run 14: global-route overflow of zero in both channels of the routed
+       slice. ``make dbf_slice-checks``: the floorplan check measures the
+       west channel at 90.30 um and the east channel at 40.32 um.
+   * - R14
+     - Four tiles about 330 um tall with channels of 30 um between them left
+       8 um above tile 3, so its 102 outputs had to turn east on about 38
+       horizontal tracks of Metal3 and Metal5.
+     - high
+     - A strip of at least 25 um lies above the tile column, paid for by
+       channels of 20.16 um between the tiles.
+     - Run 14: global-route overflow of zero above tile 3. ``make
+       dbf_slice-checks``: the floorplan check measures the strip at
+       26.46 um.
+   * - R15
+     - The 106 west pins at the frozen pitch of 1.68 um spanned 176 um beside a
+       south strip about 70 um tall, so most of them faced the back of the
+       lowest SRAM. The 512-bit port B read bus still ran about 2.5 mm from
+       the farthest SRAM to the control block, through the same corner.
+     - medium
+     - The west pins are packed at one track (0.42 um) from the south end of
+       the edge, all inside the south strip. Port B read words pass along the
+       pair channels, so that 32 bits reach the control block.
+     - Run 14: on the first floorplan the read chain took the top from 7,993
+       to 7,209 buffers and from 313,470 to 323,210 um2 of cells, and the
+       revised slice routes with no overflow along the west edge.
+       ``+test=registers``: every SRAM read back in both banks.

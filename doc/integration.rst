@@ -102,10 +102,12 @@ Clocks
      - 0.6 ns
      - 0.05 ns
 
-Both clocks enter on the west edge on Metal3, ``core_clk`` first and
-``ctrl_clk`` two pins above it. Inside the slice ``core_clk`` runs as a
-trunk along the strip between the SRAMs and the tiles, and ``ctrl_clk``
-serves only the control block at the west end. Every crossing between the
+Both clocks enter at the south end of the west edge on Metal3, ``core_clk``
+first and ``ctrl_clk`` two pins above it. Inside the slice ``core_clk``
+spreads from that corner through the south strip, up the pair channels and
+the channel west of the tile column, with about 1.9 ns of insertion delay at
+the slow corner, and ``ctrl_clk`` serves only the control block at the west
+end of the south strip. Every crossing between the
 two clocks goes through a two-stage synchronizer or is held stable by the
 control handshake, and the constraints bound it to one core period.
 

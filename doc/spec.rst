@@ -45,27 +45,30 @@ The feeder captures a vector in the south strip at the edge that accepts it
 each tile one cycle after the tile before it, because tile n works one cycle
 behind tile n-1 on the cascade.
 
-SRAM e holds the weights of element e, and the four SRAMs of tile n stand
-above it in two facing pairs. For every beam group the weight store registers
-a read address in each pair channel, every SRAM reads one 32-bit word on
-port A, and a register at the SRAM pins captures the word. Each tile
-therefore receives 128 weight bits a cycle, 64 from each of its two pair
-channels. Port B of every SRAM serves the control port. Both ports run on
-``core_clk``.
+SRAM e holds the weights of element e. The SRAMs stand in facing pairs,
+with SRAM e in pair e/2, and pairs 2n and 2n+1 feed tile n. For every beam
+group the weight store registers a read address in each pair channel, every
+SRAM reads one 32-bit word on port A, and a register at the SRAM pins
+captures the word. Each tile therefore receives 128 weight bits a cycle, 64
+from each of its two pair channels. Port B of every SRAM serves the control
+port. A port B read word passes along the pair channels, one register a
+channel, to channel 0, which hands it to the control block, so only 32 read
+bits reach that block. Both ports run on ``core_clk``.
 
 A tile loads its weight register every cycle and its sample register once a
 vector. Each lane multiplies the four samples by their weights in two stages
 (partial products, then complex products), adds the four products, and adds
-the partial sum that arrives from the west. The sample register feeds both
-lanes and is cloned or buffered to stay within 12 loads. The partial sum
-enters the adder without a register, so each tile adds one cycle to the
-cascade. The valid and the beam tag travel with the data.
+the partial sum that arrives on the tile's south edge. The sample register
+feeds both lanes and is cloned or buffered to stay within 12 loads. The
+partial sum enters the adder without a register, so each tile adds one cycle
+to the cascade. The valid and the beam tag travel with the data.
 
-Tile 0 takes its partial sum from the ``psi`` register at the west end of the
-south strip, or zero for a vector accepted with ``FIRST``. Tile 3 hands its
-sum to the rounding stage at the east end, which rounds a vector accepted
-with ``LAST`` and delays any other vector by the same cycle. The ``pso``
-register then drives the output pins.
+Tile 0 takes its partial sum from the ``psi`` register in the south strip,
+or zero for a vector accepted with ``FIRST``. The sum of tile 3 returns
+through the strip above the column and down the east channel to the rounding
+stage in the south strip, which rounds a vector accepted with ``LAST`` and
+delays any other vector by the same cycle. The ``pso`` register then drives
+the output pins.
 
 The control port runs on ``ctrl_clk``. A request crosses into the core domain
 by a four-phase handshake with two-stage synchronizers, and its fields cross
@@ -206,20 +209,47 @@ in its LEF, which is 0.0963 mm2, so the 16 SRAMs take 1.54 mm2. Its signal
 pins lie along one long edge on Metal2, and its supply pins are Metal4
 stripes across its short side.
 
-The SRAMs stand in one row along the north edge, turned on their side in
-eight facing pairs. In each pair the west SRAM is turned R90 (pins east) and
-the east SRAM R270 (pins west), so both pin edges face a shared vertical
-channel of 50 um. The channel contains the pair's address registers, pin
-registers and port B logic, and carries the pair's 64 weight bits straight
-down into the tile below. SRAM e is placed in the pair above tile e/4.
+The SRAMs form a block at the west side of the die, in two rows of four
+facing pairs. In each pair the west SRAM is turned R90 (pins east) and the
+east SRAM R270 (pins west), so both pin edges face a shared vertical channel
+of 50 um. The channel contains the pair's address registers, pin registers
+and port B logic. SRAM e stands in pair e/2, and pairs 2n and 2n+1 feed
+tile n. The lower row holds pairs 0 to 3 from west to east and
+feeds tiles 0 and 1. The upper row holds pairs 4 to 7 from east to west, with
+pair 4 above pair 3, and feeds tiles 2 and 3. Pair p+1 therefore always
+stands beside pair p, and the read addresses and port B read words that pass
+from channel to channel take short hops. The pair channels line up through
+both rows.
 
-The four tiles stand in one row below the SRAMs, all R0, each centred under
-its two pairs, with channels of 30 um between them. A strip between the SRAM
-row and the tiles carries the clock trunk, the port B bus and the test
-signals. A strip along the south edge contains the sample capture registers
-below each tile's sample pins, the ``psi`` register at the west end, and the
-rounding stage and the ``pso`` register at the east end. The control block
-sits at the west end, beside its pins.
+Neighbouring pairs stand back to back 1.98 um apart, and the two rows meet
+with the same gap. The gap clears the NWell spacing of 1.8 um, which the
+SRAMs carry up to their back edges, and puts the pair pitch on the 0.48 um
+tracks. It is closed to wires below Metal5, so that the global router does
+not take it for a channel.
+
+The four tiles stand in one column east of the block, all R0, tile 0 at the
+south and tile 3 at the north, with channels of 20.16 um between them. The
+partial sum enters tile 0 on its south edge, crosses each channel straight
+up into the next tile, and leaves tile 3 on its north edge into a strip
+above the column. In the channels between tiles, cells are kept out only
+from under the cascade (the span of the partial-sum pins and 10 um to each
+side), and the rest of each channel takes cells.
+
+Three more regions of the core carry the buses between the macros:
+
+- The west channel, between the block and the column, carries the sample
+  buses of the four tiles (4 x 65 wires) up from the feeder. The weights
+  cross it eastwards. Each tile's 128 weight bits leave its two pair
+  channels at the tile's height and run east on Metal5, which is free over
+  the SRAMs because their obstructions stop at Metal4.
+- The east channel carries the partial sums back from the strip above
+  tile 3 down to the rounding stage and the ``pso`` register.
+- The south strip contains the feeder, the ``psi`` register, the rounding
+  stage and the ``pso`` register, and the control block at its west end.
+  The upstream partial sum crosses the strip to tile 0, and the last
+  repeaters of the ``psi`` register stand beside tile 0's ``psum_in`` pins.
+
+The sizes below are those of the layouts of run 14.
 
 .. list-table:: Floorplan sizes
    :header-rows: 1
@@ -229,118 +259,267 @@ sits at the west end, beside its pins.
      - Derivation
      - Value
    * - SRAM pair width
-     - 2 x 136.97 + 50
-     - 323.94 um
-   * - SRAM row width
-     - 8 x 323.94
-     - 2591.5 um
-   * - SRAM row height
-     - SRAM length
-     - 702.83 um
+     - 2 x 136.97 + 50 + 1.98
+     - 325.92 um
+   * - SRAM block width
+     - 4 x 325.92 - 1.98
+     - 1301.70 um
+   * - SRAM block height
+     - 2 x 702.83 + 1.98
+     - 1407.64 um
+   * - Tile
+     - see Tile outline
+     - 855.36 by 332.64 um
    * - Tile pitch
-     - 2 x 323.94
-     - 647.88 um
-   * - Tile width
-     - 647.88 - 30
-     - 617.88 um
-   * - Pair channel centres in a tile
-     - 136.97 + 25 - 15, and 323.94 more
-     - 147 and 471 um from its west edge
-   * - Tile row width
-     - 4 x 617.88 + 3 x 30
-     - 2561.5 um
-   * - Tile core area
-     - routed cell area / 0.68
-     - from the first synthesis
-   * - Tile height
-     - tile core area / 617.88 um
-     - from the first synthesis
-   * - Die
-     - SRAM row, strips and tile row
-     - about 2.7 by 1.8 mm (4.86 mm2)
+     - 332.64 + 20.16
+     - 352.80 um
+   * - Tile column height
+     - 4 x 332.64 + 3 x 20.16
+     - 1391.04 um
+   * - West channel
+     - 90 um, the tiles on the 0.48 um tracks
+     - 90.30 um
+   * - East channel
+     - 84 tracks of 0.48 um
+     - 40.32 um
+   * - Strip above tile 3
+     - at least 25 um, up to whole rows
+     - 26.46 um
+   * - South strip
+     - 18 rows of 3.78 um
+     - 68.04 um
+   * - Core margins
+     - east and west, north and south
+     - 4.80 and 3.78 um
+   * - Keep-out around a macro
+     - to each side, and above and below (one row)
+     - 2.40 and 2.00 um
+
+.. list-table:: Macro positions (run 14)
+   :header-rows: 1
+
+   * - Macros
+     - x (um)
+     - y (um)
+   * - SRAM block
+     - 7.68 to 1309.38
+     - 71.82 to 1479.46
+   * - Pair p of the lower row (0 to 3)
+     - from 7.68 + 325.92 p
+     - from 71.82
+   * - Pair p of the upper row (4 to 7)
+     - from 7.68 + 325.92 (7 - p)
+     - from 776.63
+   * - Tile n
+     - 1399.68 to 2255.04
+     - from 71.82 + 352.80 n
+
+The west channel and the south strip are sized by routing, because all 260
+sample wires climb the west channel from the feeder. With a 60 um channel
+and a south strip of 16 rows, the global router overflowed by up to 178% at
+the foot of the channel and in the feeder's corner of the strip. At 90 um
+and 18 rows both route with no overflow (run 14). The east channel carries
+only the 102 return wires. The channels between tiles are kept at 20.16 um,
+below the limit of 30 um, to pay for the strip above tile 3, where the
+tile's outputs turn east into the east channel.
 
 Tile outline
 ~~~~~~~~~~~~
 
-The tile's width is set by the SRAM pairs above it, and its height by its
-area. Scan flip-flops, the clock tree and timing repair add 15 to 20% to the
-cell area after synthesis, so the outline is sized from the routed area:
+The tile column is about as tall as the SRAM block. Four tiles, three
+channels of 20.16 um and a strip of 25 um in the block's 1407.64 um give each
+tile about 86 rows. The tile's width, 855.36 um, is chosen so that its routed
+cells fill 68% of a core of that height, and the tile flow then derives the
+rows from the synthesis area. Scan flip-flops, the clock
+tree and timing repair add about 20% to the cell area after synthesis, so
+the rows are sized from the routed area, with a growth of 1.196.
 
-- routed cell area = synthesis area x 1.15 to 1.20
-- tile core area = routed cell area / 0.68
-- tile height = tile core area / 617.88 um
+.. list-table:: Tile outline
+   :header-rows: 1
+   :widths: 30 44 26
 
-The synthesis area comes from the first synthesis of the full tile, and the
-resulting outline is recorded in runs/. Until then every height and area
-that follows from it is an estimate. For example, a die 1.8 mm tall leaves about
-1.0 mm for the tiles once the SRAM row (0.70 mm) and the two strips with the
-core margins (about 0.1 mm) are taken off. That holds a tile core of about
-0.62 mm2, a routed cell area of 0.42 mm2 and a synthesis area of 0.35 to
-0.36 mm2, about 15 um2 a cell at 24,000 cells.
+   * - Size
+     - Derivation
+     - Value
+   * - Core width
+     - 855.36 - 2 x 2.40, in whole sites of 0.48 um
+     - 850.56 um
+   * - Routed cell area
+     - synthesis area 157,192 um2 x 1.196
+     - 188,002 um2
+   * - Core area
+     - 188,002 / 0.68
+     - 276,473 um2
+   * - Rows
+     - 276,473 / 850.56 / 3.78, rounded
+     - 86
+   * - Core height
+     - 86 x 3.78
+     - 325.08 um
+   * - Tile height
+     - 325.08 + 2 x 3.78
+     - 332.64 um
+   * - Tile area
+     - 855.36 x 332.64
+     - 0.2845 mm2
+
+The routed tile of run 14 holds 188,197 um2 of cells (a growth of 1.197)
+in its core of 850.56 by 325.08 um (276,500 um2), which is 68.1%.
+
+.. list-table:: Tile pins
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Pins
+     - Edge, layer
+     - Position
+   * - ``weight_data``, slot e (bits 32e+31 to 32e) from SRAM 4n+e
+     - west, Metal5
+     - four groups of 32 at one track (0.42 um), centred at y = 29.78,
+       89.78, 239.78 and 299.78 um
+   * - ``sample_load``, ``sample_data``
+     - west, Metal3
+     - two tracks (0.84 um) apart, centred at mid-height (166.32 um)
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``core_clk``, ``rst_n``,
+       ``scan_out``
+     - west, Metal3
+     - two tracks apart, just below the samples
+   * - ``psum_in_valid``, ``psum_in_beam``, ``psum_in_data``
+     - south, Metal4
+     - two tracks (0.96 um) apart, x = 550.08 to 647.04 um
+   * - ``psum_out_valid``, ``psum_out_beam``, ``psum_out_data``
+     - north, Metal4
+     - each straight above its input
+
+The weight groups enter where their buses arrive over the SRAMs, each in a
+gap between the tile's Metal5 straps. The straps run east to west, VDD and
+VSS in turn every 30 um, 2 um wide, from y = 13.78 um, so gap k is centred
+at 29.78 + 30k um, and the weights take gaps 0, 2, 7 and 9. The cascade is
+centred at 0.70 of the tile's width (598.75 um), east of the middle, so that
+the return from tile 3 to the east channel stays short. The tile's Metal4
+straps run north to south in pairs every 160 um and leave the cascade pins
+clear.
 
 Die outline
 ~~~~~~~~~~~
 
-The die is the SRAM row's width plus the control block and the core margins
-at the west end, about 2.7 mm, and the SRAM row's height plus the two strips
-and the tile height, about 1.8 mm. That is 4.86 mm2 within the 6 mm2 limit,
-at an aspect ratio of 2.7 / 1.8 = 1.5. A larger tile makes the die taller,
-not wider. The area limit would allow a die 6 / 2.7 = 2.22 mm tall, but the
-aspect ratio would then fall to 1.2, so the aspect ratio is the tighter
-bound. The outline is recomputed from the first routed tile, recorded in
-runs/, and fixed at RTL freeze.
+The core holds the SRAM block, the west channel, the tile column and the
+east channel side by side, above the south strip. The column with its strip
+of at least 25 um is a little taller than the block, so it sets the height.
 
-The outline fixed at RTL freeze (runs 3 and 8 of the runs table): tiles of
-621.84 by 449.82 um (0.2797 mm2, 69.0% routed utilization) and a die of
-2711.04 by 1247.40 um (3.382 mm2). The tiles came out at less than half of
-the estimated cell count, so the die is 2.17:1 rather than about 1.5:1: the
-SRAM row fixes the width, and a die 1.81 mm tall would leave the top's cells
-at about 15% of its free core instead of 62%. The middle strip was made
-taller until the routed top reached its planned utilization (61.1%). The die
-area joins the sign-off configuration as a goal (at most 3,381,752 um2).
+.. list-table:: Die outline
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - Size
+     - Derivation
+     - Value
+   * - Core width
+     - 2.88 (margin west of the block) + 1301.70 + 90.30 + 855.36 + 40.32
+     - 2290.56 um
+   * - Core height
+     - 68.04 + 1391.04 + 25, up to whole rows
+     - 393 rows, 1485.54 um
+   * - Strip above tile 3
+     - 1485.54 - 68.04 - 1391.04
+     - 26.46 um
+   * - Die
+     - 2290.56 + 2 x 4.80 by 1485.54 + 2 x 3.78
+     - 2300.16 by 1493.10 um
+   * - Die area
+     - 2300.16 x 1493.10
+     - 3.434 mm2
+   * - Aspect ratio
+     - 2300.16 / 1493.10
+     - 1.54
+
+The die of run 14 lies within the die-area goal of 3,450,000 um2 in the
+sign-off configuration and within the 6 mm2 limit, and its aspect ratio
+lies within the floorplan check's band of 1.45 to 1.55. The floorplan check
+also measures the block, the column, both side channels, both strips and
+the west pins against the layout settings.
 
 Top utilization
 ~~~~~~~~~~~~~~~
 
-The top's utilization is its own cell area over the core area that the
-tiles, the SRAMs and their halos leave free. It is planned at 62%. At the
-same cell size and growth as the tile, the top's 20,000 cells take a routed
-area of about 0.35 mm2 and need about 0.57 mm2 of free core. An outline of
-2.7 by 1.8 mm less 2.47 mm2 of tiles and 1.54 mm2 of SRAMs leaves about
-0.85 mm2 before halos and core margins, so the strips and the west end are
-kept as narrow as routing allows. The floorplan check measures the figure on
-the first placed top, and runs/ records it.
+The top's utilization is its own cell area over the rows that the tiles, the
+SRAMs, their keep-outs and the cascade blockages leave free. It is planned at
+62%, and the routed check accepts 61 to 63%.
+
+.. list-table:: Top utilization (run 14)
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Area
+     - Derivation
+     - Value
+   * - Core
+     - 2290.56 x 1485.54
+     - 3,402,719 um2
+   * - SRAMs
+     - 16 x 702.83 x 136.97
+     - 1,540,266 um2
+   * - Tiles
+     - 4 x 855.36 x 332.64
+     - 1,138,108 um2
+   * - Rows cut around the macros and under the cascade
+     - core less SRAMs, tiles and free core
+     - 100,439 um2
+   * - Free core
+     - measured by the floorplan check
+     - 623,906 um2
+   * - Top's own cells, routed
+     - measured by the floorplan check
+     - 381,273 um2
+   * - Utilization
+     - 381,273 / 623,906
+     - 61.1%
+
+The routed top holds about 380,000 um2 of cells, where the same RTL held
+323,210 um2 with the SRAM row of the first floorplan (run 14). The
+difference is in the buses, which are longer here. The weights cross the
+SRAM block, the samples climb the column, the upstream partial sum crosses
+the south strip, and the return runs down the east channel. To keep the die
+within 3.45 mm2 at 61 to 63%, the keep-outs above and below the macros take
+only one row, and the channels between tiles take cells outside the cascade.
 
 Pins
 ~~~~
 
-Every wide interface is on the long south edge in the fabric's pin order,
-which is written at RTL freeze. Clocks, resets, control and test are on the
-west edge. The sample pins of each tile's 64 bits stand below that tile,
-``psi`` at the west end and ``pso`` at the east end, so the partial sum
-crosses every tile once and leaves without a return path.
+Every wide interface is on the long south edge, and clocks, resets, control
+and test are on the west edge. The order along each edge is the one written
+at RTL freeze. You find every pin's position in dbf_slice pin order, which is
+generated from the placed slice.
 
-.. list-table:: Pin pitch
+.. list-table:: Slice pins (run 14)
    :header-rows: 1
 
    * - Edge
-     - Signals
      - Pins
-     - Length
-     - Average pitch
-   * - South
-     - ``smp`` 262, ``psi`` 102, ``pso`` 102
-     - 466
-     - about 2.6 mm
-     - 5.6 um, 11.6 Metal2 tracks (0.48 um)
-   * - West
-     - clocks and resets 4, control 84, test 18
-     - 106
-     - about 1.8 mm
-     - 17 um, 40 Metal3 tracks (0.42 um)
+     - Layer, pitch
+     - Span (um)
+   * - South, west end
+     - ``psi_valid``, ``psi_beam``, ``psi_data`` (102)
+     - Metal4, 0.96 um
+     - 5.76 to 102.72
+   * - South, below the west channel
+     - ``smp_valid``, ``smp_sync``, ``smp_subband``, ``smp_data`` (262)
+     - Metal4, 0.96 um
+     - 1228.80 to 1479.36
+   * - South, east end
+     - ``pso_valid``, ``pso_beam``, ``pso_data`` (102)
+     - Metal4, 0.96 um
+     - 2197.44 to 2294.40
+   * - West, from the south end
+     - ``core_clk`` first, then resets, control and test (106)
+     - Metal3, 0.42 um
+     - 4.20 to 48.30
 
-Pin density is therefore no constraint. Each group is spread under its own
-registers at a pitch of several tracks.
+The vector is centred below the west channel (x = 1354.53 um), where the
+feeder sends the samples north. The west pins are packed at one track from
+the south end of the edge, so that all of them lie inside the south strip,
+whose rows end at y = 69.82 um at the keep-out of the lowest SRAMs. None of
+them faces the back of an SRAM, and each is close to the control block.
 
 Clocks and timing
 -----------------
@@ -365,13 +544,22 @@ Setup uncertainty is 0.2 ns on ``core_clk`` and 0.6 ns on ``ctrl_clk``, and
 hold uncertainty is 50 ps on both. Setup and hold are both closed at the
 slow and the fast corner.
 
-``core_clk`` enters on the west edge and runs as a trunk along the strip
-between the SRAMs and the tiles. Branches go up the pair channels, down to
-each tile's clock pin, and on to the south strip. The SRAM clock pins hang on
-the same tree as the registers. Each tile's clock pin is reached earlier by
-that tile's own insertion delay, so the registers inside the tiles and in
-the top are balanced. ``ctrl_clk`` serves only the control block at the west
-end.
+``core_clk`` enters at the south end of the west edge, and its tree runs
+about 3.8 mm from there to the far corner of the tile column. The tree uses
+only ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with
+``sg13g2_buf_16`` at the root. With every buffer size it took 20 levels and
+3.3 ns of insertion delay, and the 5% derates on that delay cost the port
+registers 0.35 ns of their input window. With the larger buffers alone it
+takes 11 levels and about 1.9 ns at the slow corner (run 14). Each tile's
+clock pin is reached earlier by that tile's own insertion delay, so the
+registers inside the tiles and in the top are balanced. ``ctrl_clk`` serves
+only the control block at the west end of the south strip.
+
+The SRAM clock pins are kept off the tree while it is built, because the
+tree builder would otherwise group them with the tiles' clock pins, which are
+reached early. Each pair's clock pins then hang on the register tree through
+a buffer of their own, on the tree net whose arrival clocks the SRAMs
+0.25 ns ahead of the registers that capture their outputs.
 
 SRAM read
 ~~~~~~~~~
@@ -379,8 +567,9 @@ SRAM read
 The SRAM's clock-to-output is 5.32 ns at the slow corner. Of the 6.666 ns
 period, 6.666 - 5.32 - 0.2 = 1.15 ns remain for the wire and the setup of the
 next register. The word is therefore registered at the SRAM pins, in the
-pair channel, and a full cycle then carries it down the channel and the
-clock strip into the tile's weight register.
+pair channel, and a full cycle then carries it along the channel to the
+tile's height and east over the SRAMs and the west channel into the tile's
+weight register.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -411,12 +600,36 @@ Power
 -----
 
 The tiles route on Metal1 to Metal5 and have their supply pins on Metal5
-straps, which run east to west. The top routes on Metal1 to TopMetal1. Its
-TopMetal1 grid runs north to south across the tiles' Metal5 straps and
-across each SRAM's Metal4 supply stripes, which run east to west once the
-SRAM is turned, with via stacks at every crossing. TopMetal2 is left to the
-chip, and the top is fed at the points where the chip's TopMetal2 grid lands
-on its TopMetal1 straps.
+straps, which run east to west (see Tile outline). The top routes on Metal1
+to TopMetal1. Its TopMetal1 straps run north to south over the whole core,
+and via stacks join them at every crossing to each SRAM's Metal4 supply
+stripes, which run east to west once the SRAM is turned, and to the tiles'
+Metal5 straps. TopMetal2 is left to the chip, and the top is fed at the
+points where the chip's TopMetal2 grid lands on its TopMetal1 straps.
+
+.. list-table:: TopMetal1 straps
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Region
+     - VDD and VSS sets
+     - Position
+   * - Each pair pitch of the SRAM block
+     - five
+     - 25 and 100 um from the pair's west edge (the west SRAM's array and
+       periphery supplies), 200 and 275 um (the east SRAM's periphery and
+       array), and a narrow set at 159.51 um in the pair channel
+   * - Tile column
+     - eight
+     - spread evenly, each centred in an eighth of the column's width
+   * - West and east channel
+     - one each
+     - centred in the channel
+
+A set is two straps 5 um wide and 4 um apart. The set in a pair channel has
+straps of 1.64 um at 1.64 um, because its via stacks down to the rails close
+vertical tracks in the channel. The rows of pairs line up, so each set over
+the block serves both rows.
 
 A tile's cells see the top's drop at the tile pins plus the tile's own, so
 the 3% static IR-drop limit is split between the levels: 1.0% inside a tile
@@ -499,10 +712,10 @@ at 40 ns. The reset synchronizers are bypassed, so the reset ports control
 the flip-flops directly, and the SRAM enables are held off, so shifting never
 writes a weight.
 
-Open figures
-------------
+Measured figures
+----------------
 
-The tile's synthesis area, the tile and die outlines, the top's utilization
-and the scan chain lengths depend on runs that have not been made yet. Every
-figure above that rests on them is an estimate until the run is recorded in
-runs/, and the outline is fixed at RTL freeze from those records.
+The outlines, the utilizations, the pin positions and the clock tree figures
+of the floorplan are measured on the routed layouts of run 14. The tile's
+68% and the top's 61 to 63% are checked on every routed layout, and the die
+is held to the die-area goal of 3,450,000 um2 in the sign-off configuration.

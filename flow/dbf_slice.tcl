@@ -121,8 +121,8 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_clock_pins {A_CLK B_CLK}
 
 # SRAM clocks come off the register tree through a buffer of their own, this far ahead of the registers that
-# capture the SRAM outputs. The tree net may stand as far from the pins' centre as the trunk in the middle
-# strip, half an SRAM's height (351 um) below it, and a little to the side.
+# capture the SRAM outputs. The tree net may stand up to half an SRAM's height (351 um) along the pair channel
+# from the pins' centre, and a little to the side.
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_buffer_delay 0.15
 set sram_clock_lead 0.25

@@ -193,3 +193,27 @@ sign-off figure by its own bench alone stays at 83.3% of all mutants and
 55.0% of the control group (run 13, tile), because its own bench is the
 slice bench. That bench cannot reach the tile's behaviour between vectors,
 and only that figure is counted at a release.
+
+Follow-up
+---------
+
+The tile's whole sign-off run then failed gatesim on the core_reset run
+from every start: with scan_en high, the netlist's flip-flops shift instead
+of working, so vectors sent in shift mode mean nothing there. The run now
+checks the bypass in test mode with scan_en low (commit 1672bb4), where only
+the reset synchronizers are bypassed, and the bench's reset model follows
+test_mode. Survivor 2 still fails the run with the multiplexer's select
+inverted.
+
+The tile's bench in sign-off is now the tile bench (commit ab832fd), so the
+figure that counts at a release is 30 of 30 and 20 of 20. The slice's whole
+run on the revised floorplan (run 15) caught 28 of 30 and 18 of 20. Its
+survivors there, renumbered by the new draw, are 17 (the ``reads_left``
+decrement, above as 18), 93 (``ACCEPTED`` bit 21, above as 92), 103 (tile 3's
+``groups_left``, above as 102) and a new one, 28: ``port_read_done``
+inverted in pair channel 3. That signal only enables the clock of the port B
+capture registers. Inverted, the registers load in every cycle but the one
+after a read, and the SRAM's port B output holds the word it read until the
+next access, which the control handshake never starts within the eight
+cycles that the read chain takes. No port shows the difference, so no
+check written from the specification can catch it.

@@ -119,3 +119,43 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - 188,309 and 313,470
+   * - 11
+     - d5915a1 (ECO stage, on the first floorplan)
+     - tile and slice
+     - ECO stage, GDS; nothing changed, then raised margins on the slice
+     - -0.020 tile, +0.162 slice
+     - -0.071 tile, 0 slice
+     - +0.057 tile, +0.070 slice
+     - 0
+     - 0
+     - 188,309 and 299,779
+   * - 12
+     - d5915a1 (first floorplan)
+     - tile
+     - timing of the final database in both timers
+     - +0.096 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - not run
+     - not run
+     - 188,309
+   * - 13
+     - 41962a8
+     - tile and slice
+     - sign-off function checks (lock, design, bench, coverage, mutants)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 14
+     - 22993cc..ab51502
+     - tile and slice
+     - GDS on the revised floorplan (seven slice trials)
+     - +0.232 tile, +0.552 slice
+     - 0
+     - +0.057 tile, +0.049 slice
+     - 0
+     - 0
+     - 188,197 and 381,273

@@ -5,34 +5,28 @@ dbf_slice,bench_psum_latency_cycles,7
 dbf_slice,bench_steady_end_ns,663165
 dbf_slice,bench_steady_start_ns,328087
 dbf_slice,bench_vector_latency_cycles,14
-dbf_slice,cell_area_um2,313470
-dbf_slice,core_area_um2,3.34935e+06
-dbf_slice,die_area_um2,3.38175e+06
+dbf_slice,cell_area_um2,381273
+dbf_slice,core_area_um2,3.40272e+06
+dbf_slice,die_area_um2,3.43437e+06
 dbf_slice,excepted_endpoints,368
 dbf_slice,exceptions,14
-dbf_slice,hold_slack_ns,0.05992
+dbf_slice,hold_slack_ns,0.05242
 dbf_slice,max_delays_ns,46.666
 dbf_slice,period_ns,6.666
-dbf_slice,power_mw,77.7797
-dbf_slice,setup_slack_ns,0.351636
-dbf_slice,synth_cells,4309
-dbf_slice,timed_endpoints,13619
-dbf_slice,wire_length_um,1.46347e+06
-dbf_tile,bench_beams_per_cycle,2
-dbf_tile,bench_dropped_vectors,0
-dbf_tile,bench_psum_latency_cycles,7
-dbf_tile,bench_steady_end_ns,663165
-dbf_tile,bench_steady_start_ns,328087
-dbf_tile,bench_vector_latency_cycles,14
-dbf_tile,cell_area_um2,188309
-dbf_tile,core_area_um2,272786
-dbf_tile,die_area_um2,279716
+dbf_slice,power_mw,89.4144
+dbf_slice,setup_slack_ns,0.505433
+dbf_slice,synth_cells,5089
+dbf_slice,timed_endpoints,14723
+dbf_slice,wire_length_um,2.47049e+06
+dbf_tile,cell_area_um2,188197
+dbf_tile,core_area_um2,276500
+dbf_tile,die_area_um2,284527
 dbf_tile,excepted_endpoints,0
 dbf_tile,exceptions,4
-dbf_tile,hold_slack_ns,0.074114
+dbf_tile,hold_slack_ns,0.097953
 dbf_tile,period_ns,6.666
-dbf_tile,power_mw,11.6742
-dbf_tile,setup_slack_ns,0.096306
-dbf_tile,synth_cells,11512
+dbf_tile,power_mw,12.4267
+dbf_tile,setup_slack_ns,0.268062
+dbf_tile,synth_cells,11563
 dbf_tile,timed_endpoints,4864
-dbf_tile,wire_length_um,509192
+dbf_tile,wire_length_um,515483

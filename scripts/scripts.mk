@@ -129,3 +129,9 @@ flat-timing-bad: $(FLAT_SLICE_INPUTS) $(FLAT_SCRIPT)
 	if [ $$status -ne 0 ] && grep -Eq '^flat func slow unannotated u_tile2 [1-9]' $(FLAT_OUT)/bad/func_slow.log; then \
 		echo "flat: the run without u_tile2's parasitics failed, as expected"; \
 	else echo "flat: the run without u_tile2's parasitics gave status $$status, not a failure on u_tile2"; exit 1; fi
+
+# Lead of each SRAM's clock over the registers that capture its outputs, on the routed slice
+.PHONY: dbf_slice-sram-clock
+dbf_slice-sram-clock: $(dbf_slice_BUILD)/final.spef scripts/sram_clock_lead.tcl
+	@$(call run_layout,dbf_slice,$(dbf_slice_BUILD),$(dbf_slice_SDC),scripts/sram_clock_lead.tcl,sram_clock_lead)
+	@grep '^sram_clock_lead' $(dbf_slice_BUILD)/sram_clock_lead.out | tee $(dbf_slice_BUILD)/sram_clock_lead.txt
