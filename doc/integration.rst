@@ -9,10 +9,8 @@ with the views that ``make handoff`` delivers. The ports and registers are
 defined in Peridotite-DBF interface, and the structure and budgets in
 Peridotite-DBF specification.
 
-The floorplan of the slice is still being revised. The pins keep their
-order, edges and layers, but the outline, the pin positions, the clock
-arrival and the supply straps move with it. This document therefore gives
-no such figure. Each one stands in the figures of the README in the
+The slice measures 2300.16 by 1493.10 um. Its pin positions, the clock
+arrival and the supply straps stand in the figures of the README in the
 hand-off folder, which is generated with the views of the same build.
 
 Hand-off views
@@ -61,9 +59,10 @@ Placing the slice
 The slice is a block of the size that the README gives, placed R0 so that
 its wide buses face south. All wide interfaces are on the south edge on
 Metal4, in the order of dbf_slice pin order: ``psi`` at the west end, the
-sample bus in eight groups of 32 bits, two under each tile, and ``pso`` at
-the east end. Clocks, resets, the control port and the test
-ports are on the west edge on Metal3. Route ``pso`` of one slice to ``psi``
+vector (``smp_valid``, ``smp_sync``, ``smp_subband`` and ``smp_data``) in
+one run from 1228.80 to 1479.36 um, and ``pso`` at the east end. Clocks,
+resets, the control port and the test ports are on the west edge on
+Metal3, packed from its south end (4.20 to 48.30 um). Route ``pso`` of one slice to ``psi``
 of the next along the south side of the chain. The read-back checks that
 every pin of the abstract lies on the documented edge and layer in the
 documented order, so a new floorplan that moves the pins keeps this
@@ -244,11 +243,11 @@ points raise the drop.
 
 The specification splits the 3% static limit between the levels: 2.0% at
 the slice level and 1.0% in each tile, with the feed points taken as ideal.
-It therefore leaves no share of the 3% to your grid. Sign-off run 10 in
-Peridotite-DBF, Targets and results, measured 0.165% at the slice level and
-0.150% in a tile. If your cells are held to 3% from the pads, your grid down
-to the feed points may take up to 3% less the 0.315% that the slice uses
-now, about 2.7%. Note that this margin is what the slice leaves unused of
+It therefore leaves no share of the 3% to your grid. Sign-off run 15 in
+Peridotite-DBF, Targets and results, measured 0.296% at the slice level and
+0.213% in a tile. If your cells are held to 3% from the pads, your grid down
+to the feed points may take up to 3% less the 0.509% that the slice uses
+now, about 2.5%. Note that this margin is what the slice leaves unused of
 its own limits, not a share that the specification gives you.
 
 Test
@@ -256,8 +255,8 @@ Test
 
 Scan has eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]`` on
 ``core_clk``, through the tiles, and ``scan_in[7]`` to ``scan_out[7]`` on
-``ctrl_clk``. The scan shift simulation of the routed slice counts 989 or
-990 flip-flops on each core chain and 92 on the control chain. Shift with
+``ctrl_clk``. The scan shift simulation of the routed slice counts 1029 or
+1030 flip-flops on each core chain and 92 on the control chain. Shift with
 ``scan_en`` and ``test_mode`` high and both clocks at 25 MHz. The reset
 synchronizers are then bypassed, so the reset pins act on the flip-flops
 directly, and the SRAM enables are held off, so shifting never writes a
