@@ -159,3 +159,13 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - 188,197 and 381,273
+   * - 15
+     - f06d77e (clean clone)
+     - tile and slice
+     - release 1.0: make signoff, then sign-off with --release
+     - +0.268 tile, +0.505 slice (sign-off)
+     - 0
+     - +0.098 tile, +0.052 slice (sign-off)
+     - 0
+     - 0
+     - 188,197 and 381,273
