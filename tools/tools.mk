@@ -68,3 +68,6 @@ SIM_GATE_RUN = $(POPPY) sim -nospecify -f $(1) --top $(2) --seed 1 --threads 4 -
 # Flat timing of a level with its tiles, one corner a session: $(call run_flat_timing,SDC,SCRIPT)
 FLAT_THREADS ?= 4
 run_flat_timing = FLOW_SDC=$(1) timeout 900 $(LAYPNR) -threads $(FLAT_THREADS) -no_splash -exit $(2)
+
+# Solver of the functional ECO's register comparison: a DIMACS file and a proof file, exit 10 or 20
+ECO_SOLVER ?= $(EQCHECK) sat
