@@ -10,6 +10,7 @@ include model/model.mk
 include tb/tb.mk
 include scripts/scripts.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
