@@ -15,6 +15,8 @@ include eco/eco.mk
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 LEVELS := dbf_tile dbf_slice
+# Sign-off configurations: both levels of release 1.0, then release 1.1's slice, built by ECO on release 1.0's
+SIGNOFF_CONFIGS := $(LEVELS) dbf_slice_eco
 
 .PHONY: all layout handoff ci signoff clean
 
@@ -25,15 +27,15 @@ layout: dbf_tile-final dbf_tile-views dbf_slice-final
 
 # Testbench, coverage and mutants in sign-off, at both levels side by side
 .PHONY: function-signoff
-function-signoff:
+function-signoff: eco-src
 	@mkdir -p build/signoff
 	@status=0; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_CONFIGS); do \
 		$(SIGNOFF) run -j 4 signoff/$$level.toml --only lock,design,bench,coverage,mutants \
 			--out build/signoff/$$level.function > build/signoff/$$level.function.log 2>&1 & \
 	done; \
-	for level in $(LEVELS); do wait -n || status=1; done; \
-	for level in $(LEVELS); do cat build/signoff/$$level.function.log; done; \
+	for level in $(SIGNOFF_CONFIGS); do wait -n || status=1; done; \
+	for level in $(SIGNOFF_CONFIGS); do cat build/signoff/$$level.function.log; done; \
 	exit $$status
 
 # Constraints and taps of each placed level
@@ -66,15 +68,20 @@ reset-query-bad:
 bad-inputs: check-floorplan-bad reset-query-bad check-pipeline-bad check-equivalence-bad \
 	dbf_tile-scan-shift-bad dbf_slice-scan-shift-bad flat-timing-bad bench-stage-bad handoff-check-bad
 
+# Release 1.1: the patched copy, the tile's check, the ECO on release 1.0's routed slice, and the table of removed
+# cells that its sign-off reads
+.PHONY: eco
+eco: eco-src eco-tile-check eco-final build/dbf_slice_eco/frozen_except.toml
+
 # Everything that a landing must pass
-ci: model cases-check function-signoff bench-sim layout early routed-signoff dbf_tile-checks-routed dbf_slice-checks-routed \
+ci: model cases-check function-signoff bench-sim layout eco eco-checks-routed early routed-signoff dbf_tile-checks-routed dbf_slice-checks-routed \
 	dbf_tile-checks dbf_slice-checks dbf_tile-equivalence-final dbf_slice-equivalence-final \
 	dbf_tile-scan-shift dbf_slice-scan-shift flat-timing reset-query dbf_slice-sram-clock handoff bad-inputs
 
 # The project's own checks on the built levels, beside sign-off
 OWN_CHECKS := bench-sim dbf_tile-checks dbf_slice-checks dbf_tile-checks-routed dbf_slice-checks-routed \
 	dbf_tile-scan-shift dbf_slice-scan-shift flat-timing reset-query dbf_tile-equivalence-final \
-	dbf_slice-equivalence-final dbf_slice-sram-clock
+	dbf_slice-equivalence-final dbf_slice-sram-clock eco-checks
 
 # Every check of the sign-off command at both levels, the tile first, then the project's own checks. Each
 # step runs even when one before it fails, and the verdict lines of all of them close the log.
@@ -82,16 +89,16 @@ SIGNOFF_LOG := build/signoff/signoff.log
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 
-signoff: layout
+signoff: layout eco
 	@mkdir -p build/signoff
 	@status=0; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_CONFIGS); do \
 		$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/$$level.toml --out build/signoff/$$level \
 			> build/signoff/$$level.log 2>&1 || status=1; \
 		tail -1 build/signoff/$$level.log; \
 	done; \
 	$(MAKE) --no-print-directory -k own-checks > build/signoff/own_checks.log 2>&1 || status=1; \
-	{ for level in $(LEVELS); do tail -1 build/signoff/$$level.log; done; \
+	{ for level in $(SIGNOFF_CONFIGS); do tail -1 build/signoff/$$level.log; done; \
 	  grep -hE '^(FLOORPLAN|STAGE SPREAD|REGISTER FANOUT|SCAN SHIFT|FLAT TIMING) |^reset_query: async|^sram_clock_lead:|Verdict:|^bench: .* (pass|FAIL)' \
 		build/signoff/own_checks.log; } | tee $(SIGNOFF_LOG); \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see build/signoff/"; fi; \

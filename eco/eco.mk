@@ -33,4 +33,5 @@ $(ECO_RTL) $(ECO_BENCH_FILES): $(ECO_SRC)/patched ;
 eco-src: $(ECO_SRC)/patched
 
 -include eco/function.mk
--include eco/layout.mk
+include eco/layout.mk
+include eco/checks.mk
