@@ -81,7 +81,7 @@ ci: model cases-check function-signoff bench-sim layout eco eco-checks-routed ea
 # The project's own checks on the built levels, beside sign-off
 OWN_CHECKS := bench-sim dbf_tile-checks dbf_slice-checks dbf_tile-checks-routed dbf_slice-checks-routed \
 	dbf_tile-scan-shift dbf_slice-scan-shift flat-timing reset-query dbf_tile-equivalence-final \
-	dbf_slice-equivalence-final dbf_slice-sram-clock eco-checks
+	dbf_slice-equivalence-final dbf_slice-sram-clock eco-checks eco-bench-sim eco-bench-lanes1
 
 # Every check of the sign-off command at both levels, the tile first, then the project's own checks. Each
 # step runs even when one before it fails, and the verdict lines of all of them close the log.

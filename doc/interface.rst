@@ -349,6 +349,13 @@ reset alone.
      - core
      - [15:0] ``SYNCS``: frame syncs seen, wrapping; [31:16] ``SWAP_FRAME``:
        value of ``SYNCS`` after the sync that made the last swap
+   * - 0x0007
+     - ``SATURATED``
+     - R
+     - 0
+     - core
+     - from release 1.1: output fields clipped by saturation, 32 bits,
+       wrapping (see Saturation count)
    * - 0x1000 to 0x17FF
      - ``WEIGHT``
      - RW
@@ -359,6 +366,36 @@ reset alone.
 
 Writing ``SWAP`` while a swap is pending leaves it pending and completes
 without error. A weight read returns the shadow bank's word.
+
+Release 1.0 has no register at 0x0007, so it answers a read or a write of
+that address with ``ctl_err``. From release 1.1 a read succeeds and a write
+completes with ``ctl_err`` and no effect.
+
+Saturation count
+~~~~~~~~~~~~~~~~
+
+From release 1.1, ``SATURATED`` counts the output fields that saturation
+clipped. A field is the I or the Q value of one beam on ``pso``. It counts
+when its vector was accepted with ``LAST`` set and saturation changed its
+rounded value, that is, when *q* after the round-half-to-even increment
+(see Arithmetic) is above 2047 or below -2048. For example 2047 x 256 + 128
+rounds to 2048 and is clipped to 2047, so it counts, while 2047 x 256 + 127
+rounds to 2047 and does not, although ``pso`` shows 2047 for both. A vector
+accepted with ``LAST`` clear never counts, whatever its sums, and a beam
+group adds 0 to 2 x ``LANES``.
+
+The count changes once per core cycle:
+
+- A beam group whose ``pso`` load is at edge *P* is in the count from edge
+  *P* + 2 on. For a vector accepted at edge 0 that is edge 15 + *g* for
+  group *g*.
+- A read's response is loaded from the count at the core edge that decodes
+  the request, before that edge's addition. A read therefore returns a
+  whole number of cycles' additions. ``ACCEPTED`` is read at the same edge,
+  so a read that counts a vector accepted at edge *t* also counts every
+  group added at edge *t* or before, and no group added after it. Because
+  you cannot see which core edge decodes your request, a read that starts
+  close to an increment can return the count with or without it.
 
 Where requests meet
 -------------------
@@ -388,6 +425,22 @@ Where requests meet
      - vectors accepted before the request starts use the old value,
        vectors accepted after its ``ctl_ack`` use the new one, and a
        vector in between uses one or the other for all its beams
+   * - ``SATURATED`` read in a cycle in which the count increments
+       (release 1.1)
+     - the count of one edge between the request's start and its
+       ``ctl_ack``, with every group added up to that edge and none
+       after it
+   * - ``CTRL`` write of ``LAST`` during a vector (release 1.1)
+     - each vector counts by the ``LAST`` that it was accepted with, for all
+       its beams, so the count rises by whole vectors' clipped fields
+   * - ``SATURATED`` write (release 1.1)
+     - ``ctl_err``, the count is unchanged and keeps counting
+   * - Core reset while fields are counted (release 1.1)
+     - ``SATURATED`` is 0 from the end of the reset, and the clipped
+       fields of groups not yet added are lost
+   * - Control reset alone while fields are counted (release 1.1)
+     - ``SATURATED`` keeps its value, and vectors in flight finish with the
+       ``LAST`` that they were accepted with and still count
 
 To swap all slices of a chain on the same frame, read ``FRAMES``, write
 ``SWAP`` and read ``FRAMES`` again in each slice. If ``SYNCS`` is unchanged
@@ -411,10 +464,12 @@ third edge that samples it low until the second edge that samples it high,
 the core is in reset: vectors are ignored, ``psi`` is not checked, and
 ``pso`` is zero from the edge after that third edge. The pipeline, the
 spacing of accepted vectors, the counters and ``OVERRUN`` and
-``ALIGN_ERROR`` are cleared, and vectors in flight are lost. The
-configuration is kept. A control request that has already crossed is kept
-and served once the reset ends. The first edge that can accept a vector is
-the third edge that samples ``core_rst_n`` high.
+``ALIGN_ERROR`` are cleared, and vectors in flight are lost. From release
+1.1 the reset also clears ``SATURATED`` and the saturation flags on their
+way to it, so the count is 0 from the end of the reset until new groups
+are added. The configuration is kept. A control request that has already
+crossed is kept and served once the reset ends. The first edge that can
+accept a vector is the third edge that samples ``core_rst_n`` high.
 
 The control side learns that the core is in reset through a synchronizer.
 A request that starts while the control side sees the core in reset
@@ -436,7 +491,8 @@ effect. In the core domain the configuration returns to its reset values
 at the third ``core_clk`` edge that samples ``ctrl_rst_n`` low, so ``RUN``
 falls and vectors from the next edge on are ignored until the next swap. Vectors
 already in flight finish with the settings they were accepted with.
-Counters and sticky errors are kept.
+Counters and sticky errors are kept. From release 1.1 this includes
+``SATURATED``, to which vectors in flight still add their clipped fields.
 
 Both resets
 ~~~~~~~~~~~

@@ -70,6 +70,14 @@ stage in the south strip, which rounds a vector accepted with ``LAST`` and
 delays any other vector by the same cycle. The ``pso`` register then drives
 the output pins.
 
+From release 1.1 the rounding stage also registers, beside the rounded
+data, one flag for each field that saturation clipped, 2 x ``LANES`` flags
+in all. Only these flags cross the south strip to the control block at its
+west end, where they are registered again at the edge that loads ``pso``,
+so the long wire has a whole cycle. Their number is registered at the next
+edge, and the counter ``SATURATED`` adds it at the edge after, so the
+count's lag is fixed at two edges after the ``pso`` load.
+
 The control port runs on ``ctrl_clk``. A request crosses into the core domain
 by a four-phase handshake with two-stage synchronizers, and its fields cross
 as data that stay stable for the whole handshake. The registers live in the
@@ -126,6 +134,15 @@ anywhere moves the whole schedule consistently.
    * - ``pso`` sampled downstream
      - 14+g
      - ``PSO_EDGE`` + 1, giving ``VECTOR_LATENCY``
+   * - Saturation flags registered at the control block (release 1.1)
+     - 13+g
+     - with the ``pso`` load
+   * - Number of clipped fields registered (release 1.1)
+     - 14+g
+     - one edge after the flags
+   * - Group g in ``SATURATED`` (release 1.1)
+     - 15+g
+     - one edge after their number
 
 Latencies are counted between the edges that sample the two ports. The
 partial-sum latency is 14 - 7 = 7 cycles and the vector latency is 14 cycles,
@@ -650,8 +667,10 @@ the configuration (``FIRST``, ``LAST``, the active bank, a pending swap and
 the run flag ``RUN``) and the core side of the control handshake. A core
 reset alone clears the pipeline, the spacing of accepted vectors, the
 counters and the sticky errors, and keeps the configuration and any request
-that has already crossed. Because the core side of the handshake is never
-reset by the core reset, a request that the core has executed is
+that has already crossed. From release 1.1 the saturation flags and
+``SATURATED`` are among the registers that the core reset clears, and the
+control reset leaves them alone. Because the core side of the handshake is
+never reset by the core reset, a request that the core has executed is
 acknowledged and never executed again.
 
 After a control reset ``RUN`` is low and vectors are ignored. To start the
