@@ -21,6 +21,12 @@ views to ``build/handoff/``. It then reads every view back in the tool that
 takes it and stops on a fault. ``make handoff-check`` repeats the read-back
 on the folder as it stands.
 
+Release 1.1 adds the ``SATURATED`` register and is built by ECO on the
+routed slice of release 1.0, so its outline, pins, pin order and tile are
+those of release 1.0. ``make handoff`` also writes its views, the same set
+of files, to ``build/handoff_1_1/`` and reads them back in the same way.
+``make eco-handoff-check`` repeats that read-back.
+
 ==============================  =============================================================
 File                            Contents
 ==============================  =============================================================

@@ -32,6 +32,7 @@ $(ECO_RTL) $(ECO_BENCH_FILES): $(ECO_SRC)/patched ;
 
 eco-src: $(ECO_SRC)/patched
 
--include eco/function.mk
+include eco/function.mk
 include eco/layout.mk
 include eco/checks.mk
+include eco/handoff.mk

@@ -18,7 +18,7 @@ HANDOFF_SHIFT_PORTS := scan_in* scan_out*
 handoff_session = DBF_TILE_VIEWS=$(1) HANDOFF_VIEWS=$(1) HANDOFF_OUT=$(basename $(4)) \
 	$(call run_timing,dbf_slice,$(dbf_slice_BUILD),$(2),$(3),) > $(4) 2>&1 || echo "handoff: the session ended with status $$?" >> $(4)
 
-# Read every view back in the tool that takes it, then judge the logs: $(call handoff_read_back,VIEWS,OUT)
+# Read every view back in the tool that takes it, then judge the logs: $(call handoff_read_back,VIEWS,OUT,WORK)
 define handoff_read_back
 	@rm -rf $(2) && mkdir -p $(2)
 	@echo "handoff: reading back the views in $(1)"
@@ -37,33 +37,42 @@ define handoff_read_back
 	@$(HANDOFF_PYTHON) scripts/handoff_check.py judge --views $(1) --out $(2) --pin-order doc/pin_order.rst \
 		--layer-map $(PLATFORM_DIR)/sg13g2.map --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
 		--cell-libs $(HANDOFF_CELL_LIBS) --top-layer dbf_slice=TopMetal1 dbf_tile=Metal5 --shift-ports $(HANDOFF_SHIFT_PORTS) \
-		--settings flow/dbf_slice.tcl --manifest $(HANDOFF_WORK)/manifest.json
+		--settings flow/dbf_slice.tcl --manifest $(3)/manifest.json
 endef
 
-# Views of the routed levels, with the budget references of the constraints resolved on the routed slice
-handoff-views: layout dbf_slice-views dbf_slice-power-sources
-	@rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+# Views of one release from its routed slice and the tile, with the budget references of the constraints
+# resolved on that slice: $(call handoff_views,SLICE_BUILD,OUT,WORK,OPTIONS)
+define handoff_views
+	@rm -rf $(2) $(3) && mkdir -p $(2) $(3)
 	@for mode in $(HANDOFF_MODES); do \
-		HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF_WORK)/reference_$$mode.txt \
-			$(call run_timing,dbf_slice,$(dbf_slice_BUILD),constraints/dbf_slice_$$mode.sdc,scripts/handoff_sdc.tcl,) \
-			> $(HANDOFF_WORK)/reference_$$mode.log 2>&1 || { grep -E 'Error|ERROR' $(HANDOFF_WORK)/reference_$$mode.log; exit 1; }; \
-		grep '^handoff:' $(HANDOFF_WORK)/reference_$$mode.log; \
+		HANDOFF_MODE=$$mode HANDOFF_OUT=$(3)/reference_$$mode.txt \
+			$(call run_timing,dbf_slice,$(1),constraints/dbf_slice_$$mode.sdc,scripts/handoff_sdc.tcl,) \
+			> $(3)/reference_$$mode.log 2>&1 || { grep -E 'Error|ERROR' $(3)/reference_$$mode.log; exit 1; }; \
+		grep '^handoff:' $(3)/reference_$$mode.log; \
 	done
-	@$(PYTHON) scripts/pin_order.py --def $(dbf_slice_BUILD)/final.def --out $(HANDOFF)/dbf_slice_pin_order.rst --design dbf_slice
-	@$(PYTHON) scripts/handoff_views.py --slice $(dbf_slice_BUILD) --tile $(dbf_tile_BUILD) --out $(HANDOFF) \
-		--modes $(HANDOFF_MODES) --references $(HANDOFF_WORK) --feed-points $(dbf_slice_BUILD)/power_sources.toml \
-		--strap-pitch $(CHIP_STRAP_PITCH) --strap-offsets $(CHIP_STRAP_OFFSETS) --manifest $(HANDOFF_WORK)/manifest.json
+	@$(PYTHON) scripts/pin_order.py --def $(1)/final.def --out $(2)/dbf_slice_pin_order.rst --design dbf_slice
+	@$(PYTHON) scripts/handoff_views.py --slice $(1) --tile $(dbf_tile_BUILD) --out $(2) \
+		--modes $(HANDOFF_MODES) --references $(3) --feed-points $(1)/power_sources.toml \
+		--strap-pitch $(CHIP_STRAP_PITCH) --strap-offsets $(CHIP_STRAP_OFFSETS) --manifest $(3)/manifest.json $(4)
+endef
+
+# README of one release, written only when its read-back passed: $(call handoff_readme,VIEWS,WORK,CHECK,OPTIONS)
+handoff_readme = $(PYTHON) scripts/handoff_readme.py --views $(1) --manifest $(2)/manifest.json \
+	--read-back $(3)/results.json --out $(1)/README.rst $(4)
+
+# Release 1.0: the routed levels
+handoff-views: layout dbf_slice-views dbf_slice-power-sources
+	$(call handoff_views,$(dbf_slice_BUILD),$(HANDOFF),$(HANDOFF_WORK),)
 
 # Views, their read-back and the README that records both
 handoff: handoff-views
-	$(call handoff_read_back,$(HANDOFF),$(HANDOFF_CHECK))
-	@$(PYTHON) scripts/handoff_readme.py --views $(HANDOFF) --manifest $(HANDOFF_WORK)/manifest.json \
-		--read-back $(HANDOFF_CHECK)/results.json --out $(HANDOFF)/README.rst
+	$(call handoff_read_back,$(HANDOFF),$(HANDOFF_CHECK),$(HANDOFF_WORK))
+	@$(call handoff_readme,$(HANDOFF),$(HANDOFF_WORK),$(HANDOFF_CHECK),)
 	@echo "handoff: views in $(HANDOFF)"; ls $(HANDOFF)
 
 # Read back the views that stand in the hand-off folder now
 handoff-check:
-	$(call handoff_read_back,$(HANDOFF),$(HANDOFF_CHECK))
+	$(call handoff_read_back,$(HANDOFF),$(HANDOFF_CHECK),$(HANDOFF_WORK))
 
 # A copy of the views with a broken abstract and stale constraints must fail the read-back on each. The copy
 # links the good views, so each replaced file is removed before the bad one takes its name.
