@@ -66,7 +66,7 @@ reset-query-bad:
 # Own checks shown to fail on a bad input
 .PHONY: bad-inputs
 bad-inputs: check-floorplan-bad reset-query-bad check-pipeline-bad check-equivalence-bad \
-	dbf_tile-scan-shift-bad dbf_slice-scan-shift-bad flat-timing-bad bench-stage-bad handoff-check-bad
+	dbf_tile-scan-shift-bad dbf_slice-scan-shift-bad flat-timing-bad bench-stage-bad handoff-check-bad eco-bad-inputs
 
 # Release 1.1: the patched copy, the tile's check, the ECO on release 1.0's routed slice, and the table of removed
 # cells that its sign-off reads
@@ -74,7 +74,7 @@ bad-inputs: check-floorplan-bad reset-query-bad check-pipeline-bad check-equival
 eco: eco-src eco-tile-check eco-final build/dbf_slice_eco/frozen_except.toml
 
 # Everything that a landing must pass
-ci: model cases-check function-signoff bench-sim layout eco eco-checks-routed early routed-signoff dbf_tile-checks-routed dbf_slice-checks-routed \
+ci: model cases-check eco-model eco-cases-check function-signoff bench-sim layout eco eco-checks-routed early routed-signoff dbf_tile-checks-routed dbf_slice-checks-routed \
 	dbf_tile-checks dbf_slice-checks dbf_tile-equivalence-final dbf_slice-equivalence-final \
 	dbf_tile-scan-shift dbf_slice-scan-shift flat-timing reset-query dbf_slice-sram-clock handoff bad-inputs
 

@@ -4,7 +4,9 @@ Peridotite-DBF design review
 The findings came from reading the plan against the requirements: R1 to R12
 from the first plan, S1 to S3 from a second reading of the revised plan, and
 R13 to R15 from a reading of the revised floorplan, which replaces the SRAM
-row of R1 with a block of SRAMs beside a column of tiles. Bench runs are runs
+row of R1 with a block of SRAMs beside a column of tiles, and R16 and R17
+from a reading of the plan for release 1.1, which adds the ``SATURATED``
+register by a functional ECO on release 1.0's routed slice. Bench runs are runs
 of ``dbf_slice_tb`` selected by the ``+test`` plusarg. All named runs pass on
 the RTL.
 
@@ -199,3 +201,26 @@ the RTL.
        to 7,209 buffers and from 313,470 to 323,210 um2 of cells, and the
        revised slice routes with no overflow along the west edge.
        ``+test=registers``: every SRAM read back in both banks.
+   * - R16
+     - The patch changes the next state of the control core's response
+       registers, so the copied cones leave the old driving gates without a
+       load, and removing them breaks the sign-off frozen table's
+       ``placement`` keep, which counts a removed start cell as a failure.
+     - high
+     - ``placement`` is kept, and every removed cell is listed under the
+       table's ``except``. ``scripts/eco_frozen.py`` writes the list from
+       the ECO's change report in every run, and the configuration includes
+       it. The clock tree is not kept, because it gains sinks.
+     - Run 16: the frozen check passes with 321 removed cells listed, 1,003
+       added, none moved or resized (``signoff/dbf_slice_eco.toml``).
+   * - R17
+     - The chains are filled west to east, so the new flip-flops would all
+       join the westernmost core chain, past the floorplan check's spread of
+       2.
+     - medium
+     - The ECO appends the new flip-flops at the chains' ends, each to the
+       shortest chain in turn, and release 1.1 is held to every check of
+       the project's own.
+     - Run 16: ``make eco-checks-routed`` and ``make eco-scan-shift`` give
+       core chains of 1,040, 1,040 and five of 1,039 (release 1.0: 1,030,
+       1,030 and five of 1,029), all 7,367 flip-flops on chains.

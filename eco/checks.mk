@@ -39,3 +39,28 @@ eco-equivalence-final: $(ECO_BUILD)/final_equivalence.v $(ECO_BUILD)/1_synth.v
 
 eco-checks: eco-tile-check eco-checks-routed eco-register-fanout eco-reset-query eco-sram-clock eco-scan-shift \
 	eco-flat-timing eco-equivalence-final
+
+# Own ECO steps on bad inputs. The register comparison must find the one register behind a gate changed in a
+# copy of release 1.0's netlist, the frozen list must refuse a change report without removed cells, and the
+# tile check must refuse a patched copy that changes a tile source.
+ECO_BAD := build/eco_bad
+.PHONY: eco-bad-inputs
+eco-bad-inputs: $(dbf_slice_BUILD)/1_synth.v scripts/eco_cones.py scripts/eco_frozen.py $(ECO_SRC)/patched
+	@rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
+	@sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(dbf_slice_BUILD)/1_synth.v > $(ECO_BAD)/changed.v
+	@! cmp -s $(dbf_slice_BUILD)/1_synth.v $(ECO_BAD)/changed.v
+	@$(PYTHON) scripts/eco_cones.py --solver "$(ECO_SOLVER)" --old $(dbf_slice_BUILD)/1_synth.v --new $(ECO_BAD)/changed.v \
+		--liberty $(ECO_LIBERTY) --lef $(ECO_LEFS) --out $(ECO_BAD)/edits.tcl --report $(ECO_BAD)/cones.txt
+	@if grep -q '^new_register' $(ECO_BAD)/cones.txt || ! grep -q '^changed_register' $(ECO_BAD)/cones.txt; then \
+		echo "eco: the changed gate was not traced to a changed register"; exit 1; fi
+	@echo "eco: the changed gate reaches $$(grep -c '^changed_register' $(ECO_BAD)/cones.txt) registers, found as expected:" \
+		$$(grep '^changed_register' $(ECO_BAD)/cones.txt | head -3 | cut -d' ' -f2)
+	@grep -v ' removed ' $(ECO_BUILD)/8_eco_changes.rpt > $(ECO_BAD)/changes.rpt
+	@if $(PYTHON) scripts/eco_frozen.py --changes $(ECO_BAD)/changes.rpt --out $(ECO_BAD)/frozen.toml; then \
+		echo "eco: a change report without removed cells gave a frozen list"; exit 1; \
+		else echo "eco: a change report without removed cells was refused, as expected"; fi
+	@cp -r $(ECO_SRC) $(ECO_BAD)/src && echo '// changed' >> $(ECO_BAD)/src/rtl/dbf_lane.sv
+	@if $(MAKE) --no-print-directory eco-tile-check ECO_SRC=$(ECO_BAD)/src ECO_BUILD=$(ECO_BAD) > $(ECO_BAD)/tile_check.log 2>&1; then \
+		echo "eco: the tile check passed a changed tile source"; exit 1; fi
+	@grep -q 'the patch changes the tile' $(ECO_BAD)/tile_check.log || { echo "eco: the tile check failed for another reason, see $(ECO_BAD)/tile_check.log"; exit 1; }
+	@echo "eco: a changed tile source failed the tile check, as expected"

@@ -169,3 +169,13 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - 188,197 and 381,273
+   * - 16
+     - 4fa2008
+     - slice, release 1.1
+     - functional ECO on release 1.0's routed slice, then sign-off
+     - +0.218 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0
+     - 390,686

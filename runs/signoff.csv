@@ -18,6 +18,25 @@ dbf_slice,setup_slack_ns,0.505433
 dbf_slice,synth_cells,5089
 dbf_slice,timed_endpoints,14723
 dbf_slice,wire_length_um,2.47049e+06
+dbf_slice_eco,bench_beams_per_cycle,2
+dbf_slice_eco,bench_dropped_vectors,0
+dbf_slice_eco,bench_psum_latency_cycles,7
+dbf_slice_eco,bench_steady_end_ns,663165
+dbf_slice_eco,bench_steady_start_ns,328087
+dbf_slice_eco,bench_vector_latency_cycles,14
+dbf_slice_eco,cell_area_um2,390686
+dbf_slice_eco,core_area_um2,3.40272e+06
+dbf_slice_eco,die_area_um2,3.43437e+06
+dbf_slice_eco,excepted_endpoints,368
+dbf_slice_eco,exceptions,14
+dbf_slice_eco,hold_slack_ns,0.073466
+dbf_slice_eco,max_delays_ns,46.666
+dbf_slice_eco,period_ns,6.666
+dbf_slice_eco,power_mw,90.0771
+dbf_slice_eco,setup_slack_ns,0.217883
+dbf_slice_eco,synth_cells,5411
+dbf_slice_eco,timed_endpoints,15003
+dbf_slice_eco,wire_length_um,2.52528e+06
 dbf_tile,cell_area_um2,188197
 dbf_tile,core_area_um2,276500
 dbf_tile,die_area_um2,284527
