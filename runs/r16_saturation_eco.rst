@@ -1,5 +1,5 @@
-Run 16: release 1.1, the saturation count by functional ECO
-===========================================================
+Runs 16 and 17: release 1.1, the saturation count by functional ECO
+===================================================================
 
 Release 1.1 adds the read-only ``SATURATED`` register at 0x0007. The change
 is the patch ``eco/saturated.patch`` on a copy of release 1.0's RTL, testbench
@@ -171,6 +171,37 @@ eco-checks``, ``eco-bench-sim``, ``eco-bench-lanes1``):
        setup +0.547 ns and hold +0.226 ns at least)
    Verdict: EQUIVALENT (exit 0) (final netlist against the patched RTL, scan held off)
    bench: 12 runs pass in four states; 11 runs pass with LANES = 1
+
+Run 17: clean clone and release runs
+------------------------------------
+
+A clean clone of commit 099197e, with an empty build folder, ran one ``make
+signoff`` (56 minutes, 8 threads in the flow, ``-j 8`` in sign-off). It
+rebuilt release 1.0 and the ECO, signed off the tile, release 1.0's slice
+and release 1.1's slice in that order, and ran the project's own checks on
+both releases. The routed DEFs of the tile, of release 1.0's slice and of the
+ECO are identical to those built in the project's checkout, and release 1.0's
+slice DEF is the one built from commit 43c93d8, before the ECO was added.
+
+.. code-block:: text
+
+   SIGNOFF PASS dbf_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS dbf_slice: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS dbf_slice_eco: 31 passed; not applicable: lock, rebuilt, faults
+   FLOORPLAN PASS, REGISTER FANOUT PASS, SCAN SHIFT PASS, FLAT TIMING PASS (both releases)
+   reset_query: async_reset_to_sram 0; sram_clock_lead: 32 of 32 (both releases)
+   Verdict: EQUIVALENT (exit 0) (tile, release 1.0's slice, release 1.1's slice)
+   bench: 12 runs of release 1.0 and 12 of release 1.1 pass in four states, 11 with LANES = 1
+
+``signoff run --release`` in the project's checkout, the tile first:
+
+.. code-block:: text
+
+   SIGNOFF PASS dbf_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS dbf_slice_eco: 32 passed; not applicable: rebuilt, faults
+
+``make handoff`` builds release 1.1's views in ``build/handoff_1_1`` beside
+release 1.0's and reads each back: 113 checks pass for each release.
 
 Weaknesses
 ----------

@@ -179,3 +179,13 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - 390,686
+   * - 17
+     - 099197e (clean clone)
+     - tile, slice and release 1.1
+     - release 1.1: make signoff, then sign-off with --release
+     - +0.268 tile, +0.505 slice, +0.218 release 1.1 (sign-off)
+     - 0
+     - +0.098 tile, +0.052 slice, +0.073 release 1.1 (sign-off)
+     - 0
+     - 0
+     - 188,197, 381,273 and 390,686
