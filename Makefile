@@ -25,9 +25,10 @@ all: layout
 
 layout: dbf_tile-final dbf_tile-views dbf_slice-final
 
-# Testbench, coverage and mutants in sign-off, at both levels side by side
+# Testbench, coverage and mutants in sign-off, at both levels and for release 1.1 side by side. Release 1.1's
+# configuration includes the ECO's list of removed cells, so the ECO is built first.
 .PHONY: function-signoff
-function-signoff: eco-src
+function-signoff: eco-src $(ECO_BUILD)/frozen_except.toml
 	@mkdir -p build/signoff
 	@status=0; \
 	for level in $(SIGNOFF_CONFIGS); do \
