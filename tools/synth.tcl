@@ -6,12 +6,13 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macro_libs [expr {[info exists ::env(SYNTH_MACRO_LIBS)] ? $::env(SYNTH_MACRO_LIBS) : ""}]
 set blackboxes [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : ""}]
 set resets [expr {[info exists ::env(SYNTH_RESETS)] ? $::env(SYNTH_RESETS) : ""}]
+set cell_lib [expr {[info exists ::env(SYNTH_CELL_LIBERTY)] ? $::env(SYNTH_CELL_LIBERTY) : "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"}]
 file mkdir $out
 
 set_thread_count $::env(SYNTH_THREADS)
 
 # Read the slow corner, macros last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $cell_lib
 foreach lib $macro_libs {
     read_liberty $lib
 }
@@ -124,7 +125,7 @@ write_reference -findings $out/1_synth_ref.findings $out/1_synth_ref.v
 
 # Write the equivalence job; it runs from the build folder with its inputs one level below
 set level [file tail $out]
-set libs [concat [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib] $macro_libs]
+set libs [concat [list $cell_lib] $macro_libs]
 set job [open $out/1_synth_eqcheck.yaml w]
 puts $job "input_paths:"
 puts $job "  - \['$level/1_synth_ref.v', '$level/1_synth_ref.v.boxes'\]"
