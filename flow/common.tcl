@@ -6,12 +6,19 @@ source flow/$level.tcl
 if {[info exists ::env(FLOW_SETTINGS_EXTRA)]} {
     source $::env(FLOW_SETTINGS_EXTRA)
 }
+if {![info exists design_name]} {
+    set design_name $level
+}
 
-# Technology and cell LEFs of the OpenROAD platform, which sign-off reads, and the kit's Liberty
+# Technology and cell LEFs of the OpenROAD platform, which sign-off reads, and the kit's Liberty unless the
+# settings name another folder
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $::env(FLOW_PLATFORM)/lef/sg13g2_tech.lef
 set cell_lef $::env(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef
-set slow_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+if {![info exists cell_liberty_dir]} {
+    set cell_liberty_dir $kit/sg13g2_stdcell/lib
+}
+set slow_lib $cell_liberty_dir/sg13g2_stdcell_slow_1p08V_125C.lib
 
 set_thread_count $::env(FLOW_THREADS)
 

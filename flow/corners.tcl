@@ -4,9 +4,9 @@
 # and with several corners loaded that register is chosen for all of them together, which moved
 # the output budget of the slow corner by 0.18 ns.
 set corner_libs [dict create \
-    slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    typ $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+    slow $cell_liberty_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
+    typ $cell_liberty_dir/sg13g2_stdcell_typ_1p20V_25C.lib \
+    fast $cell_liberty_dir/sg13g2_stdcell_fast_1p32V_m40C.lib]
 
 # Setup repair runs at the slow corner, hold repair in a session of its own at the fast one
 set setup_corner slow

@@ -11,7 +11,7 @@ foreach lib [dict get $macro_libs slow] {
     read_liberty $lib
 }
 read_verilog $build/1_synth.v
-link_design $level
+link_design $design_name
 read_sdc $::env(FLOW_SDC)
 
 set db [ord::get_db]

@@ -57,6 +57,11 @@ foreach net [$block getNets] {
 # and at the tile's outputs that padding cost slow setup (run 11).
 set_routing_layers -signal $signal_layers -clock $signal_layers
 global_route -start_incremental
+
+# A level's own changes ahead of the repair
+if {$corner eq $setup_corner && [info exists eco_prepare_script]} {
+    source $eco_prepare_script
+}
 if {$corner eq $setup_corner} {
     if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]
             || [sta::max_fanout_violation_count]} {

@@ -36,8 +36,8 @@ write_verilog -remove_cells $fill_cells $build/final.v
 puts "flow: wrote $build/final.odb, final.def and final.v"
 
 # Write the abstract for the parent level, with every layer up to the top one blocked over the block
-write_abstract_lef -bloat_occupied_layers $build/$level.lef
-puts "flow: wrote $build/$level.lef"
+write_abstract_lef -bloat_occupied_layers $build/$design_name.lef
+puts "flow: wrote $build/$design_name.lef"
 
 # Extract the layout for the timing reports of each corner
 extract_parasitics -ext_model_file $extraction_rules

@@ -4,7 +4,7 @@ source flow/common.tcl
 
 read_libraries
 read_verilog $build/1_synth.v
-link_design $level
+link_design $design_name
 read_sdc $::env(FLOW_SDC)
 
 # Sum the synthesis area

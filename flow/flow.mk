@@ -29,12 +29,12 @@ corner_step = FLOW_STAGE=$(3) FLOW_CORNER=$(4) FLOW_WIRES=$(5) FLOW_OUTPUT=$(6) 
 # Stage rules of one level: $(call level_rules,LEVEL,RTL,CLOCKS,RESETS,MACRO_LIBS,BLACKBOXES)
 define level_rules
 $(1)_BUILD := build/$(1)
-$(1)_SDC := constraints/$(1).sdc
+$(1)_SDC ?= constraints/$(1).sdc
 $(1)_MACRO_VIEWS ?=
 $(1)_MACRO_LEFS ?=
 $(1)_MACRO_GDS ?=
-$(1)_FLOW := flow/common.tcl flow/plan.tcl flow/$(1).tcl $$($(1)_SDC) constraints/$(1)_common.sdc $(CELL_LEFS) \
-	$$($(1)_MACRO_VIEWS)
+$(1)_FLOW := flow/common.tcl flow/plan.tcl flow/$(1).tcl $$($(1)_SDC) $$($(1)_COMMON_SDC) $(CELL_LEFS) \
+	$$($(1)_MACRO_VIEWS) $$($(1)_SETTINGS)
 $(1)_FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 $(1)_SCAN_SCRIPT ?= flow/scan_swap.tcl
 $(1)_PDN_SCRIPT ?= flow/pdn.tcl
@@ -42,13 +42,17 @@ $(1)_PLACE_SCRIPT ?= flow/place.tcl
 $(1)_CTS_SCRIPT ?= flow/cts.tcl
 $(1)_CHECK_LEFS ?=
 $(1)_TIMING_CHECKS ?= stage_spread register_fanout
+$(1)_TOP ?= $(1)
+$(1)_COMMON_SDC ?= constraints/$(1)_common.sdc
+$(1)_VIEWS_SDC ?= constraints/$(1)_views.sdc
 
-$$($(1)_BUILD)/1_synth.stamp: $(2) $(5) tools/synth.tcl $$($(1)_SDC) constraints/$(1)_common.sdc $(CELL_LEFS) FORCE
+$$($(1)_BUILD)/1_synth.stamp: $(2) $(5) tools/synth.tcl $$($(1)_SDC) $$($(1)_COMMON_SDC) $(CELL_LEFS) $$($(1)_SYNTH_LIBERTY) FORCE
 	$$(write_stamp)
 
 $$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/1_synth.stamp
 	@echo "flow: synthesizing $(1)"
-	@$$(call run_synthesis,$(1),$$($(1)_BUILD),$(2),$$($(1)_SDC),$(3),$(4),$(5),$(6))
+	@$$(if $$($(1)_SYNTH_LIBERTY),SYNTH_CELL_LIBERTY=$$($(1)_SYNTH_LIBERTY)) \
+		$$(call run_synthesis,$$($(1)_TOP),$$($(1)_BUILD),$(2),$$($(1)_SDC),$(3),$(4),$(5),$(6))
 	@cat $$($(1)_BUILD)/1_synth_summary.txt
 
 $$($(1)_BUILD)/2_floorplan.stamp: $$($(1)_BUILD)/1_synth.v $$($(1)_FLOORPLAN_SCRIPT) $$($(1)_FLOW) FORCE
@@ -129,7 +133,7 @@ $$($(1)_BUILD)/final.stamp: $$($(1)_BUILD)/8_eco.odb flow/finish.tcl flow/report
 
 # Fill, final database, netlist and parasitics, timing at each corner, then the GDS and a picture
 $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.def $$($(1)_BUILD)/final.v $$($(1)_BUILD)/final.gds \
-		$$($(1)_BUILD)/final.spef $$($(1)_BUILD)/final_equivalence.v $$($(1)_BUILD)/$(1).lef &: $$($(1)_BUILD)/final.stamp
+		$$($(1)_BUILD)/final.spef $$($(1)_BUILD)/final_equivalence.v $$($(1)_BUILD)/$$($(1)_TOP).lef &: $$($(1)_BUILD)/final.stamp
 	@echo "flow: fill and final database of $(1)"
 	@$$(call run_layout,$(1),$$($(1)_BUILD),$$($(1)_SDC),flow/finish.tcl,final)
 	@for corner in slow typ fast; do $$(call corner_step,$(1),report,final,$$$$corner,extraction); done
@@ -145,13 +149,13 @@ $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.def $$($(1)_BUILD)/final.v $$($(1)
 	@grep '^flow:' $$($(1)_BUILD)/final_png.log
 
 $$($(1)_BUILD)/views.stamp: $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.spef flow/views.tcl flow/corners.tcl \
-		constraints/$(1)_views.sdc $$($(1)_FLOW) FORCE
+		$$($(1)_VIEWS_SDC) $$($(1)_FLOW) FORCE
 	$$(write_stamp)
 
 # Timing views for the parent level, each in a session with one corner
-$$($(1)_BUILD)/$(1)_%.lib: $$($(1)_BUILD)/views.stamp
+$$($(1)_BUILD)/$$($(1)_TOP)_%.lib: $$($(1)_BUILD)/views.stamp
 	@echo "flow: $$* timing view of $(1)"
-	@FLOW_CORNER=$$* $$(call run_layout,$(1),$$($(1)_BUILD),$$($(1)_SDC),flow/views.tcl,$(1)_$$*_view)
+	@FLOW_CORNER=$$* $$(call run_layout,$(1),$$($(1)_BUILD),$$($(1)_SDC),flow/views.tcl,$$($(1)_TOP)_$$*_view)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-checks $(1)-equivalence
 .PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-views $(1)-equivalence-final $(1)-checks-routed
@@ -164,7 +168,7 @@ $(1)-cts: $$($(1)_BUILD)/5_cts.odb
 $(1)-groute: $$($(1)_BUILD)/6_groute.odb
 $(1)-route: $$($(1)_BUILD)/7_route.odb
 $(1)-final: $$($(1)_BUILD)/final.gds
-$(1)-views: $$($(1)_BUILD)/$(1).lef $$(addprefix $$($(1)_BUILD)/$(1)_,slow.lib typ.lib fast.lib)
+$(1)-views: $$($(1)_BUILD)/$$($(1)_TOP).lef $$(addprefix $$($(1)_BUILD)/$$($(1)_TOP)_,slow.lib typ.lib fast.lib)
 
 # Floorplan, scan and pipeline checks on the placed design
 $(1)-checks: $$($(1)_BUILD)/4_place.odb
@@ -182,7 +186,7 @@ $(1)-equivalence: $$($(1)_BUILD)/1_synth.v
 
 # Equivalence of the final netlist with the RTL, scan held off
 $(1)-equivalence-final: $$($(1)_BUILD)/final_equivalence.v
-	$$(call run_equivalence_final,build,$(1),$(1),$(2),$(3),$(5),$(6))
+	$$(call run_equivalence_final,build,$(1),$$($(1)_TOP),$(2),$(3),$(5),$(6))
 endef
 
 $(eval $(call level_rules,dbf_tile,$(DBF_TILE_RTL),core_clk,rst_n,,))

@@ -12,5 +12,5 @@ source $::env(FLOW_RC)
 read_spef $build/final.spef
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
-puts "flow: wrote $build/${level}_$corner.lib"
+write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $build/${design_name}_$corner.lib
+puts "flow: wrote $build/${design_name}_$corner.lib"

@@ -74,11 +74,11 @@ FLAT_LIBERTY_slow = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C
 FLAT_LIBERTY_fast = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(KIT_REF)/sg13g2_sram/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 
-# One mode at one corner in a session of its own:
+# One mode at one corner in a session of its own, with FLAT_SDC_MODE in place of the level's constraints if set:
 # $(call flat_session,TOP,MODE,CORNER,NETLISTS,TOP_SPEF,INSTANCE_SPEF_PAIRS,TILES,OUT)
 flat_session = FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(8) FLAT_TOP=$(1) FLAT_NETLISTS="$(4)" FLAT_TOP_SPEF=$(5) \
 	FLAT_BLOCKS="$(7)" FLAT_BLOCK_SPEFS="$(strip $(6))" FLAT_LIBERTY="$(strip $(FLAT_LIBERTY_$(3)))" \
-	$(call run_flat_timing,constraints/$(1)_$(2).sdc,$(FLAT_SCRIPT)) > $(8)/$(2)_$(3).log 2>&1
+	$(call run_flat_timing,$(or $(FLAT_SDC_$(2)),constraints/$(1)_$(2).sdc),$(FLAT_SCRIPT)) > $(8)/$(2)_$(3).log 2>&1
 
 # Lines that every session must print, for the tiles given: $(call flat_keys,TILES)
 flat_keys = setup_wns $(if $(1),unannotated.top $(1:%=unannotated.%) top_to_tile tile_to_tile tile_to_top)

@@ -44,3 +44,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
 }
 puts [format "sram_clock_lead: %d of %d SRAM clock pins meet the lead of %.2f ns" $met $srams $sram_clock_lead]
+if {$met < $srams} {
+    puts "SRAM CLOCK LEAD FAIL"
+    exit 1
+}
+puts "SRAM CLOCK LEAD PASS"

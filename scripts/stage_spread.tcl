@@ -57,6 +57,7 @@ foreach {stage cells} $stages {
 
 set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
 puts [format "stage_spread_ns %.3f" $spread]
+puts [format "stage_spread_limit_ns %.3f" $stage_spread_limit]
 if {$spread >= $stage_spread_limit} {
     puts "STAGE SPREAD FAIL"
     exit 1
