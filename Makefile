@@ -11,6 +11,8 @@ include tb/tb.mk
 include scripts/scripts.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include grade/grade.mk
+include grade/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8

@@ -1,0 +1,34 @@
+# Slice layout settings, 166.7 MHz grade
+
+# Release 1.0's slice settings, with the grade's changes below
+source flow/dbf_slice.tcl
+set design_name dbf_slice
+
+# Time with the Liberty files that sign-off reads. The kit's newer files read some paths up to 0.12 ns slower,
+# and the grade has no area for repair that only they ask for.
+set cell_liberty_dir $::env(FLOW_PLATFORM)/lib
+
+# The grade's tile and its views at 6.0 ns
+set tile_views build/dbf_tile_167
+set macro_lefs [list $sram_views/lef/$sram_master.lef $tile_views/dbf_tile.lef]
+set macro_libs [dict create \
+    slow [list $tile_views/dbf_tile_slow.lib $sram_views/lib/${sram_master}_slow_1p08V_125C.lib] \
+    typ [list $tile_views/dbf_tile_typ.lib $sram_views/lib/${sram_master}_typ_1p20V_25C.lib] \
+    fast [list $tile_views/dbf_tile_fast.lib $sram_views/lib/${sram_master}_fast_1p32V_m55C.lib]]
+
+# The SRAM read takes the clock-to-output delay, the capture register's setup, the derate and the uncertainty,
+# about 6.3 ns at the slow corner, so each SRAM clock leads its capture registers by 0.45 ns
+set sram_clock_lead 0.45
+
+# Views for the chip at 6.0 ns
+set views_sdc constraints/dbf_slice_167_views.sdc
+
+# Timing ECO on release 1.1's routed slice: the SRAM clock buffers move up the tree first, and setup is
+# repaired with the margin that the tile needed against sign-off's wires (flow/dbf_tile_167.tcl)
+set eco_prepare_script flow/dbf_slice_167_eco.tcl
+set eco_setup_margin 0.10
+
+# Late registers that the ECO pulls to the logic that drives them: release 1.1's flag registers, which stand up to
+# 241 um from the rounding stage's logic
+set eco_pull_registers {u_psum_output.clipped*}
+set eco_pull_slack 0.15

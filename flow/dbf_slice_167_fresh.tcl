@@ -1,0 +1,3 @@
+# Slice layout settings, trial of a fresh top at 6.0 ns
+
+source flow/dbf_slice_167.tcl
