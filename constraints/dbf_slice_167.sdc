@@ -29,9 +29,3 @@ set_max_delay -ignore_clock_latency [expr {6 * $core_period}] -from [get_ports {
 # repair buffering the whole reset tree.
 set_max_delay -ignore_clock_latency [expr {6 * $core_period}] -from [get_ports {core_rst_n ctrl_rst_n}] \
     -through [get_pins {*u_bypass/A1}]
-
-# The scan outputs change only in shift mode, which sign-off times at the shift period, so they get six core
-# periods here, as scan_en and test_mode do. Release 1.1's flag registers end a chain, and the functional
-# period alone would keep them at the scan output pin rather than beside the rounding stage.
-set_multicycle_path -setup 6 -to [get_ports scan_out*]
-set_multicycle_path -hold 5 -to [get_ports scan_out*]

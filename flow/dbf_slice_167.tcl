@@ -23,12 +23,8 @@ set sram_clock_lead 0.45
 # Views for the chip at 6.0 ns
 set views_sdc constraints/dbf_slice_167_views.sdc
 
-# Timing ECO on release 1.1's routed slice: the SRAM clock buffers move up the tree first, and setup is
-# repaired with the margin that the tile needed against sign-off's wires (flow/dbf_tile_167.tcl)
+# Timing ECO on release 1.1's routed slice: the SRAM clock buffers move up the tree first. Setup is then repaired
+# on sign-off's parasitics, with the tile's margin for the nets that the repair changes, whose wires the flow
+# estimates until they are routed and extracted again.
 set eco_prepare_script flow/dbf_slice_167_eco.tcl
 set eco_setup_margin 0.10
-
-# Late registers that the ECO pulls to the logic that drives them: release 1.1's flag registers, which stand up to
-# 241 um from the rounding stage's logic
-set eco_pull_registers {u_psum_output.clipped*}
-set eco_pull_slack 0.15
