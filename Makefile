@@ -13,12 +13,15 @@ include scripts/handoff.mk
 include eco/eco.mk
 include grade/grade.mk
 include grade/checks.mk
+include grade/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 LEVELS := dbf_tile dbf_slice
-# Sign-off configurations: both levels of release 1.0, then release 1.1's slice, built by ECO on release 1.0's
-SIGNOFF_CONFIGS := $(LEVELS) dbf_slice_eco
+# Sign-off configurations: both levels of release 1.0, release 1.1's slice, built by ECO on release 1.0's, and both
+# levels of release 1.2, the 166.7 MHz grade, whose slice reads its tile's run
+SIGNOFF_CONFIGS := $(LEVELS) dbf_slice_eco dbf_tile_167 dbf_slice_167
+ROUTED_CONFIGS := $(LEVELS) dbf_tile_167 dbf_slice_167
 
 .PHONY: all layout handoff ci signoff clean
 
@@ -27,8 +30,8 @@ all: layout
 
 layout: dbf_tile-final dbf_tile-views dbf_slice-final
 
-# Testbench, coverage and mutants in sign-off, at both levels and for release 1.1 side by side. Release 1.1's
-# configuration includes the ECO's list of removed cells, so the ECO is built first.
+# Testbench, coverage and mutants in sign-off, for every configuration side by side. Release 1.1's configuration
+# includes the ECO's list of removed cells, so the ECO is built first.
 .PHONY: function-signoff
 function-signoff: eco-src $(ECO_BUILD)/frozen_except.toml
 	@mkdir -p build/signoff
@@ -41,19 +44,27 @@ function-signoff: eco-src $(ECO_BUILD)/frozen_except.toml
 	for level in $(SIGNOFF_CONFIGS); do cat build/signoff/$$level.function.log; done; \
 	exit $$status
 
-# Constraints and taps of each placed level
+# Constraints and taps of each placed level, and of the grade's levels after their timing ECOs
 .PHONY: early
-early: dbf_tile-place dbf_slice-place
+early: dbf_tile-place dbf_slice-place grade-tile-eco grade-slice-eco
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_tile.toml --early build/dbf_tile/4_place.def --out build/signoff/dbf_tile.early
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_slice.toml --early build/dbf_slice/4_place.def --out build/signoff/dbf_slice.early
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_tile_167.toml --early $(GRADE_TILE)/8_eco.def --out build/signoff/dbf_tile_167.early
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_slice_167.toml --early $(GRADE_SLICE)/8_eco.def --out build/signoff/dbf_slice_167.early
 
-# Slack, routing, macros and grid of each routed level; a miss that signoff/pending does not list fails
+# Slack, routing, macros and grid of each routed level of releases 1.0 and 1.2, side by side; a miss that
+# signoff/pending does not list fails
 .PHONY: routed-signoff
-routed-signoff: layout
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_tile.toml --only slack,routing,antenna,macros,grid,placement \
-		--out build/signoff/dbf_tile.routed
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_slice.toml --only slack,routing,antenna,macros,grid,placement \
-		--out build/signoff/dbf_slice.routed
+routed-signoff: layout grade
+	@mkdir -p build/signoff
+	@status=0; \
+	for level in $(ROUTED_CONFIGS); do \
+		$(SIGNOFF) run -j 4 signoff/$$level.toml --only slack,routing,antenna,macros,grid,placement \
+			--out build/signoff/$$level.routed > build/signoff/$$level.routed.log 2>&1 & \
+	done; \
+	for level in $(ROUTED_CONFIGS); do wait -n || status=1; done; \
+	for level in $(ROUTED_CONFIGS); do cat build/signoff/$$level.routed.log; done; \
+	exit $$status
 
 # No asynchronously reset flip-flop may reach an SRAM input
 .PHONY: reset-query reset-query-bad
@@ -69,7 +80,8 @@ reset-query-bad:
 # Own checks shown to fail on a bad input
 .PHONY: bad-inputs
 bad-inputs: check-floorplan-bad reset-query-bad check-pipeline-bad check-equivalence-bad \
-	dbf_tile-scan-shift-bad dbf_slice-scan-shift-bad flat-timing-bad bench-stage-bad handoff-check-bad eco-bad-inputs
+	dbf_tile-scan-shift-bad dbf_slice-scan-shift-bad flat-timing-bad bench-stage-bad handoff-check-bad eco-bad-inputs \
+	grade-bad-inputs
 
 # Release 1.1: the patched copy, the tile's check, the ECO on release 1.0's routed slice, and the table of removed
 # cells that its sign-off reads
@@ -77,14 +89,16 @@ bad-inputs: check-floorplan-bad reset-query-bad check-pipeline-bad check-equival
 eco: eco-src eco-tile-check eco-final build/dbf_slice_eco/frozen_except.toml
 
 # Everything that a landing must pass
-ci: model cases-check eco-model eco-cases-check function-signoff bench-sim layout eco eco-checks-routed early routed-signoff dbf_tile-checks-routed dbf_slice-checks-routed \
+ci: model cases-check eco-model eco-cases-check function-signoff bench-sim layout eco eco-checks-routed grade grade-checks-routed \
+	early routed-signoff dbf_tile-checks-routed dbf_slice-checks-routed \
 	dbf_tile-checks dbf_slice-checks dbf_tile-equivalence-final dbf_slice-equivalence-final \
 	dbf_tile-scan-shift dbf_slice-scan-shift flat-timing reset-query dbf_slice-sram-clock handoff bad-inputs
 
 # The project's own checks on the built levels, beside sign-off
 OWN_CHECKS := bench-sim dbf_tile-checks dbf_slice-checks dbf_tile-checks-routed dbf_slice-checks-routed \
 	dbf_tile-scan-shift dbf_slice-scan-shift flat-timing reset-query dbf_tile-equivalence-final \
-	dbf_slice-equivalence-final dbf_slice-sram-clock eco-checks eco-bench-sim eco-bench-lanes1
+	dbf_slice-equivalence-final dbf_slice-sram-clock eco-checks eco-bench-sim eco-bench-lanes1 \
+	grade-checks grade-bench-sim grade-bench-lanes1
 
 # Every check of the sign-off command at both levels, the tile first, then the project's own checks. Each
 # step runs even when one before it fails, and the verdict lines of all of them close the log.
@@ -92,7 +106,7 @@ SIGNOFF_LOG := build/signoff/signoff.log
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 
-signoff: layout eco
+signoff: layout eco grade
 	@mkdir -p build/signoff
 	@status=0; \
 	for level in $(SIGNOFF_CONFIGS); do \
@@ -102,7 +116,7 @@ signoff: layout eco
 	done; \
 	$(MAKE) --no-print-directory -k own-checks > build/signoff/own_checks.log 2>&1 || status=1; \
 	{ for level in $(SIGNOFF_CONFIGS); do tail -1 build/signoff/$$level.log; done; \
-	  grep -hE '^(FLOORPLAN|STAGE SPREAD|REGISTER FANOUT|SCAN SHIFT|FLAT TIMING) |^reset_query: async|^sram_clock_lead:|Verdict:|^bench: .* (pass|FAIL)' \
+	  grep -hE '^(FLOORPLAN|STAGE SPREAD|REGISTER FANOUT|SCAN SHIFT|FLAT TIMING|SRAM CLOCK LEAD) |^reset_query: async|^sram_clock_lead:|Verdict:|^bench: .* (pass|FAIL)' \
 		build/signoff/own_checks.log; } | tee $(SIGNOFF_LOG); \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see build/signoff/"; fi; \
 	exit $$status

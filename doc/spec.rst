@@ -731,6 +731,72 @@ at 40 ns. The reset synchronizers are bypassed, so the reset ports control
 the flip-flops directly, and the SRAM enables are held off, so shifting never
 writes a weight.
 
+Release 1.2: 166.7 MHz grade
+----------------------------
+
+Release 1.2 runs release 1.1's slice with ``core_clk`` at 6.0 ns
+(166.7 MHz) at the slow corner. The function, the latencies in cycles, the
+outline, the pins and their order are release 1.1's, and so are the control
+clock, scan shift, the uncertainties, the derates, the corners and the port
+budgets outside the slice in nanoseconds. Only the budgets inside change,
+because the period is shorter.
+
+.. list-table:: Port budgets inside the slice at 6.0 ns
+   :header-rows: 1
+
+   * - Interface
+     - Outside
+     - Inside
+   * - ``smp`` in
+     - 2.7 ns
+     - 6.0 - 2.7 - 0.2 = 3.10 ns
+   * - ``psi`` in
+     - 3.3 ns
+     - 6.0 - 3.3 - 0.2 = 2.50 ns
+   * - ``pso`` out
+     - 3.3 ns
+     - 2.50 ns
+   * - Control port
+     - 9 ns
+     - 20 - 9 - 0.6 = 10.4 ns
+
+Tile cascade budgets
+~~~~~~~~~~~~~~~~~~~~
+
+The partial sums pass from one tile's output register to the next tile's
+adder in one cycle, and the 0.2 ns setup uncertainty must be charged once on
+that hop. The upstream tile's output is checked against an output delay of
+T - 0.9 - 0.2 ns, so it must deliver 0.9 ns after its clock with the
+uncertainty already taken. The 20 um channel takes 0.1 ns, so the
+downstream tile's input budget is 0.9 + 0.1 = 1.0 ns, which leaves
+6.0 - 0.2 - 1.0 = 4.8 ns for the adder. Release 1.0's input budget of
+1.2 ns counted the uncertainty a second time, which at 6.0 ns fails the
+released tile's adder path by 0.17 ns although the same hop timed flat
+passes. The tile's other budgets are those of release 1.0: weights 2.5 ns,
+samples 2.0 ns and the reset 2.5 ns.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+At the slow corner the SRAM's clock-to-output is 5.25 to 5.57 ns in its
+Liberty table. At the load of a capture register beside the pins it is
+5.30 ns, or 5.57 ns with the 5% late derate, and the capture register's
+setup (0.32 ns) and the uncertainty (0.2 ns) bring the read to 6.09 ns. The
+registers that capture one SRAM's outputs sit behind different clock gates
+and arrive up to 0.20 ns before their mean, so the SRAM clock must lead
+that mean by at least 0.09 + 0.20 = 0.29 ns. The grade aims at 0.45 ns, which
+leaves 0.16 ns for the clock-to-output's rise with load and clock slew. The
+lead is taken from the SRAMs' input paths, whose setup slack stays above
+1.9 ns, and it adds to their hold margin.
+
+Other limits at 6.0 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stage spread of each tile's multiply-add pipeline must stay below
+0.3 x 6.0 = 1.8 ns. ``core_rst_n`` must stay low for 4 core cycles, now
+24 ns, which still covers one control period of 20 ns with 4 ns to spare
+for setup and hold.
+
 Measured figures
 ----------------
 

@@ -8,8 +8,11 @@ set design_name dbf_slice
 # and the grade has no area for repair that only they ask for.
 set cell_liberty_dir $::env(FLOW_PLATFORM)/lib
 
-# The grade's tile and its views at 6.0 ns
+# The grade's tile and its views at 6.0 ns, or the folder that DBF_TILE_VIEWS names
 set tile_views build/dbf_tile_167
+if {[info exists ::env(DBF_TILE_VIEWS)]} {
+    set tile_views $::env(DBF_TILE_VIEWS)
+}
 set macro_lefs [list $sram_views/lef/$sram_master.lef $tile_views/dbf_tile.lef]
 set macro_libs [dict create \
     slow [list $tile_views/dbf_tile_slow.lib $sram_views/lib/${sram_master}_slow_1p08V_125C.lib] \

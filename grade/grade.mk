@@ -7,7 +7,7 @@ dbf_tile_167_SDC := constraints/dbf_tile_167.sdc
 dbf_tile_167_FLOW := flow/common.tcl flow/plan.tcl flow/dbf_tile.tcl flow/dbf_tile_167.tcl $(dbf_tile_167_SDC) \
 	constraints/dbf_tile_common.sdc $(CELL_LEFS)
 
-.PHONY: grade grade-tile grade-tile-views
+.PHONY: grade grade-tile grade-tile-eco grade-tile-views
 
 # Tile: a timing ECO on release 1.0's routed tile. Its start is the released database after that release's own ECO,
 # before fill.
@@ -59,6 +59,7 @@ $(GRADE_TILE)/dbf_tile_%.lib: $(GRADE_TILE)/views.stamp
 	@echo "grade: $* timing view of the tile"
 	@FLOW_CORNER=$* $(call run_layout,dbf_tile_167,$(GRADE_TILE),$(dbf_tile_167_SDC),flow/views.tcl,dbf_tile_$*_view)
 
+grade-tile-eco: $(GRADE_TILE)/8_eco.odb
 grade-tile: $(GRADE_TILE)/final.gds
 grade-tile-views: $(GRADE_TILE)/dbf_tile.lef $(addprefix $(GRADE_TILE)/dbf_tile_,slow.lib typ.lib fast.lib)
 
@@ -147,3 +148,24 @@ $(GRADE_SLICE)/final.odb $(GRADE_SLICE)/final.def $(GRADE_SLICE)/final.v $(GRADE
 
 grade-slice: $(GRADE_SLICE)/final.gds
 grade: grade-tile grade-tile-views grade-slice
+
+# Released layouts timed at 6.0 ns: release 1.0's tile and release 1.1's slice, as built, with the grade's
+# constraints, in sign-off's timing group and flat across the hierarchy. The slice is timed with release 1.0's
+# tile views and again with the grade's, which sign-off's cell Liberty gave a shorter minimum period.
+.PHONY: grade-released-timing grade-released-flat
+grade-released-timing: layout eco grade-tile-views
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_tile_167.toml -D tile=$(dbf_tile_BUILD) --only timing \
+		--out build/signoff/dbf_tile_167.released > build/signoff/dbf_tile_167.released.log 2>&1 || true
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_slice_167.toml -D slice=$(ECO_BUILD) -D tile_views=$(dbf_tile_BUILD) \
+		--only timing --out build/signoff/dbf_slice_167.released > build/signoff/dbf_slice_167.released.log 2>&1 || true
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_slice_167.toml -D slice=$(ECO_BUILD) --only timing \
+		--out build/signoff/dbf_slice_167.released_views > build/signoff/dbf_slice_167.released_views.log 2>&1 || true
+	@grep -h 'SIGNOFF\|fail ' build/signoff/dbf_tile_167.released.log build/signoff/dbf_slice_167.released.log \
+		build/signoff/dbf_slice_167.released_views.log
+
+grade-released-flat: FLAT_SDC_func := constraints/dbf_slice_167_func.sdc
+grade-released-flat: FLAT_LIBERTY_slow = $(PLATFORM_LIBERTY_slow)
+grade-released-flat: FLAT_LIBERTY_fast = $(PLATFORM_LIBERTY_fast)
+grade-released-flat: FLAT_MODES := func
+grade-released-flat: $(FLAT_SLICE_INPUTS) $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(FLAT_SCRIPT)
+	-$(call flat_runs,dbf_slice,$(dbf_tile_BUILD)/final.v $(ECO_BUILD)/final.v,$(ECO_BUILD)/final.spef,$(dbf_tile_BUILD)/final.spef,$(FLAT_TILES),$(FLAT_OUT)/dbf_slice_167_released)

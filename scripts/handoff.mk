@@ -12,11 +12,15 @@ HANDOFF_CELL_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m
 # The scan ports get no arcs in the functional timing views, because the chains shift only in shift mode
 HANDOFF_SHIFT_PORTS := scan_in* scan_out*
 
+# Settings level, with its constraint files constraints/LEVEL_MODE.sdc, and the tile's build of the release
+HANDOFF_LEVEL ?= dbf_slice
+HANDOFF_TILE_BUILD ?= $(dbf_tile_BUILD)
+
 .PHONY: handoff-views handoff-check handoff-check-bad
 
 # One router session on hand-off views, with its log judged later: $(call handoff_session,VIEWS,SDC,SCRIPT,LOG)
 handoff_session = DBF_TILE_VIEWS=$(1) HANDOFF_VIEWS=$(1) HANDOFF_OUT=$(basename $(4)) \
-	$(call run_timing,dbf_slice,$(dbf_slice_BUILD),$(2),$(3),) > $(4) 2>&1 || echo "handoff: the session ended with status $$?" >> $(4)
+	$(call run_timing,$(HANDOFF_LEVEL),$(dbf_slice_BUILD),$(2),$(3),) > $(4) 2>&1 || echo "handoff: the session ended with status $$?" >> $(4)
 
 # Read every view back in the tool that takes it, then judge the logs: $(call handoff_read_back,VIEWS,OUT,WORK)
 define handoff_read_back
@@ -46,13 +50,13 @@ define handoff_views
 	@rm -rf $(2) $(3) && mkdir -p $(2) $(3)
 	@for mode in $(HANDOFF_MODES); do \
 		HANDOFF_MODE=$$mode HANDOFF_OUT=$(3)/reference_$$mode.txt \
-			$(call run_timing,dbf_slice,$(1),constraints/dbf_slice_$$mode.sdc,scripts/handoff_sdc.tcl,) \
+			$(call run_timing,$(HANDOFF_LEVEL),$(1),constraints/$(HANDOFF_LEVEL)_$$mode.sdc,scripts/handoff_sdc.tcl,) \
 			> $(3)/reference_$$mode.log 2>&1 || { grep -E 'Error|ERROR' $(3)/reference_$$mode.log; exit 1; }; \
 		grep '^handoff:' $(3)/reference_$$mode.log; \
 	done
 	@$(PYTHON) scripts/pin_order.py --def $(1)/final.def --out $(2)/dbf_slice_pin_order.rst --design dbf_slice
-	@$(PYTHON) scripts/handoff_views.py --slice $(1) --tile $(dbf_tile_BUILD) --out $(2) \
-		--modes $(HANDOFF_MODES) --references $(3) --feed-points $(1)/power_sources.toml \
+	@$(PYTHON) scripts/handoff_views.py --slice $(1) --tile $(HANDOFF_TILE_BUILD) --out $(2) \
+		--modes $(HANDOFF_MODES) --references $(3) --feed-points $(1)/power_sources.toml --constraints-prefix $(HANDOFF_LEVEL) \
 		--strap-pitch $(CHIP_STRAP_PITCH) --strap-offsets $(CHIP_STRAP_OFFSETS) --manifest $(3)/manifest.json $(4)
 endef
 

@@ -114,8 +114,7 @@ def inline_constraints(path, references, sources, depth=0):
     return lines
 
 
-def write_constraints(level, mode, references, target, run, release):
-    source = f"constraints/{level}_{mode}.sdc"
+def write_constraints(level, mode, source, references, target, run, release):
     sources = []
     body = inline_constraints(source, references, sources)
     header = [f"{level} constraints, {mode} mode",
@@ -162,6 +161,8 @@ def main():
     parser.add_argument("--strap-offsets", nargs=2, required=True)
     parser.add_argument("--manifest", required=True)
     parser.add_argument("--release", help="release that the views belong to, named in every header")
+    parser.add_argument("--constraints-prefix", default="dbf_slice",
+                        help="constraints/PREFIX_MODE.sdc is each mode's constraint file")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -224,7 +225,8 @@ def main():
     for mode in args.modes:
         references[mode] = read_references(f"{args.references}/reference_{mode}.txt")
         name = f"dbf_slice_{mode}.sdc"
-        sources = write_constraints("dbf_slice", mode, references[mode], f"{args.out}/{name}", run, release)
+        sources = write_constraints("dbf_slice", mode, f"constraints/{args.constraints_prefix}_{mode}.sdc",
+                                    references[mode], f"{args.out}/{name}", run, release)
         record(name, f"constraints of ``dbf_slice`` in {mode} mode, self-contained", " ".join(sources))
 
     # Pin order and feed points

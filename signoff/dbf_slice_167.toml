@@ -4,13 +4,14 @@ include = "signoff/dbf_slice_167.limits.toml"
 design = "designs/dbf_slice_167.json"
 patience = 4
 
-# The grade's databases; the released slice can be timed at 6.0 ns with -D slice=build/dbf_slice_eco
+# The grade's slice and tile; make grade-released-timing times the released ones at 6.0 ns by -D
 [vars]
 slice = "build/dbf_slice_167"
 tile_views = "build/dbf_tile_167"
 
+# The grade's RTL is release 1.1's, so its synthesized netlist is release 1.1's
 [files]
-synth = "$slice/1_synth.v"
+synth = "build/dbf_slice_eco/1_synth.v"
 def = "$slice/final.def"
 gds = "$slice/final.gds"
 
@@ -27,15 +28,15 @@ sdc = ["constraints/dbf_slice_167_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dbf_slice_shift.sdc"]
+sdc = ["constraints/dbf_slice_167_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "dbf_tile"
-lef = "build/dbf_tile/dbf_tile.lef"
-gds = "build/dbf_tile/final.gds"
+lef = "$tile_views/dbf_tile.lef"
+gds = "$tile_views/final.gds"
 lib = { slow = "$tile_views/dbf_tile_slow.lib", typical = "$tile_views/dbf_tile_typ.lib", fast = "$tile_views/dbf_tile_fast.lib" }
 report = "build/signoff/dbf_tile_167/report.json"
 

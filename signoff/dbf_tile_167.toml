@@ -27,7 +27,7 @@ sdc = ["constraints/dbf_tile_167_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dbf_tile_shift.sdc"]
+sdc = ["constraints/dbf_tile_167_shift.sdc"]
 
 # Scan chains are stitched in layout; the RTL declares the ports
 [[inserted]]
