@@ -19,7 +19,7 @@ $(GRADE_TILE)/7_release.odb $(GRADE_TILE)/7_release.spef &: $(GRADE_TILE)/7_rele
 	@cp $(dbf_tile_BUILD)/8_eco.spef $(GRADE_TILE)/7_release.spef
 	@echo "grade: the tile starts from release 1.0's routed database"
 
-$(GRADE_TILE)/8_eco.stamp: $(GRADE_TILE)/7_release.odb flow/eco.tcl flow/report.tcl flow/corners.tcl $(dbf_tile_167_FLOW) FORCE
+$(GRADE_TILE)/8_eco.stamp: $(GRADE_TILE)/7_release.odb $(GRADE_TILE)/7_release.spef flow/eco.tcl flow/report.tcl flow/corners.tcl $(dbf_tile_167_FLOW) FORCE
 	$(write_stamp)
 
 # Repair at the slow corner at 6.0 ns, then hold at the fast corner in a session of its own
@@ -113,7 +113,7 @@ $(GRADE_SLICE)/7_release.odb $(GRADE_SLICE)/7_release.spef &: $(GRADE_SLICE)/7_r
 	@cp $(GRADE_SLICE)/start_parasitics/parasitics/slow_1p08V_125C.spef $(GRADE_SLICE)/7_release.spef
 	@echo "grade: the slice starts from release 1.1's routed database, with sign-off's slow parasitics"
 
-$(GRADE_SLICE)/8_eco.stamp: $(GRADE_SLICE)/7_release.odb flow/eco.tcl flow/report.tcl flow/corners.tcl $(dbf_slice_167_FLOW) FORCE
+$(GRADE_SLICE)/8_eco.stamp: $(GRADE_SLICE)/7_release.odb $(GRADE_SLICE)/7_release.spef flow/eco.tcl flow/report.tcl flow/corners.tcl $(dbf_slice_167_FLOW) FORCE
 	$(write_stamp)
 
 # SRAM clocks and setup repair at the slow corner at 6.0 ns, then hold at the fast corner in a session of its own
