@@ -4,9 +4,11 @@ Peridotite-DBF design review
 The findings came from reading the plan against the requirements: R1 to R12
 from the first plan, S1 to S3 from a second reading of the revised plan, and
 R13 to R15 from a reading of the revised floorplan, which replaces the SRAM
-row of R1 with a block of SRAMs beside a column of tiles, and R16 and R17
+row of R1 with a block of SRAMs beside a column of tiles, R16 and R17
 from a reading of the plan for release 1.1, which adds the ``SATURATED``
-register by a functional ECO on release 1.0's routed slice. Bench runs are runs
+register by a functional ECO on release 1.0's routed slice, and R18 to R21
+from a reading of the plan for release 1.2, release 1.1 closed at 6.0 ns in
+the same outline. Bench runs are runs
 of ``dbf_slice_tb`` selected by the ``+test`` plusarg. All named runs pass on
 the RTL.
 
@@ -224,3 +226,55 @@ the RTL.
      - Run 16: ``make eco-checks-routed`` and ``make eco-scan-shift`` give
        core chains of 1,040, 1,040 and five of 1,039 (release 1.0: 1,030,
        1,030 and five of 1,029), all 7,367 flip-flops on chains.
+   * - R18
+     - The tile's cascade budgets charge the clock uncertainty twice: the
+       upstream tile delivers ``psum_out`` 0.9 ns after the clock, while the
+       downstream input budget of 1.2 ns assumes 1.1 ns plus 0.1 ns of
+       channel. At 6.0 ns the released tile's adder path gives
+       6.0 - 0.2 - 1.2 - 4.765 = -0.166 ns, though the hop timed flat passes.
+     - high
+     - The grade's input budget is 0.9 + 0.1 = 1.0 ns, and the output is
+       held to deliver by 0.9 ns with the uncertainty taken there
+       (``constraints/dbf_tile_167_func.sdc``). The tile's reuse is judged
+       flat as well.
+     - Run 18: the released tile's adder path at 6.0 ns reads -0.17 ns
+       with 1.2 ns and +0.03 ns with 1.0 ns. ``make grade-flat-timing``:
+       tile to tile +0.347 ns setup and +0.349 ns hold, top to tile
+       +0.169 ns and +0.292 ns. Sign-off of ``dbf_tile_167`` (run 24).
+   * - R19
+     - The fixed outline leaves about 1,200 um2 of cells in a tile (68.06%
+       against 68.5%) and 2,400 um2 in the top (62.6% against 63%), and a
+       fresh top moved by about 10,000 um2 between trials.
+     - high
+     - The grade's flow reads sign-off's Liberty files, the top is built
+       afresh only if its first placed run lands within the band, and both
+       levels close by sizing and clock placement rather than buffering.
+     - Run 19: the fresh top placed at 57.8% and reached 69.7% at global
+       route, so the top is a timing ECO. Runs 20 and 23: the tile grew by
+       58 um2 to 68.1% and the top by 167 um2 to 62.6%, no cell added
+       (``make grade-checks-routed``).
+   * - R20
+     - The reset into release 1.1's flag registers, 241 um from their
+       logic, is +0.218 ns at 6.666 ns and -0.448 ns at 6.0 ns, with no
+       remedy planned.
+     - medium
+     - Planned: the flags beside the rounding stage, or a local reset
+       register by patch. The first was tried (run 22) and dropped, because
+       the moved registers stretched their scan and scan-enable nets and end
+       a scan chain that sign-off times in functional mode. Kept: the
+       repair on sign-off's parasitics sizes the repeaters of the path.
+     - Run 23 and the grade's sign-off: the class passes at +0.116 ns
+       setup. The core reset runs of the bench pass at 6.0 ns
+       (``+test=core_reset``, ``+test=both_resets``).
+   * - R21
+     - The stage-spread check keeps its 2.0 ns limit, 30% of 6.666 ns, so a
+       spread of 1.9 ns would pass it and break the requirement at 6.0 ns.
+     - medium
+     - The grade's tile settings set the limit to 0.3 x 6.0 = 1.8 ns
+       (``flow/dbf_tile_167.tcl``), and the check prints its limit.
+     - ``make grade-tile-checks``: 0.588 ns on the placed tile and
+       0.622 ns on the grade's final tile, limit 1.800 ns. ``make
+       grade-bad-inputs``: a placed tile with the product registers clocked
+       0.75 ns late (``tests/cases/spread_grade.sdc``) has a spread of
+       1.862 ns, which fails at 1.8 ns and passes release 1.0's 2.0 ns
+       (1.936 ns with release 1.0's settings).

@@ -27,6 +27,14 @@ those of release 1.0. ``make handoff`` also writes its views, the same set
 of files, to ``build/handoff_1_1/`` and reads them back in the same way.
 ``make eco-handoff-check`` repeats that read-back.
 
+Release 1.2 is the speed grade of release 1.1 at 6.0 ns (166.7 MHz), built
+by timing ECOs on the routed tile of release 1.0 and the routed slice of
+release 1.1. Its function, outline, pins, pin order and latencies in cycles
+are those of release 1.1, so a slice of either release fits the same slot.
+``make handoff`` writes its views to ``build/handoff_1_2/``, with the timing
+views, the Liberty of both levels and the constraints at 6.0 ns, and reads
+them back. ``make grade-handoff-check`` repeats that read-back.
+
 ==============================  =============================================================
 File                            Contents
 ==============================  =============================================================
@@ -228,6 +236,13 @@ which the next slice's ``psi`` may use 3.17 ns inside, so the budgets alone
 guarantee the wire only 6.466 - 3.17 - 3.17 = 0.13 ns. The slices use less
 than their share, and the wire between them can take 0.13 ns plus the
 setup slack of ``pso`` and of ``psi`` in the README's port timing table.
+
+Release 1.2 keeps every budget outside the slice in nanoseconds, so at
+6.0 ns the slice's own share inside shrinks: 3.10 ns for the samples,
+2.50 ns for ``psi`` and for ``pso``, and 10.4 ns for the control port. The
+budgets alone then guarantee the wire between two slices
+5.8 - 2.50 - 2.50 = 0.8 ns. Chain slices of one release, or time a mixed
+chain at the slower period.
 
 Power
 -----

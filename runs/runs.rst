@@ -189,3 +189,73 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - 188,197, 381,273 and 390,686
+   * - 18
+     - bd18889
+     - tile and slice, released
+     - release 1.0's tile and release 1.1's slice timed at 6.0 ns (sign-off timing group)
+     - -0.035 tile, -0.448 slice (sign-off)
+     - -0.054 tile, -2.226 slice
+     - +0.098 tile, +0.073 slice (sign-off)
+     - not run
+     - not run
+     - 188,197 and 390,686
+   * - 19
+     - bd18889
+     - slice, fresh top at 6.0 ns
+     - global route
+     - +0.224
+     - 0
+     - +0.100
+     - 0
+     - not run
+     - 435,059 (69.7%)
+   * - 20
+     - 2029f33
+     - tile, release 1.2
+     - timing ECO on release 1.0's routed tile, then sign-off
+     - +0.071 (sign-off)
+     - 0
+     - +0.098 (sign-off)
+     - 0
+     - 0
+     - 188,255
+   * - 21
+     - uncommitted, between fbc4271 and 9fa3c3a
+     - slice, release 1.2
+     - timing ECO on the flow's parasitics, sign-off timing group
+     - -0.109 (sign-off)
+     - -0.460
+     - +0.080 (sign-off)
+     - 0
+     - 0
+     - not measured
+   * - 22
+     - 9fa3c3a
+     - slice, release 1.2
+     - timing ECO with the flags pulled, sign-off timing group
+     - -0.481 (sign-off)
+     - -2.911
+     - +0.075 (sign-off)
+     - 0
+     - 0
+     - 394,821 (63.3%)
+   * - 23
+     - 2029f33
+     - slice, release 1.2
+     - timing ECO on sign-off's parasitics, sign-off timing group
+     - +0.087 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0
+     - 390,853
+   * - 24
+     - 7a365d6
+     - tile and slice, release 1.2
+     - whole sign-off of both levels, own checks at 6.0 ns
+     - +0.071 tile, +0.087 slice (sign-off)
+     - 0
+     - +0.098 tile, +0.077 slice (sign-off)
+     - 0
+     - 0
+     - 188,255 and 390,853

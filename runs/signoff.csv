@@ -18,6 +18,25 @@ dbf_slice,setup_slack_ns,0.505433
 dbf_slice,synth_cells,5089
 dbf_slice,timed_endpoints,14723
 dbf_slice,wire_length_um,2.47049e+06
+dbf_slice_167,bench_beams_per_cycle,2
+dbf_slice_167,bench_dropped_vectors,0
+dbf_slice_167,bench_psum_latency_cycles,7
+dbf_slice_167,bench_steady_end_ns,660640
+dbf_slice_167,bench_steady_start_ns,328087
+dbf_slice_167,bench_vector_latency_cycles,14
+dbf_slice_167,cell_area_um2,390853
+dbf_slice_167,core_area_um2,3.40272e+06
+dbf_slice_167,die_area_um2,3.43437e+06
+dbf_slice_167,excepted_endpoints,368
+dbf_slice_167,exceptions,14
+dbf_slice_167,hold_slack_ns,0.077329
+dbf_slice_167,max_delays_ns,46
+dbf_slice_167,period_ns,6
+dbf_slice_167,power_mw,99.8803
+dbf_slice_167,setup_slack_ns,0.087345
+dbf_slice_167,synth_cells,5411
+dbf_slice_167,timed_endpoints,15003
+dbf_slice_167,wire_length_um,2.52591e+06
 dbf_slice_eco,bench_beams_per_cycle,2
 dbf_slice_eco,bench_dropped_vectors,0
 dbf_slice_eco,bench_psum_latency_cycles,7
@@ -49,3 +68,15 @@ dbf_tile,setup_slack_ns,0.268062
 dbf_tile,synth_cells,11563
 dbf_tile,timed_endpoints,4864
 dbf_tile,wire_length_um,515483
+dbf_tile_167,cell_area_um2,188255
+dbf_tile_167,core_area_um2,276500
+dbf_tile_167,die_area_um2,284527
+dbf_tile_167,excepted_endpoints,0
+dbf_tile_167,exceptions,4
+dbf_tile_167,hold_slack_ns,0.097897
+dbf_tile_167,period_ns,6
+dbf_tile_167,power_mw,13.8124
+dbf_tile_167,setup_slack_ns,0.07065
+dbf_tile_167,synth_cells,11563
+dbf_tile_167,timed_endpoints,4864
+dbf_tile_167,wire_length_um,515578

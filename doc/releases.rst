@@ -1,0 +1,420 @@
+Peridotite-DBF releases
+=======================
+
+Each release is rebuilt by ``make`` from the repository and signed off by
+the installed ``signoff`` command at every level, beside the project's own
+checks. This document gives, newest first, how each release was built, its
+sign-off, its figures against the specification's targets and the
+weaknesses that stay. The README's table of targets holds the main figures
+of all three.
+
+Release 1.2: 166.7 MHz grade
+----------------------------
+
+Release 1.2 runs release 1.1's slice with ``core_clk`` at 6.0 ns
+(166.7 MHz) at the slow corner: the same function, latencies in cycles,
+outline, pins and pin order. The control clock, scan shift, the
+uncertainties, the derates, the corners and the port budgets outside the
+slice are release 1.0's. Peridotite-DBF specification, under Release 1.2,
+derives the budgets inside the slice, the tiles' cascade budgets, the SRAM
+clock lead and the stage-spread limit at 6.0 ns.
+
+``make grade`` builds it as two timing ECOs (``grade/grade.mk``). The tile
+is release 1.0's routed tile with 24 cells resized (run 20). The slice is
+release 1.1's routed slice: the SRAM clock buffers of five pairs move up the
+clock tree for a lead of 0.45 ns, and the repair on sign-off's own
+parasitics resizes 26 cells (run 23). Neither level gains a cell. A fresh
+top was tried first and left the utilization band at global route (run 19).
+The sign-off configurations are ``signoff/dbf_tile_167.toml`` and
+``signoff/dbf_slice_167.toml``. Each includes its locked limits, and its
+frozen table starts from the released routed level and keeps its ports,
+pins, pin order and outline. The grade's flow reads the Liberty files that
+sign-off reads, its constraints are ``constraints/*_167*.sdc``, and its
+settings are ``flow/dbf_tile_167.tcl`` and ``flow/dbf_slice_167.tcl``.
+
+Both configurations pass whole sign-off runs in the checkout at commit
+7a365d6 (run 24): SIGNOFF PASS ``dbf_tile_167`` (29 passed) and SIGNOFF PASS
+``dbf_slice_167`` (31 passed). Releases 1.0 and 1.1 rebuild with identical
+routed DEFs, tile views and LEF from the same commit.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.0's tile and release 1.1's slice at 6.666 ns against release 1.2
+at 6.0 ns, all from whole sign-off runs (runs 17 and 24). Slack is in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Tile, 6.666 ns
+     - Tile, 6.0 ns
+     - Slice, 6.666 ns
+     - Slice, 6.0 ns
+   * - Setup, func, slow / typ / fast
+     - +0.268 / +0.519 / +0.655
+     - +0.071 / +0.519 / +0.655
+     - +0.218 / +1.550 / +2.150
+     - +0.087 / +1.014 / +1.540
+   * - Hold, func, slow / typ / fast
+     - +0.347 / +0.189 / +0.098
+     - +0.347 / +0.189 / +0.098
+     - +0.210 / +0.165 / +0.073
+     - +0.240 / +0.164 / +0.077
+   * - Setup, shift, slow / typ / fast
+     - +23.035 / +24.819 / +25.838
+     - +23.071 / +24.837 / +25.861
+     - +21.212 / +23.763 / +25.186
+     - +21.765 / +24.073 / +25.351
+   * - Hold, shift, slow / typ / fast
+     - +0.347 / +0.189 / +0.098
+     - +0.347 / +0.189 / +0.098
+     - +0.341 / +0.188 / +0.093
+     - +0.312 / +0.170 / +0.085
+   * - Cell area (um2) and utilization, routed
+     - 188,197, 68.1%
+     - 188,255, 68.1%
+     - 390,686, 62.6%
+     - 390,853, 62.6%
+   * - SRAM clock lead over the capture registers
+     -
+     -
+     - 0.29 to 0.60 ns
+     - 0.48 to 0.76 ns
+   * - Power, workload, typical corner
+     - 12.43 mW
+     - 13.81 mW
+     - 90.08 mW
+     - 99.88 mW
+   * - Static IR drop, VDD / VSS
+     - 0.213% / 0.194%
+     - 0.237% / 0.215%
+     - 0.296% / 0.251%
+     - 0.329% / 0.279%
+
+By class, the slack at 6.0 ns before the ECOs (run 18) and after (runs 20
+and 23) is tabled in the record of runs 20 to 23. Every class that failed
+passes with +0.087 ns or more.
+
+Power
+~~~~~
+
+Sign-off's power of the slice is the power of the top's own cells and of
+the SRAMs on the slice's workload run, plus each tile's power from the
+tile's own sign-off run (13.81 mW a tile at 6.0 ns), because sign-off
+simulates the tiles at the top as RTL and counts each with its own run.
+Its macro share therefore holds the four tiles' 55.25 mW (release 1.1:
+4 x 12.43 = 49.71 mW) and the SRAMs'. Sign-off's breakdown, at the typical
+corner:
+
+=================  ===============  ===============
+Share              Release 1.1      Release 1.2
+=================  ===============  ===============
+Macros             65.93 mW         73.13 mW
+Clock              6.13 mW          6.82 mW
+Sequential         9.59 mW          10.61 mW
+Combinational      8.43 mW          9.31 mW
+Total              90.08 mW         99.88 mW
+=================  ===============  ===============
+
+The macros are the tiles and the SRAMs: 49.71 and 16.22 mW in release 1.1,
+55.25 and 17.88 mW in release 1.2. Release 1.1's shares come from a power
+run of its configuration alone, without release 1.0's tile run at hand, to
+which the tiles' 4 x 12.43 mW are added here as a whole run adds them. Power rises by 11%, the ratio of the clocks, because the
+workload moves the same data per cycle.
+
+Own checks
+~~~~~~~~~~
+
+Every check of the project's own passes on the grade's databases and
+netlists at 6.0 ns (run 24): floorplan and scan at both levels, stage spread
+(0.588 ns placed, limit 1.8 ns) and register fanout (8), reset query, SRAM
+clock lead (32 of 32 pins at 0.45 ns or more), scan shift through every
+chain, the bench in four states (12 runs, and 11 with ``LANES`` = 1), flat
+timing with its boundary classes, and equivalence of both final netlists
+with release 1.1's sources. ``make grade-checks`` runs them, and ``make
+grade-bad-inputs`` shows the new limits failing on bad inputs.
+
+Weaknesses
+~~~~~~~~~~
+
+- The flag registers of the rounding stage stay 241 um from their logic,
+  where release 1.1 placed them. Design review R20's remedies were not
+  kept: pulling them beside the rounding stage (run 22) stretched their
+  scan and scan-enable nets, and one of them ends scan chain 6, which
+  sign-off times in functional mode. The class passes by sizing, at
+  +0.116 ns.
+- The slice's ECO starts from sign-off's own parasitics of release 1.1,
+  read by a ``signoff run --only parasitics`` inside ``make grade``, so the
+  grade's flow needs the sign-off command to build. The nets that the
+  repair changes are timed on the flow's nominal estimate with a margin of
+  0.10 ns, which the tile needed against sign-off's wires.
+- The tile keeps release 1.0's placement and clock tree. Its worst setup at
+  6.0 ns is +0.071 ns, on the cascade input that the grade's budget of
+  1.0 ns governs.
+- The weaknesses of releases 1.1 and 1.0 below stand.
+
+
+Release 1.1: saturation count
+-----------------------------
+
+Release 1.1 adds one read-only register, ``SATURATED`` at 0x0007, which
+counts the output fields that the last slice's rounding stage clipped
+(Peridotite-DBF interface, Saturation count). It is built as a functional
+ECO on release 1.0's routed slice, the way a design already in the chip's
+database is changed: the RTL, testbench and model change is the patch
+``eco/saturated.patch``, applied by make to a copy, and ``make eco``
+synthesizes the patched slice, copies the changed registers' cones into
+release 1.0's routed database with every start cell held in place, and
+routes, fills and streams the result to ``build/dbf_slice_eco/``. The tile,
+the outline, the pins and their order are release 1.0's. Its sign-off
+configuration is ``signoff/dbf_slice_eco.toml``, with the slice's limits, a
+frozen table that starts from release 1.0's routed slice, and goals on the
+size of the ECO. Run 16 records the ECO and its sign-off.
+
+.. image:: images/dbf_slice_eco.png
+   :alt: Routed slice of release 1.1, which looks like release 1.0's
+   :width: 600
+
+From a clean clone of commit 099197e, one ``make signoff`` (56 minutes)
+rebuilt release 1.0 and the ECO and signed off every level: SIGNOFF PASS
+dbf_tile (28 passed), dbf_slice (30 passed) and dbf_slice_eco (31 passed),
+``lock`` not applicable in a clone. Every check of the project's own passed
+on both releases. Release 1.0's routed DEFs and the ECO's came out identical
+to those of the project's checkout. ``signoff run --release`` then gave
+SIGNOFF PASS dbf_tile (29 passed) and SIGNOFF PASS dbf_slice_eco (32
+passed). The table below holds release 1.1's figures (run 16). Weaknesses of release 1.1 that stay:
+
+- Two hand-made changes of the new logic pass the bench: dropping the lane
+  valid from a flag, which the tile's zero data while invalid hides at the
+  ports, and faults in count bits 17 and above, which a run of seconds never
+  reaches (the count goes to 68,863). Sign-off's own mutants all fell.
+- Sign-off takes at most 12 bench runs, so release 1.1 merges the two random
+  seeds into one run to make room for ``+test=saturated``.
+- The legalizer placed a flag register of the rounding stage 241 um from its
+  logic, where rows were free; the path into it is the slice's worst
+  (+0.218 ns at the slow corner).
+- The ECO's antenna repair found nothing to repair, so that path of the
+  script has not run on this design.
+
+Release 1.1 against the same targets, where its figures differ from release
+1.0's (run 16; the rows not listed are unchanged or belong to the tile):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 22 24
+
+   * - Target (specification)
+     - Limit
+     - Release 1.1
+     - Run
+   * - Throughput and latencies, sustained workload
+     - 2 beams a cycle; at most 11 and 18 cycles
+     - 2.0, no dropped vector; 7 and 14 cycles
+     - sign-off bench, workload run
+   * - Setup at 150 MHz, slow corner, 5% OCV
+     - slack of 0 or more
+     - +0.218 ns (func), +21.212 ns (shift); TNS 0
+     - sign-off slack
+   * - Hold, every corner and mode
+     - slack of 0 or more
+     - +0.073 ns (func, fast), +0.093 ns (shift, fast); TNS 0
+     - sign-off slack
+   * - Flat setup and hold across tile boundaries
+     - slack of 0 or more
+     - func setup +0.396 ns, hold +0.066 ns; across the boundaries setup
+       +0.547 ns and hold +0.226 ns
+     - ``make eco-flat-timing``
+   * - Static IR drop
+     - 2.0%
+     - 0.296% VDD, 0.251% VSS
+     - sign-off ir
+   * - DRC and LVS
+     - no marker
+     - clean
+     - sign-off drc, lvs
+   * - Power, workload, typical corner
+     - none
+     - 90.08 mW (release 1.0: 89.41 mW)
+     - sign-off power
+   * - Slice utilization (own cells over free core), routed
+     - 61 to 63%
+     - 62.6% (390,686 of 623,906 um2)
+     - ``make eco-checks-routed``
+   * - Outline, pins, pin order, start cells' places
+     - release 1.0's
+     - unchanged; 321 removed cells listed with their reason
+     - sign-off frozen
+   * - Size of the ECO (own goals)
+     - at most 1,500 cells added, 0 moved, 3,500 nets rerouted
+     - 1,003 added, 0 moved, 2,519 rerouted (321 removed, 0 resized)
+     - sign-off goals and frozen
+   * - Cells at the top
+     - at most 1.5 times 8,600
+     - 5,411 (synthesis), 2,727 flip-flops
+     - sign-off size
+   * - Mutants, caught; coverage
+     - 85% and 70%; 90%
+     - 28 of 30 and 18 of 20; 100% of lines and branches
+     - sign-off mutants, coverage
+   * - Scan
+     - 7 balanced core chains and 1 control chain
+     - 1,039 to 1,040 and 92, all 7,367 flip-flops
+     - ``make eco-scan-shift``
+   * - SRAM clock lead over the capture registers
+     - 0.25 ns (the flow's aim)
+     - 32 of 32 clock pins
+     - ``make eco-sram-clock``
+
+Release 1.0
+-----------
+
+Both levels pass sign-off on the revised floorplan. From a
+clean clone of commit f06d77e, ``make signoff`` rebuilt both levels to
+GDS (the ECO stage included), ran the installed ``signoff`` command on each
+over every mode (func, shift) and corner (slow, typical, fast), and ran the
+project's own checks; ``signoff run --release`` then gave SIGNOFF PASS at
+both levels (run 15 in ``runs/``). The figures below come from that run unless a row
+names another. ``runs/signoff.csv`` holds the figures that sign-off's record
+check compares against. ``make handoff`` builds the views for chip
+integration, described in Peridotite-DBF integration notes.
+
+RTL freeze is at commit 7ddc1bb. The external latencies are fixed there
+(partial sum in to out 7 cycles, vector accepted to first beam 14 cycles),
+and so is the pin order along each edge (``doc/pin_order.rst``, generated by
+``make dbf_slice-pin-order``). Two RTL changes have been made since, each
+with its reason: abb291a gives late-loading tiles a copy of the samples (the
+failing stage-latency variants of design review R4), and 6bb84f9 with
+7eba953 passes port B read words along the pair channels, so that 32 bits
+reach the control block (design review R15).
+
+Nothing is open in ``signoff/pending``. Weaknesses that stay:
+
+- The read chain saved fewer buffers than planned: on the first floorplan
+  the top went from 7,993 to 7,209 buffers and grew from 313,470 to
+  323,210 um2 of cells, because the chain adds 276 flip-flops (run 14).
+- The top's utilization (61.1%) stands near the low edge of its band, and
+  the routed cell area moved by about 10,000 um2 between floorplan trials.
+- The router's timer reads setup about 0.12 ns below sign-off's. Run 12
+  found the cause: 0.088 ns is the timers' treatment of the reference
+  register's clock at output ports, and 0.029 ns comes from the flow
+  reading the kit's Liberty files, where sign-off reads the platform's. The
+  flow still reads the kit's files.
+- At the slice, four mutants survive; each is an unreachable or equivalent
+  change, with its reason in run 13.
+- The ECO stage changed nothing on these layouts. Its stop on a router
+  violation was seen to fail once by hand (run 11) and has no bad-input
+  target.
+- The ``pso`` and ``psi`` budgets overlap between two slices, so the
+  budgets alone leave the wire between them 0.13 ns (Peridotite-DBF
+  integration notes, Chaining the slices).
+
+Release 1.0 against the targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 22 24
+
+   * - Target (specification)
+     - Limit
+     - Result
+     - Run
+   * - Throughput, sustained workload
+     - 2 beams a cycle
+     - 2.0, no dropped vector
+     - sign-off bench, workload run
+   * - Partial sum in to partial sum out
+     - at most 11 cycles
+     - 7
+     - sign-off bench, workload run
+   * - Vector accepted to first beam out
+     - at most 18 cycles
+     - 14
+     - sign-off bench, workload run
+   * - Setup at 150 MHz, slow corner, 5% OCV
+     - slack of 0 or more
+     - tile +0.268 ns, slice +0.505 ns; TNS 0
+     - sign-off slack, both levels
+   * - Hold, every corner and mode
+     - slack of 0 or more
+     - tile +0.098 ns, slice +0.052 ns (shift +0.068 ns); TNS 0
+     - sign-off slack, both levels
+   * - Flat setup and hold across tile boundaries
+     - slack of 0 or more
+     - func setup +0.396 ns (slow), hold +0.030 ns (fast), TNS 0; across
+       the boundaries setup +0.547 ns (top to tile) and hold +0.226 ns
+       (tile to top); shift hold +0.030 ns
+     - ``make flat-timing``
+   * - Static IR drop
+     - 1.0% tile, 2.0% slice
+     - 0.213% tile, 0.296% slice
+     - sign-off ir
+   * - DRC and LVS
+     - no marker
+     - clean at both levels
+     - sign-off drc, lvs
+   * - Power, workload, typical corner
+     - none
+     - 12.43 mW a tile (its own bench), 89.41 mW the slice
+     - sign-off power
+   * - Stage spread of the multiply-add pipeline
+     - under 2.0 ns
+     - 0.601 ns (placed tile)
+     - ``make dbf_tile-checks``
+   * - Datapath register fanout after placement
+     - at most 12
+     - 8
+     - ``make dbf_tile-checks``
+   * - Tile outline and utilization, routed
+     - 67.5 to 68.5%, at most 290,000 um2
+     - 855.36 by 332.64 um, 284,527 um2, 68.1%
+     - ``make dbf_tile-checks-routed``; sign-off goal ``die_area_um2``
+   * - Slice outline, routed
+     - aspect 1.45 to 1.55, at most 3,450,000 um2
+     - 2300.16 by 1493.10 um, 3,434,369 um2, 1.54:1
+     - ``make dbf_slice-checks-routed``; sign-off goal ``die_area_um2``
+   * - Slice utilization (own cells over free core), routed
+     - 61 to 63%
+     - 61.1% (381,273 of 623,906 um2)
+     - ``make dbf_slice-checks-routed``
+   * - Channels between tiles
+     - at most 30 um
+     - 20.16 um; west channel 90.30 um, east channel 40.32 um, strip above
+       tile 3 26.46 um, south strip 68.04 um
+     - ``make dbf_slice-checks-routed``
+   * - SRAM clock lead over the capture registers
+     - 0.25 ns (the flow's aim)
+     - 0.29 to 0.60 ns, 32 of 32 clock pins
+     - ``make dbf_slice-sram-clock``
+   * - Cells
+     - at most 1.5 times 23,000 a tile and 8,600 at the top
+     - 11,563 a tile, 5,089 at the top (synthesis)
+     - sign-off size
+   * - Mutants, caught
+     - 85% of all, 70% of control
+     - tile 30 of 30 and 20 of 20 (its own bench), slice 28 of 30 and 18
+       of 20
+     - sign-off mutants
+   * - Coverage
+     - 90% of lines and branches
+     - 100% of lines and branches at both levels; at the slice, the two
+       handshake state machines' recovery branches are excluded with a
+       reason
+     - sign-off coverage
+   * - Scan
+     - 4 chains a tile; 7 balanced core chains and 1 control chain
+     - tile 4 x 290; slice 1029 to 1030 and 92, all 7,297 flip-flops
+     - ``make dbf_slice-scan-shift``
+
+The first synthesis gave about half the specification's cell estimates,
+with ``LANES`` = 2, and the limits' planned sizes follow it. No logic was
+added to reach a size.
+
+Checks of the project's own, beside sign-off: the floorplan check
+(``scripts/check_floorplan.py``), the pipeline checks of the placed tile,
+the reset query, the scan shift simulation of the routed netlists, the
+bench in four states, flat timing across the hierarchy, the SRAM clock
+report, equivalence of the final netlists with the RTL, and the read-back
+of the hand-off views; ``make bad-inputs`` shows each check failing on a bad
+input.
