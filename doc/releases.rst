@@ -32,16 +32,22 @@ pins, pin order and outline. The grade's flow reads the Liberty files that
 sign-off reads, its constraints are ``constraints/*_167*.sdc``, and its
 settings are ``flow/dbf_tile_167.tcl`` and ``flow/dbf_slice_167.tcl``.
 
-Both configurations pass whole sign-off runs in the checkout at commit
-7a365d6 (run 24): SIGNOFF PASS ``dbf_tile_167`` (29 passed) and SIGNOFF PASS
-``dbf_slice_167`` (31 passed). Releases 1.0 and 1.1 rebuild with identical
-routed DEFs, tile views and LEF from the same commit.
+Both configurations passed whole sign-off runs in the checkout at commit
+7a365d6 (run 24). From a clean clone of commit e49a8da, one ``make signoff``
+(93 minutes) rebuilt all three releases and signed off every level:
+SIGNOFF PASS ``dbf_tile`` (28 passed), ``dbf_slice`` (30), ``dbf_slice_eco``
+(31), ``dbf_tile_167`` (29) and ``dbf_slice_167`` (31), ``lock`` not
+applicable in a clone. Every check of the project's own passed on all three
+releases. ``signoff run --release`` then gave SIGNOFF PASS on both of the
+grade's configurations (run 25). Releases 1.0 and 1.1 rebuilt with routed
+DEFs, tile views and LEF identical to the checkout's, which equal those of
+commit 43c93d8, before any ECO file existed.
 
 Before and after
 ~~~~~~~~~~~~~~~~
 
 Release 1.0's tile and release 1.1's slice at 6.666 ns against release 1.2
-at 6.0 ns, all from whole sign-off runs (runs 17 and 24). Slack is in ns.
+at 6.0 ns, all from the whole sign-off runs of run 25. Slack is in ns.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +61,7 @@ at 6.0 ns, all from whole sign-off runs (runs 17 and 24). Slack is in ns.
    * - Setup, func, slow / typ / fast
      - +0.268 / +0.519 / +0.655
      - +0.071 / +0.519 / +0.655
-     - +0.218 / +1.550 / +2.150
+     - +0.218 / +1.549 / +2.150
      - +0.087 / +1.014 / +1.540
    * - Hold, func, slow / typ / fast
      - +0.347 / +0.189 / +0.098
@@ -128,7 +134,7 @@ Own checks
 ~~~~~~~~~~
 
 Every check of the project's own passes on the grade's databases and
-netlists at 6.0 ns (run 24): floorplan and scan at both levels, stage spread
+netlists at 6.0 ns (runs 24 and 25): floorplan and scan at both levels, stage spread
 (0.588 ns placed, limit 1.8 ns) and register fanout (8), reset query, SRAM
 clock lead (32 of 32 pins at 0.45 ns or more), scan shift through every
 chain, the bench in four states (12 runs, and 11 with ``LANES`` = 1), flat

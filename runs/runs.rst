@@ -259,3 +259,13 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - 188,255 and 390,853
+   * - 25
+     - e49a8da (clean clone)
+     - tile, slice, release 1.1 and release 1.2
+     - make signoff of all three releases, then sign-off with --release on release 1.2
+     - +0.268 tile, +0.505 slice, +0.218 release 1.1, +0.071 and +0.087 release 1.2 (sign-off)
+     - 0
+     - +0.098 tile, +0.052 slice, +0.073 release 1.1, +0.098 and +0.077 release 1.2 (sign-off)
+     - 0
+     - 0
+     - 188,197, 381,273, 390,686, 188,255 and 390,853
