@@ -14,6 +14,7 @@ include eco/eco.mk
 include grade/grade.mk
 include grade/checks.mk
 include grade/handoff.mk
+include lowpower/lowpower.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
