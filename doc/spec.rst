@@ -797,6 +797,336 @@ The stage spread of each tile's multiply-add pipeline must stay below
 24 ns, which still covers one control period of 20 ns with 4 ns to spare
 for setup and hold.
 
+Release 1.3: low-power build
+----------------------------
+
+Release 1.3 is a low-power build of release 1.1's slice for the same slot in
+the chip. The function, the latencies in cycles, the clocks and modes, the
+outline, the pins and their order and the utilization bands are release
+1.1's, and releases 1.0 to 1.2 keep building unchanged. Its levels are
+``dbf_tile_lp`` and ``dbf_slice_lp``, and their sign-off configurations start
+from release 1.0's routed tile and release 1.1's routed slice. The slice's
+power in sustained operation must be at least 5% below release 1.1's on the
+same measure, and each level keeps a setup slack of at least +0.10 ns at the
+slow corner after the recovery. Each level also carries spare cells, so that
+a later fix can be made in the metal layers alone.
+
+Power measure
+~~~~~~~~~~~~~
+
+Power is sign-off's figure at the typical corner in sustained operation. The
+slice is measured in the workload run's traffic window, from
+``steady_start_ns`` to ``steady_end_ns``, which leaves out the bank load
+before it. The tile is measured by the tile bench's ``test=workload`` run,
+which gives the tile a vector every 8 cycles, random samples and weights, a
+partial sum in every busy cycle and no reset. The slice's configuration names
+that run's report, and the slice's figure is its top plus four times the tile.
+
+Earlier releases measured their power over whole bench runs, so you cannot
+compare their figures with release 1.3's. Release 1.1's baseline on release
+1.3's measure is 189.49 mW, of which the top takes 99.60 mW and each tile
+22.47 mW (Run 26: the power baseline in sustained operation).
+
+.. list-table:: What each release's power figure was measured on
+   :header-rows: 1
+
+   * - Release
+     - Figure
+     - Measured on
+   * - 1.0
+     - tile 12.43 mW, slice 89.41 mW
+     - the whole slice workload run, each tile by the first run of its own bench
+   * - 1.1
+     - slice 90.08 mW
+     - as release 1.0
+   * - 1.1, sustained
+     - slice 189.49 mW, tile 22.47 mW
+     - the traffic window, each tile by its sustained run
+   * - 1.2
+     - tile 13.81 mW, slice 99.88 mW
+     - as release 1.0, with the benches at 6.0 ns
+   * - 1.3
+     - slice at most 180.0 mW
+     - the traffic window, each tile by its sustained run
+
+The target, 95% of 189.49 mW, is 180.0 mW, a saving of 9.5 mW. It stands as
+the goal on ``power_mw`` in the slice's configuration.
+
+Power by class
+~~~~~~~~~~~~~~
+
+The baseline is split by class from sign-off's power of every instance, with
+each instance's class, unit and area taken from the router's reading of the
+same database and activity (``scripts/power_signoff_classes.py``). Long nets
+are the cells that drive a net longer than 150 um. Sign-off gives one figure
+per register, so the table splits it between the clock pin and the data by
+the clock pin's share in the router's reading. Note that the router reads
+flip-flops about a quarter lower than sign-off (9.10 against 12.06 mW in a
+tile), so the split is an estimate. Its other classes agree with sign-off
+within 0.08 mW.
+
+.. list-table:: Release 1.1's power in sustained operation by class (mW)
+   :header-rows: 1
+
+   * - Class
+     - One tile
+     - Four tiles
+     - Top
+     - Slice
+     - Share
+   * - Clock tree
+     - 2.24
+     - 8.97
+     - 7.23
+     - 16.20
+     - 8.6%
+   * - Register clock pins
+     - 4.66
+     - 18.66
+     - 7.43
+     - 26.09
+     - 13.8%
+   * - Register data
+     - 7.40
+     - 29.58
+     - 5.83
+     - 35.41
+     - 18.7%
+   * - Logic
+     - 7.27
+     - 29.10
+     - 3.04
+     - 32.14
+     - 17.0%
+   * - Long nets
+     - 0.89
+     - 3.57
+     - 13.49
+     - 17.06
+     - 9.0%
+   * - SRAMs
+     -
+     -
+     - 62.58
+     - 62.58
+     - 33.0%
+   * - Total
+     - 22.47
+     - 89.89
+     - 99.60
+     - 189.49
+     - 100%
+
+The SRAM share is fixed, because the throughput needs one read of every
+SRAM in every busy cycle, so the saving must come from the other two thirds.
+In sustained operation only a tile's sample gate closes (7 cycles in 8), so
+most of the tile's power is in registers that load in every cycle.
+
+.. list-table:: Tile by unit (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Clock tree
+     - Register clock
+     - Register data
+     - Logic
+     - Long nets
+     - Total
+   * - Product lanes (``g_lane``)
+     - 0.90
+     - 3.62
+     - 5.63
+     - 2.76
+     - 0.32
+     - 13.23
+   * - Weights (``weights``)
+     - 0.13
+     - 0.53
+     - 0.92
+     - 2.12
+     - 0.27
+     - 3.98
+   * - Samples (``samples``)
+     - 0.01
+     - 0.03
+     - 0.08
+     - 1.77
+     - 0.06
+     - 1.96
+   * - Partial-sum adders (``g_psum``)
+     - 0.10
+     - 0.43
+     - 0.71
+     - 0.34
+     - 0.15
+     - 1.73
+   * - Clock gates
+     - 1.09
+     -
+     -
+     -
+     -
+     - 1.09
+   * - Cells at the ports
+     -
+     -
+     -
+     - 0.26
+     - 0.08
+     - 0.33
+   * - Beam pipe, valids, group count
+     - 0.01
+     - 0.05
+     - 0.05
+     - 0.02
+     - 0.01
+     - 0.15
+
+A top cell that synthesis or repair named without a hierarchy is counted in
+the unit of a load, else of a driver. The buses at the tile pins are
+therefore the top's buffers and repeaters on the weight, sample and
+partial-sum wires of the four tiles.
+
+.. list-table:: Top by unit (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Clock tree
+     - Register clock
+     - Register data
+     - Logic
+     - Long nets
+     - Total
+   * - SRAM macros
+     -
+     -
+     -
+     -
+     -
+     - 62.58
+   * - Cells at the SRAM pins
+     - 0.17
+     -
+     -
+     - 0.07
+     - 0.20
+     - 0.43
+   * - Pair channels (``g_channel``)
+     - 4.09
+     - 4.65
+     - 3.39
+     - 0.70
+     - 3.50
+     - 16.33
+   * - Buses at the tile pins
+     - 0.11
+     -
+     -
+     - 0.84
+     - 5.13
+     - 6.09
+   * - Rounding and output (``u_psum_output``)
+     - 0.48
+     - 0.98
+     - 1.27
+     - 0.75
+     - 1.45
+     - 4.93
+   * - Cells at the ports, with the clock root
+     - 1.18
+     -
+     -
+     - 0.40
+     - 1.81
+     - 3.38
+   * - Partial-sum input (``u_psum_input``)
+     - 0.26
+     - 0.62
+     - 0.83
+     - 0.08
+     - 1.21
+     - 3.00
+   * - Sample feeder (``u_feeder``)
+     - 0.52
+     - 0.31
+     - 0.30
+     - 0.17
+     - 0.18
+     - 1.47
+   * - Control port and reset synchronizers
+     - 0.42
+     - 0.87
+     - 0.04
+     - 0.04
+     - 0.02
+     - 1.39
+
+Area budgets
+~~~~~~~~~~~~
+
+The outline is fixed, so the utilization bands bound the recovery, because
+smaller cells lower the utilization. The tile stands at 68.1% and can lose
+about 1,650 um2 of cells, net of its spares, before it leaves its band at
+67.5%. The top can lose about 10,100 um2 before it reaches 61%, and gain
+about 2,375 um2 before it reaches 63%. No cell is added to hold a band. If
+the tiles' saving within their band leaves the target out of reach, the
+target is missed and listed with its figure.
+
+Cells are sized down only to a setup slack of +0.10 ns at the slow corner,
+timed on the flow's extraction at sign-off's corners, and hold keeps its
+limits at the fast corner. Every change to a clock tree is timed again at the
+fast corner.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level holds four groups of spare cells, spread over the core. Each
+group takes the free sites nearest its anchor within 40 um. The anchors are
+set in ``flow/dbf_tile_lp_spares.tcl`` and ``flow/dbf_slice_lp_spares.tcl``.
+In the tile they are staggered along the core, and in the top they stand in
+the south strip under the SRAM block and under the tile column, in the
+middle of the west channel and at the north end of pair 7's channel. Every
+spare's name begins with ``spare_``.
+
+.. list-table:: One group of spare cells
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``sg13g2_inv_1``
+     - 2
+   * - ``sg13g2_nand2_1``
+     - 2
+   * - ``sg13g2_nor2_1``
+     - 2
+   * - ``sg13g2_mux2_1``
+     - 1
+   * - ``sg13g2_buf_2``
+     - 2
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+   * - Clock cell, ``sg13g2_inv_2`` in the tile and ``sg13g2_buf_4`` in the top
+     - 1
+   * - Tie cells (in the tile 3 ``sg13g2_tielo`` and 1 ``sg13g2_tiehi``)
+     - 4
+
+Every spare input is tied low, except the flip-flops' reset, which is tied
+high, so the spares add no clock or switching power. The spare flip-flops
+stand on no scan chain, and the floorplan and scan check exempts the prefix
+from its chain rule and prints the spare count. The clock leaves are
+clustered to the fanout limit of 8, so a fix that uses a spare flip-flop
+hangs the group's clock cell on the net that feeds a leaf and clocks the
+flip-flop from it. The clock cell is of each tree's common leaf size. The
+tile's tree ends in inverters, so its spare clock cell is an inverter and
+keeps the clock's polarity. The tile's spares are 64 cells and 958 um2. The
+top's set differs only in its clock cell, about 987 um2 with the same ties.
+
+Release 1.3's figures
+~~~~~~~~~~~~~~~~~~~~~
+
+Figures of release 1.3's build (power by class and unit after the recovery,
+utilization, slack and spare count at each level) are to come from run 28.
+
 Measured figures
 ----------------
 

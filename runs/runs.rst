@@ -269,3 +269,23 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - 188,197, 381,273, 390,686, 188,255 and 390,853
+   * - 26
+     - 3b8cd97
+     - release 1.0's tile, release 1.1's slice
+     - power baseline in sustained operation (sign-off power group): tile 22.472 mW, top 99.603 mW, slice 189.49 mW
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 188,197 and 390,686
+   * - 27
+     - 3b8cd97
+     - release 1.0's tile, release 1.1's slice
+     - the flow's extraction at sign-off's corners against sign-off's parasitics, timing of the final databases
+     - +0.247 tile, +0.214 slice (layer factors)
+     - 0
+     - +0.090 tile, +0.075 slice
+     - not run
+     - not run
+     - 188,197 and 390,686
