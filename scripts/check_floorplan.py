@@ -244,6 +244,8 @@ def main():
 
     print(f"check_floorplan: reading {args.def_file}")
     settings = read_settings(args.settings)
+    if "spare_settings" in settings:
+        settings.update(read_settings(settings["spare_settings"]))
     cells, sites, layers, grid = read_lefs(args.lefs)
     design = read_def(args.def_file, sites)
     components = design["components"]
@@ -352,6 +354,18 @@ def main():
     print(f"plain_flops {len(plain)}")
     if plain:
         faults.append(f"{len(plain)} flip-flops have no scan, such as {plain[0]}")
+
+    # Spare cells: count them by their name prefix
+    spare_prefix = settings.get("spare_prefix")
+    spares = set()
+    if spare_prefix:
+        spares = {name for name in components if name.startswith(spare_prefix)}
+        flop_masters = scan_masters | set(twins)
+        spare_flops = [name for name in spares if components[name]["master"] in flop_masters]
+        print(f"spare_cells {len(spares)}")
+        print(f"spare_flops {len(spare_flops)}")
+        if not spares:
+            faults.append(f"no cell carries the spare prefix {spare_prefix}")
     chains = int(settings.get("scan_chains", 0))
     if chains and scan:
         net_of = {}
@@ -497,8 +511,12 @@ def main():
         spread = int(settings.get("scan_chain_spread", max(core_lengths)))
         if max(core_lengths) - min(core_lengths) > spread:
             faults.append(f"core chains differ by {max(core_lengths) - min(core_lengths)} flip-flops, more than {spread}")
-        if len(seen - tiles) != len(scan):
-            faults.append(f"{len(scan) - len(seen - tiles)} scan flip-flops lie on no chain")
+        # Spare flip-flops are exempt. They are tied off and stand on no chain, so that the chain lengths and the
+        # clock tree stay as released; a later metal fix that uses one joins it to a clock leaf through the
+        # spare clock cell of its group.
+        off_chain = scan - seen - spares
+        if off_chain:
+            faults.append(f"{len(off_chain)} scan flip-flops lie on no chain")
         for tile in sorted(tiles):
             if tile_visits[tile] != int(settings.get("tile_chains", 0)):
                 faults.append(f"{tile_visits[tile]} chains pass through tile {tile}, not {settings.get('tile_chains')}")
