@@ -19,10 +19,11 @@ include lowpower/lowpower.mk
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 LEVELS := dbf_tile dbf_slice
-# Sign-off configurations: both levels of release 1.0, release 1.1's slice, built by ECO on release 1.0's, and both
-# levels of release 1.2, the 166.7 MHz grade, whose slice reads its tile's run
-SIGNOFF_CONFIGS := $(LEVELS) dbf_slice_eco dbf_tile_167 dbf_slice_167
-ROUTED_CONFIGS := $(LEVELS) dbf_tile_167 dbf_slice_167
+# Sign-off configurations: both levels of release 1.0, release 1.1's slice, built by ECO on release 1.0's, both
+# levels of release 1.2, the 166.7 MHz grade, whose slice reads its tile's run, and both levels of release 1.3, the
+# low-power build, whose slice reads its tile's run too
+SIGNOFF_CONFIGS := $(LEVELS) dbf_slice_eco dbf_tile_167 dbf_slice_167 dbf_tile_lp dbf_slice_lp
+ROUTED_CONFIGS := $(LEVELS) dbf_tile_167 dbf_slice_167 dbf_tile_lp dbf_slice_lp
 
 .PHONY: all layout handoff ci signoff clean
 
@@ -34,7 +35,7 @@ layout: dbf_tile-final dbf_tile-views dbf_slice-final
 # Testbench, coverage and mutants in sign-off, for every configuration side by side. Release 1.1's configuration
 # includes the ECO's list of removed cells, so the ECO is built first.
 .PHONY: function-signoff
-function-signoff: eco-src $(ECO_BUILD)/frozen_except.toml
+function-signoff: eco-src lp-src $(ECO_BUILD)/frozen_except.toml
 	@mkdir -p build/signoff
 	@status=0; \
 	for level in $(SIGNOFF_CONFIGS); do \
@@ -47,16 +48,18 @@ function-signoff: eco-src $(ECO_BUILD)/frozen_except.toml
 
 # Constraints and taps of each placed level, and of the grade's levels after their timing ECOs
 .PHONY: early
-early: dbf_tile-place dbf_slice-place grade-tile-eco grade-slice-eco
+early: dbf_tile-place dbf_slice-place grade-tile-eco grade-slice-eco lp-eco
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_tile.toml --early build/dbf_tile/4_place.def --out build/signoff/dbf_tile.early
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_slice.toml --early build/dbf_slice/4_place.def --out build/signoff/dbf_slice.early
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_tile_167.toml --early $(GRADE_TILE)/8_eco.def --out build/signoff/dbf_tile_167.early
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_slice_167.toml --early $(GRADE_SLICE)/8_eco.def --out build/signoff/dbf_slice_167.early
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_tile_lp.toml --early $(LP_TILE)/8_eco.def --out build/signoff/dbf_tile_lp.early
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_slice_lp.toml --early $(LP_SLICE)/8_eco.def --out build/signoff/dbf_slice_lp.early
 
-# Slack, routing, macros and grid of each routed level of releases 1.0 and 1.2, side by side; a miss that
+# Slack, routing, macros and grid of each routed level of releases 1.0, 1.2 and 1.3, side by side; a miss that
 # signoff/pending does not list fails
 .PHONY: routed-signoff
-routed-signoff: layout grade
+routed-signoff: layout grade lp-layout
 	@mkdir -p build/signoff
 	@status=0; \
 	for level in $(ROUTED_CONFIGS); do \
@@ -82,7 +85,7 @@ reset-query-bad:
 .PHONY: bad-inputs
 bad-inputs: check-floorplan-bad reset-query-bad check-pipeline-bad check-equivalence-bad \
 	dbf_tile-scan-shift-bad dbf_slice-scan-shift-bad flat-timing-bad bench-stage-bad handoff-check-bad eco-bad-inputs \
-	grade-bad-inputs
+	grade-bad-inputs lp-bad-inputs
 
 # Release 1.1: the patched copy, the tile's check, the ECO on release 1.0's routed slice, and the table of removed
 # cells that its sign-off reads
@@ -91,7 +94,7 @@ eco: eco-src eco-tile-check eco-final build/dbf_slice_eco/frozen_except.toml
 
 # Everything that a landing must pass
 ci: model cases-check eco-model eco-cases-check function-signoff bench-sim layout eco eco-checks-routed grade grade-checks-routed \
-	early routed-signoff dbf_tile-checks-routed dbf_slice-checks-routed \
+	lp-eco early routed-signoff dbf_tile-checks-routed dbf_slice-checks-routed lp-checks-routed lp-bench-sim \
 	dbf_tile-checks dbf_slice-checks dbf_tile-equivalence-final dbf_slice-equivalence-final \
 	dbf_tile-scan-shift dbf_slice-scan-shift flat-timing reset-query dbf_slice-sram-clock handoff bad-inputs
 
@@ -99,7 +102,7 @@ ci: model cases-check eco-model eco-cases-check function-signoff bench-sim layou
 OWN_CHECKS := bench-sim dbf_tile-checks dbf_slice-checks dbf_tile-checks-routed dbf_slice-checks-routed \
 	dbf_tile-scan-shift dbf_slice-scan-shift flat-timing reset-query dbf_tile-equivalence-final \
 	dbf_slice-equivalence-final dbf_slice-sram-clock eco-checks eco-bench-sim eco-bench-lanes1 \
-	grade-checks grade-bench-sim grade-bench-lanes1
+	grade-checks grade-bench-sim grade-bench-lanes1 lp-checks
 
 # Every check of the sign-off command at both levels, the tile first, then the project's own checks. Each
 # step runs even when one before it fails, and the verdict lines of all of them close the log.
@@ -107,7 +110,7 @@ SIGNOFF_LOG := build/signoff/signoff.log
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 
-signoff: layout eco grade
+signoff: layout eco grade lp-layout
 	@mkdir -p build/signoff
 	@status=0; \
 	for level in $(SIGNOFF_CONFIGS); do \

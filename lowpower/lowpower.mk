@@ -31,3 +31,5 @@ LP_DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(f for d in 
 $(sort $(LP_DESIGN_FILES)): $(LP_SRC)/patched ;
 
 lp-src: $(LP_SRC)/patched
+include lowpower/layout.mk
+include lowpower/checks.mk
