@@ -1,13 +1,18 @@
 # Power by unit and class
 
 # A level's routed database, with the typical parasitics and the workload's activity from the run folder of a
-# sign-off power check; the table goes to POWER_TABLE
+# sign-off power check; the table goes to POWER_TABLE. With POWER_SPEF set to "placement", the wires are the
+# placement estimate of the platform's wire values in POWER_RC, which serves a database that is not routed yet.
 set run $::env(POWER_RUN)
 set table_file $::env(POWER_TABLE)
 set long_net_um [expr {[info exists ::env(POWER_LONG_NET_UM)] ? $::env(POWER_LONG_NET_UM) : 150.0}]
 set liberty_files [split $::env(POWER_LIBERTY)]
 set database $::env(POWER_DATABASE)
 set parasitics [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : "$run/parasitics/typ_1p20V_25C.spef"}]
+set estimate [expr {$parasitics eq "placement"}]
+if {$estimate} {
+    set parasitics $::env(POWER_RC)
+}
 foreach path [list $database $parasitics $run/activity/activity.tcl $run/power/ports.sdc {*}$liberty_files] {
     if {![file exists $path]} {
         error "power_classes: $path is missing"
@@ -19,7 +24,12 @@ foreach lib $liberty_files {
     read_liberty $lib
 }
 read_db $database
-read_spef $parasitics
+if {$estimate} {
+    source $parasitics
+    estimate_parasitics -placement
+} else {
+    read_spef $parasitics
+}
 set_cmd_units -time ns -capacitance pF -resistance kOhm
 source $run/power/ports.sdc
 
