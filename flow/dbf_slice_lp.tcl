@@ -29,7 +29,11 @@ set eco_prepare_script flow/lowpower_recover.tcl
 set recover_stage 8_0_spares
 set recover_setup_margin 0.15
 set eco_setup_margin 0.10
-set recover_clock_slew [expr {0.9 * $cts_max_slew}]
+
+# Clock leaves keep sign-off's clock slew limit of 150 ps, which it judges at the typical corner, here at the slow
+# corner on the router's estimates. The top's leaf nets are longer than the tile's, and at 0.18 ns eight clock
+# pins of the control core reached 175 ps at the typical corner in sign-off (run 28).
+set recover_clock_slew 0.15
 
 # Cell area that the recovery leaves above the routed band's floor, so that the level does not stand on its edge
 set recover_area_reserve 300.0
