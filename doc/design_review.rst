@@ -8,7 +8,8 @@ row of R1 with a block of SRAMs beside a column of tiles, R16 and R17
 from a reading of the plan for release 1.1, which adds the ``SATURATED``
 register by a functional ECO on release 1.0's routed slice, and R18 to R21
 from a reading of the plan for release 1.2, release 1.1 closed at 6.0 ns in
-the same outline. Bench runs are runs
+the same outline, and R22 to R26 from a reading of the plan for release 1.3,
+a low-power build of release 1.1 at 150 MHz in the same slot. Bench runs are runs
 of ``dbf_slice_tb`` selected by the ``+test`` plusarg. All named runs pass on
 the RTL.
 
@@ -278,3 +279,61 @@ the RTL.
        0.75 ns late (``tests/cases/spread_grade.sdc``) has a spread of
        1.862 ns, which fails at 1.8 ns and passes release 1.0's 2.0 ns
        (1.936 ns with release 1.0's settings).
+   * - R22
+     - A whole sign-off run of the baseline tile, release 1.0's final GDS,
+       becomes the newest report on that GDS, which ``dbf_slice`` and
+       ``dbf_slice_eco`` also read, and changes their recorded power.
+     - high
+     - The baseline is measured by partial power runs in folders of their
+       own, and ``signoff/dbf_slice_lp.toml`` names the tile report that it
+       reads (release 1.3's tile run).
+     - Run 26: both baseline runs used ``--only power`` with their own
+       ``--out``. Not yet run: a clean ``make signoff`` in which
+       ``dbf_slice`` and ``dbf_slice_eco`` give their recorded power after
+       the baseline.
+   * - R23
+     - The slice's workload run loads a bank for about half its length with
+       no vector in flight, and sign-off averages the whole run, so the
+       SRAMs and the top count at about half load and a branch stopped
+       outside traffic counts as a saving.
+     - high
+     - Release 1.3's slice configuration sets its power window to the
+       bench's ``steady_start_ns`` and ``steady_end_ns``, the tile is counted
+       by a workload run at the slice's sustained rate, the target is
+       restated from that baseline, and the documents say what each
+       release's figure was measured on.
+     - Run 26: release 1.1 gives 90.08 mW over the whole run and 189.49 mW
+       in sustained operation; the goal on ``power_mw`` in
+       ``signoff/dbf_slice_lp.toml`` is 180.0 mW.
+   * - R24
+     - The tile's routed band leaves about 1,650 um2 of recovery at 68.1%,
+       and only the sample gate closes in sustained operation, so the tiles
+       have little inside the band.
+     - high
+     - Each level's recovery stops at its band's floor
+       (``flow/lowpower_recover.tcl`` gives back the cells nearest the setup
+       floor first), the spares are sized by the fix they serve, the target
+       is 5%, and a miss of the target is listed, not of the band.
+     - Run 28: the tile recovered 543 um2 (68.41% with spares to 68.21%),
+       the top 10,790 um2 (62.78% to 61.05%); ``make lp-checks-routed``
+       passes both bands.
+   * - R25
+     - Spare flip-flops off the chains fail the scan check, and a later fix
+       that uses one needs a clock leaf with a free load.
+     - medium
+     - Spares carry the prefix ``spare_``, every input tied, off the chains
+       and the tree, with a spare clock cell beside each group's
+       flip-flops; the floorplan and scan check exempts the prefix alone
+       from its chain rule and prints the spare count.
+     - ``make lp-checks-routed``: 64 spare cells and 8 spare flip-flops at
+       each level, chains as released. ``make lp-bad-inputs``: a spare
+       flip-flop renamed out of the prefix fails the check. Equivalence,
+       LVS and the frozen check pass with the spares in (run 28).
+   * - R26
+     - Comparing the ECO with a fresh top at placement counts the fresh
+       top's missing clock tree and hold repair as a saving.
+     - medium
+     - The two are compared at global route after the tree and hold repair,
+       with the same wires and activity, and the routed band decides.
+     - Run 29: the fresh top reached 68.6% at global route and 98.42 mW
+       against the ECO's 61.05% and 93.31 mW; release 1.3 is the ECO.

@@ -299,7 +299,12 @@ What the views leave out
   which you give. They also leave out the exceptions that name a
   ``-through`` or ``-to`` point, which can only make them tighter.
 - The timing views hold no power data. The project's README gives the
-  power of the workload at the typical corner.
+  power at the typical corner and what each release's figure was measured
+  on: releases 1.0 to 1.2 over the slice's whole workload run with each
+  tile at its bench's first run, release 1.3 in sustained operation (a
+  vector every 8 cycles). Release 1.1 takes 90.08 mW on the first measure
+  and 189.49 mW in sustained operation, and release 1.3 187.28 mW; budget
+  your supply for the sustained figure.
 - The layout holds no metal fill. Fill over the slice adds capacitance that
   the parasitics do not include.
 - The abstract gives no keep-out or halo around the slice.

@@ -6,7 +6,94 @@ the installed ``signoff`` command at every level, beside the project's own
 checks. This document gives, newest first, how each release was built, its
 sign-off, its figures against the specification's targets and the
 weaknesses that stay. The README's table of targets holds the main figures
-of all three.
+of all four.
+
+Release 1.3: low-power build (not signed off)
+---------------------------------------------
+
+Release 1.3 is release 1.1's slice at 150 MHz with its power in sustained
+operation recovered, and with spare cells for later metal-only fixes: the
+same function, latencies in cycles, clocks, modes, port budgets, outline,
+pins and pin order. Peridotite-DBF specification, under Release 1.3, gives
+the measure, the power by class and unit, the area budgets and the spare
+set.
+
+``make lp-layout`` builds it as ECOs on release 1.0's routed tile and
+release 1.1's routed slice (``lowpower/layout.mk``): spares, then power
+recovery at the slow corner within each level's utilization band, setup
+repair on the routed extraction and hold repair at the fast corner, each on
+wires extracted at sign-off's corners (runs 27 and 28). A fresh top was
+compared at global route and left the band (run 29). The sign-off
+configurations are ``signoff/dbf_tile_lp.toml`` and
+``signoff/dbf_slice_lp.toml``; each includes its locked limits, and its
+frozen table starts from the released routed level and keeps ports, pins,
+pin order and outline.
+
+``dbf_tile_lp`` gives SIGNOFF PASS. ``dbf_slice_lp`` passes every check
+but its goal on ``power_mw``: 187.28 mW against 180.0 mW. Three attempts
+missed the goal, the recovery (run 28, 2.21 mW), the weight words at double
+spacing (run 30, 0.27 mW) and a fresh top (run 29, a rise), so it stands in
+``signoff/pending`` and release 1.3 is not signed off. Its figures below
+come from whole sign-off runs in the working tree at commit d6ac2e6; a
+clean ``make signoff`` of all four releases and ``signoff run --release``
+were not run for it.
+
+What each release's power figure was measured on
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ==========================  ======================================================
+Release    Power, typical corner       Measured on
+=========  ==========================  ======================================================
+1.0        89.41 mW                    the slice's whole workload run, each tile by its
+                                       bench's first run (12.43 mW)
+1.1        90.08 mW                    as release 1.0
+1.1        189.49 mW                   sustained operation: the slice's traffic window, each
+                                       tile by its workload run (22.47 mW), run 26
+1.2        99.88 mW                    as release 1.0, at 6.0 ns (13.81 mW a tile)
+1.3        187.28 mW                   sustained operation, as release 1.1's 189.49 mW
+                                       (22.30 mW a tile)
+=========  ==========================  ======================================================
+
+Against the baseline
+~~~~~~~~~~~~~~~~~~~~
+
+==============================  ==================  ==================
+Figure                          Baseline            Release 1.3
+==============================  ==================  ==================
+Slice power, sustained (mW)     189.49              187.28
+Tile power, sustained (mW)      22.472              22.303
+Top's own and SRAMs (mW)        99.603              98.069
+Tile cells, utilization         188,197, 68.1%      188,612, 68.2%
+Top cells, utilization          390,686, 62.6%      380,882, 61.0%
+Setup, slow (ns)                tile +0.268,        tile +0.270,
+                                slice +0.218        slice +0.401
+Hold, fast (ns)                 tile +0.098,        tile +0.092,
+                                slice +0.073        slice +0.045
+Static IR drop, VDD             --                  tile 0.381%,
+                                                    slice 0.532%
+Spare cells                     none                64 a level
+==============================  ==================  ==================
+
+Every check of the project's own passes on release 1.3 (``make
+lp-checks``, run 28), and ``make lp-bad-inputs`` fails the floorplan check
+on a spare flip-flop renamed out of the prefix.
+
+Weaknesses
+~~~~~~~~~~
+
+- The power goal is missed by 7.28 mW. The SRAMs' 62.58 mW are fixed by
+  the throughput, and the tiles' registers and logic work in every cycle of
+  sustained operation. Within the bands the recovery buys about 0.3 mW per
+  1,000 um2 at the clock leaves and 0.05 at the data cells.
+- The top stands at 61.05%, 300 um2 above its band's floor; a later fix
+  that adds cells has room up to 63%.
+- After the recovery, the flow's timing of the tile's output ports reads
+  0.15 ns worse than sign-off's (+0.117 against +0.270 ns), where before it
+  agreed within 0.02 ns (run 27). Both count the budget from a register near
+  the mean clock arrival, and the recovery resized clock leaves; the cause
+  was not traced further. The flow errs on the safe side.
+- Release 1.3's hand-off views are built on corner wires, and ``make
+  handoff`` reads them back (see the integration notes).
 
 Release 1.2: 166.7 MHz grade
 ----------------------------

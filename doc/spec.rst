@@ -1121,11 +1121,44 @@ tile's tree ends in inverters, so its spare clock cell is an inverter and
 keeps the clock's polarity. The tile's spares are 64 cells and 958 um2. The
 top's set differs only in its clock cell, about 987 um2 with the same ties.
 
+The groups stand at these anchors, in um from the level's origin; each
+group's farthest cell lies 12 to 44 um from its anchor (run 28).
+
+========  ======================  ======================
+Group     Tile                    Top
+========  ======================  ======================
+0         (107, 245)              (250, 37)
+1         (320, 87)               (1700, 37)
+2         (533, 245)              (1354, 700)
+3         (746, 87)               (170, 1300)
+========  ======================  ======================
+
 Release 1.3's figures
 ~~~~~~~~~~~~~~~~~~~~~
 
-Figures of release 1.3's build (power by class and unit after the recovery,
-utilization, slack and spare count at each level) are to come from run 28.
+Run 28 built release 1.3 as a power-recovery ECO on release 1.0's routed
+tile and release 1.1's routed slice, and run 29 gives why not afresh. Its
+power in sustained operation, sign-off at the typical corner:
+
+==================  ===========  ===========  ===========  ===========
+Class (mW)          Tile, 1.0    Tile, 1.3    Slice, 1.1   Slice, 1.3
+==================  ===========  ===========  ===========  ===========
+Clock tree          2.243        2.152        16.20        14.65
+Register clock      4.665        4.631        26.09        25.88
+Register data       7.396        7.388        35.41        35.34
+Logic               7.275        7.249        32.14        31.96
+Long nets           0.893        0.883        17.06        16.87
+SRAMs               --           --           62.58        62.58
+Total               22.472       22.303       189.49       187.28
+==================  ===========  ===========  ===========  ===========
+
+The slice's figure misses the target of 180.0 mW by 7.28 mW and stands
+open in ``signoff/pending``. The recovery stops at each level's
+utilization band: the tile recovered 543 um2 (68.41% with spares to
+68.21%), the top 10,790 um2 (62.78% to 61.05%). Each level holds 64 spare
+cells and 8 spare flip-flops. Setup at the slow corner is +0.270 ns in the
+tile and +0.401 ns in the slice, hold at the fast corner +0.092 ns and
++0.045 ns.
 
 Measured figures
 ----------------

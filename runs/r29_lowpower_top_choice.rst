@@ -32,18 +32,18 @@ Result
 =====================================  ===========================  ==========================  ===================
 Figure                                 Release 1.1, routed          ECO, run 28                 Fresh top, 6_groute
 =====================================  ===========================  ==========================  ===================
-Top's cells, floorplan check (um2)     390,686 (62.6%)              380,890 (61.05%)            427,846 (68.6%)
+Top's cells, floorplan check (um2)     390,686 (62.6%)              380,882 (61.05%)            427,846 (68.6%)
 Top's cells placed (um2)               --                           --                          358,043 (57.4%)
-Setup WNS, slow, flow's timing (ns)    +0.216 (corner extraction)   +0.371 (corner extraction)  +0.473 (estimate)
-Top's power, placement wires (mW)      94.812                       93.112                      98.417
-Clock tree (mW)                        7.268                        5.872                       7.801
+Setup WNS, slow, flow's timing (ns)    +0.216 (corner extraction)   +0.356 (corner extraction)  +0.473 (estimate)
+Top's power, placement wires (mW)      94.812                       93.308                      98.417
+Clock tree (mW)                        7.268                        6.048                       7.801
 =====================================  ===========================  ==========================  ===================
 
 The fresh top grows by 69,800 um2 from placement to global route, as
 release 1.0's did (52.8% to 61.0% with the kit's Liberty), and with
 sign-off's Liberty it starts higher. At 68.6% it stands 5.6 points above
 the band's upper edge of 63%, and its power with the same wires and activity
-is 3.6 mW above release 1.1's and 5.3 mW above the ECO's.
+is 3.6 mW above release 1.1's and 5.1 mW above the ECO's.
 
 Decision
 --------

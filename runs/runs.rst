@@ -289,3 +289,33 @@ fill. The record titled with a run's number gives its cause and fix.
      - not run
      - not run
      - 188,197 and 390,686
+   * - 28
+     - d6ac2e6
+     - release 1.3's tile and slice
+     - power-recovery ECO with spares, sign-off: tile PASS, slice open on its power goal (187.28 mW)
+     - +0.270 tile, +0.401 slice
+     - 0
+     - +0.092 tile, +0.045 slice
+     - 0
+     - 0
+     - 188,612 and 380,882
+   * - 29
+     - 5a3a383
+     - fresh top of release 1.3
+     - global route
+     - +0.473
+     - 0
+     - +0.193
+     - 0
+     - not run
+     - 427,846
+   * - 30
+     - 413bed1
+     - release 1.3's top with spares
+     - weight words rerouted at double spacing
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 391,673

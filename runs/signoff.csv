@@ -56,6 +56,25 @@ dbf_slice_eco,setup_slack_ns,0.217883
 dbf_slice_eco,synth_cells,5411
 dbf_slice_eco,timed_endpoints,15003
 dbf_slice_eco,wire_length_um,2.52528e+06
+dbf_slice_lp,bench_beams_per_cycle,2
+dbf_slice_lp,bench_dropped_vectors,0
+dbf_slice_lp,bench_psum_latency_cycles,7
+dbf_slice_lp,bench_steady_end_ns,663165
+dbf_slice_lp,bench_steady_start_ns,328087
+dbf_slice_lp,bench_vector_latency_cycles,14
+dbf_slice_lp,cell_area_um2,380882
+dbf_slice_lp,core_area_um2,3.40272e+06
+dbf_slice_lp,die_area_um2,3.43437e+06
+dbf_slice_lp,excepted_endpoints,368
+dbf_slice_lp,exceptions,14
+dbf_slice_lp,hold_slack_ns,0.045338
+dbf_slice_lp,max_delays_ns,46.666
+dbf_slice_lp,period_ns,6.666
+dbf_slice_lp,power_mw,187.279
+dbf_slice_lp,setup_slack_ns,0.401263
+dbf_slice_lp,synth_cells,5411
+dbf_slice_lp,timed_endpoints,15003
+dbf_slice_lp,wire_length_um,2.52427e+06
 dbf_tile,cell_area_um2,188197
 dbf_tile,core_area_um2,276500
 dbf_tile,die_area_um2,284527
@@ -80,3 +99,17 @@ dbf_tile_167,setup_slack_ns,0.07065
 dbf_tile_167,synth_cells,11563
 dbf_tile_167,timed_endpoints,4864
 dbf_tile_167,wire_length_um,515578
+dbf_tile_lp,bench_steady_end_ns,16122
+dbf_tile_lp,bench_steady_start_ns,123
+dbf_tile_lp,cell_area_um2,188612
+dbf_tile_lp,core_area_um2,276500
+dbf_tile_lp,die_area_um2,284527
+dbf_tile_lp,excepted_endpoints,0
+dbf_tile_lp,exceptions,4
+dbf_tile_lp,hold_slack_ns,0.091818
+dbf_tile_lp,period_ns,6.666
+dbf_tile_lp,power_mw,22.3025
+dbf_tile_lp,setup_slack_ns,0.269864
+dbf_tile_lp,synth_cells,11563
+dbf_tile_lp,timed_endpoints,4864
+dbf_tile_lp,wire_length_um,516440
