@@ -295,6 +295,8 @@ What the views leave out
   The sign-off command times the slow corner with maximum and the fast
   corner with minimum RC, about 11% either side of nominal. The README
   marks these views as estimates.
+  Release 1.3's views carry each corner's own extraction, at sign-off's
+  maximum and minimum RC, so its slow and fast views include that spread.
 - The timing views carry no port delays, loads, drivers or uncertainty,
   which you give. They also leave out the exceptions that name a
   ``-through`` or ``-to`` point, which can only make them tighter.

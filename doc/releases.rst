@@ -92,8 +92,9 @@ Weaknesses
   agreed within 0.02 ns (run 27). Both count the budget from a register near
   the mean clock arrival, and the recovery resized clock leaves; the cause
   was not traced further. The flow errs on the safe side.
-- Release 1.3's hand-off views are built on corner wires, and ``make
-  handoff`` reads them back (see the integration notes).
+- Release 1.3's hand-off views carry each corner's own extraction, where
+  the earlier releases carry one nominal extraction under every corner's
+  name; ``make handoff`` reads them back (113 checks passed).
 
 Release 1.2: 166.7 MHz grade
 ----------------------------

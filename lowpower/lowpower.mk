@@ -33,3 +33,4 @@ $(sort $(LP_DESIGN_FILES)): $(LP_SRC)/patched ;
 lp-src: $(LP_SRC)/patched
 include lowpower/layout.mk
 include lowpower/checks.mk
+include lowpower/handoff.mk

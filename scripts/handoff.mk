@@ -16,6 +16,14 @@ HANDOFF_SHIFT_PORTS := scan_in* scan_out*
 HANDOFF_LEVEL ?= dbf_slice
 HANDOFF_TILE_BUILD ?= $(dbf_tile_BUILD)
 
+# Wires of the views. With nominal, one extraction is written under every corner's name. With corner, each
+# corner's own extraction goes into the views and into the budget references.
+HANDOFF_WIRES ?= nominal
+
+# Name prefix of the slice's spare cells, whose tied clock pins the read-back lets stand unclocked. Releases
+# before 1.3 have no spares.
+HANDOFF_SPARE_PREFIX ?=
+
 .PHONY: handoff-views handoff-check handoff-check-bad
 
 # One router session on hand-off views, with its log judged later: $(call handoff_session,VIEWS,SDC,SCRIPT,LOG)
@@ -41,7 +49,8 @@ define handoff_read_back
 	@$(HANDOFF_PYTHON) scripts/handoff_check.py judge --views $(1) --out $(2) --pin-order doc/pin_order.rst \
 		--layer-map $(PLATFORM_DIR)/sg13g2.map --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
 		--cell-libs $(HANDOFF_CELL_LIBS) --top-layer dbf_slice=TopMetal1 dbf_tile=Metal5 --shift-ports $(HANDOFF_SHIFT_PORTS) \
-		--settings flow/dbf_slice.tcl --manifest $(3)/manifest.json
+		--settings flow/dbf_slice.tcl --manifest $(3)/manifest.json \
+		$(if $(HANDOFF_SPARE_PREFIX),--spare-prefix $(HANDOFF_SPARE_PREFIX))
 endef
 
 # Views of one release from its routed slice and the tile, with the budget references of the constraints
@@ -49,7 +58,7 @@ endef
 define handoff_views
 	@rm -rf $(2) $(3) && mkdir -p $(2) $(3)
 	@for mode in $(HANDOFF_MODES); do \
-		HANDOFF_MODE=$$mode HANDOFF_OUT=$(3)/reference_$$mode.txt \
+		HANDOFF_MODE=$$mode HANDOFF_OUT=$(3)/reference_$$mode.txt HANDOFF_WIRES=$(HANDOFF_WIRES) \
 			$(call run_timing,$(HANDOFF_LEVEL),$(1),constraints/$(HANDOFF_LEVEL)_$$mode.sdc,scripts/handoff_sdc.tcl,) \
 			> $(3)/reference_$$mode.log 2>&1 || { grep -E 'Error|ERROR' $(3)/reference_$$mode.log; exit 1; }; \
 		grep '^handoff:' $(3)/reference_$$mode.log; \
@@ -57,7 +66,8 @@ define handoff_views
 	@$(PYTHON) scripts/pin_order.py --def $(1)/final.def --out $(2)/dbf_slice_pin_order.rst --design dbf_slice
 	@$(PYTHON) scripts/handoff_views.py --slice $(1) --tile $(HANDOFF_TILE_BUILD) --out $(2) \
 		--modes $(HANDOFF_MODES) --references $(3) --feed-points $(1)/power_sources.toml --constraints-prefix $(HANDOFF_LEVEL) \
-		--strap-pitch $(CHIP_STRAP_PITCH) --strap-offsets $(CHIP_STRAP_OFFSETS) --manifest $(3)/manifest.json $(4)
+		--strap-pitch $(CHIP_STRAP_PITCH) --strap-offsets $(CHIP_STRAP_OFFSETS) --manifest $(3)/manifest.json \
+		$(if $(filter corner,$(HANDOFF_WIRES)),--corner-spef) $(4)
 endef
 
 # README of one release, written only when its read-back passed: $(call handoff_readme,VIEWS,WORK,CHECK,OPTIONS)

@@ -517,9 +517,35 @@ def read_timing(args, verdict, view, mode, corner):
     return figures
 
 
+def spare_clock_gaps(gaps, prefix):
+    """Gaps without the unclocked pins of cells with the spare prefix, and those pins. A count of unclocked pins is
+    dropped only when the pins listed below it match it and every one belongs to a spare."""
+    kept, spares = [], []
+    index = 0
+    while index < len(gaps):
+        header = gaps[index]
+        count = re.match(r"Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.", header)
+        index += 1
+        if not count:
+            kept.append(header)
+            continue
+        listed = []
+        while index < len(gaps) and not re.match(r"Warning:|\[WARNING", gaps[index]):
+            listed.append(gaps[index])
+            index += 1
+        spare = [pin for pin in listed if "/" in pin and pin.rsplit("/", 1)[0].startswith(prefix)]
+        others = [pin for pin in listed if pin not in spare]
+        if others or len(listed) != int(count.group(1)):
+            kept.append(f"{header} ({len(listed)} listed, {len(spare)} of them spares)")
+        kept += others
+        spares += spare
+    return kept, spares
+
+
 def expected_gaps(args, gaps):
     """Gaps that the constraints leave by design: the reset inputs, bounded by a maximum delay instead of an
-    input delay, and the synchronizers' first stages that they reach."""
+    input delay, and the synchronizers' first stages that they reach. With a spare prefix the tied clock pins of
+    the spare flip-flops are set apart too. Returns the other gaps and the spare pins."""
     with open(args.settings) as handle:
         stages = re.search(r"set\s+synchronizer_first_stages\s+\{([^}]*)\}", handle.read())
     patterns = stages.group(1).split() if stages else []
@@ -529,6 +555,9 @@ def expected_gaps(args, gaps):
             ports = re.match(r"\s*set_max_delay\b.*-from\s+\[get_ports\s+\{([^}]*)\}\]", line)
             if ports:
                 bounded.update(ports.group(1).split())
+    spares = []
+    if args.spare_prefix:
+        gaps, spares = spare_clock_gaps(gaps, args.spare_prefix)
     unexpected = []
     for gap in gaps:
         if re.match(r"\[WARNING (STA-3792|STA-3793)\]|Warning: There are \d+ (input ports missing set_input_delay|"
@@ -539,7 +568,15 @@ def expected_gaps(args, gaps):
         if "/" in gap and any(fnmatch.fnmatchcase(gap.rsplit("/", 1)[0], pattern) for pattern in patterns):
             continue
         unexpected.append(gap)
-    return unexpected
+    return unexpected, spares
+
+
+def gaps_passed(args, label, spares):
+    """Text of a passed gap check, with the spare clock pins that it left aside."""
+    if not spares:
+        return f"{label} constraints leave only the reset inputs' gaps"
+    return (f"{label} constraints leave only the reset inputs' gaps and the tied clock pins of {len(spares)} "
+            f"spare cells ({args.spare_prefix}*)")
 
 
 def check_timing(args, verdict, references):
@@ -550,8 +587,10 @@ def check_timing(args, verdict, references):
             if result is None:
                 continue
             figures["netlist"][f"{mode} {corner}"] = result
-            unexpected = expected_gaps(args, result["gaps"])
-            verdict.check(not unexpected, f"timing netlist {mode} {corner} constraints leave only the reset inputs' gaps",
+            unexpected, spares = expected_gaps(args, result["gaps"])
+            if args.spare_prefix:
+                result["spare_clock_pins"] = spares
+            verdict.check(not unexpected, gaps_passed(args, f"timing netlist {mode} {corner}", spares),
                           f"timing netlist {mode} {corner} gaps in the constraints: {'; '.join(unexpected[:4])}")
             verdict.check(result["wns"]["setup"] >= 0 and result["wns"]["hold"] >= 0,
                           f"timing netlist {mode} {corner} slack setup {result['wns']['setup']:+.3f} ns, "
@@ -566,8 +605,10 @@ def check_timing(args, verdict, references):
         if result is None:
             continue
         figures["liberty"][corner] = result
-        unexpected = expected_gaps(args, result["gaps"])
-        verdict.check(not unexpected, f"timing liberty func {corner} constraints leave only the reset inputs' gaps",
+        unexpected, spares = expected_gaps(args, result["gaps"])
+        if args.spare_prefix:
+            result["spare_clock_pins"] = spares
+        verdict.check(not unexpected, gaps_passed(args, f"timing liberty func {corner}", spares),
                       f"timing liberty func {corner} gaps in the constraints: {'; '.join(unexpected[:4])}")
         compare_boundary(args, verdict, corner, result, figures["netlist"].get(f"func {corner}"), references)
     return figures
@@ -613,7 +654,7 @@ def compare_boundary(args, verdict, corner, boundary, netlist, references):
 
 # Constraints, parasitics and netlists
 
-def check_files(args, verdict):
+def check_files(args, verdict, corner_wires):
     for mode in args.modes:
         path = f"{args.views}/dbf_slice_{mode}.sdc"
         with open(path) as handle:
@@ -628,7 +669,7 @@ def check_files(args, verdict):
         verdict.check(text.startswith("# ") and "Generated" in text[:400], f"sdc {mode} says how it was made",
                       f"sdc {mode} has no header")
     for level in ("dbf_slice", "dbf_tile"):
-        digests = set()
+        digests = {}
         for corner in args.corners:
             path = f"{args.views}/{level}_{corner}.spef"
             digest = hashlib.sha256()
@@ -640,11 +681,18 @@ def check_files(args, verdict):
                     if design is None:
                         design = line.startswith(b"*SPEF")
                     digest.update(line)
-            digests.add(digest.hexdigest())
+            digests[corner] = digest.hexdigest()
             verdict.check(design, f"spef {level}_{corner} starts with its header",
                           f"spef {level}_{corner} does not start with *SPEF")
-        verdict.check(len(digests) == 1, f"spef {level} the same wires under every corner's name",
-                      f"spef {level} corners differ below their header, but one extraction was written")
+        if corner_wires:
+            values = list(digests.values())
+            shared = [corner for corner, value in digests.items() if values.count(value) > 1]
+            verdict.check(not shared, f"spef {level} each corner's own wires",
+                          f"spef {level} corners {', '.join(shared)} share their wires, "
+                          "but each corner's own extraction was written")
+        else:
+            verdict.check(len(set(digests.values())) == 1, f"spef {level} the same wires under every corner's name",
+                          f"spef {level} corners differ below their header, but one extraction was written")
     tiles = count_instances(f"{args.views}/dbf_slice.v", ["dbf_tile"])["dbf_tile"]
     verdict.check(tiles > 0, f"netlist dbf_slice instantiates {tiles} dbf_tile", "netlist dbf_slice has no dbf_tile")
 
@@ -670,7 +718,10 @@ def judge(args):
     results["figures"]["timing"] = check_timing(args, verdict, references)
     results["ran"].append("timing: the netlist with its parasitics under each mode's constraints at every corner, "
                           "the slice's timing views in a wrapper, and the tile's netlist with its parasitics")
-    check_files(args, verdict)
+    if args.spare_prefix:
+        results["ran"].append(f"timing: unclocked register pins allowed only on the spare cells ({args.spare_prefix}*), "
+                              "whose clock inputs are tied low")
+    check_files(args, verdict, manifest.get("parasitics") == "corner")
 
     results["faults"] = verdict.faults
     results["passes"] = verdict.passes
@@ -701,6 +752,7 @@ def main():
     step.add_argument("--shift-ports", nargs="+", required=True)
     step.add_argument("--settings", required=True)
     step.add_argument("--manifest", required=True)
+    step.add_argument("--spare-prefix", help="name prefix of spare cells, whose tied clock pins may stay unclocked")
     args = parser.parse_args()
     return prepare(args) if args.step == "prepare" else judge(args)
 

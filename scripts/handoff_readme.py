@@ -169,7 +169,11 @@ def main():
             notes.setdefault(entry["estimate"], []).append(f"``{entry['name']}``")
     for note, names in notes.items():
         out += [f"- {', '.join(names)}: {note}."]
-    out += ["- The clock arrivals below come from the nominal wires at every corner, like the timing views.",
+    if manifest.get("parasitics") == "corner":
+        wires = "each corner's own wires, as the flow extracted them"
+    else:
+        wires = "the nominal wires at every corner"
+    out += [f"- The clock arrivals below come from {wires}, like the timing views.",
             "- The slice's timing views rest on the tile's timing views for the paths that pass a tile, such as the "
             "scan chains.", ""]
 

@@ -20,8 +20,19 @@ foreach corner $corners {
 read_db $build/final.odb
 source $::env(FLOW_RC)
 
-# Read the wires before the constraints, because the budgets count from the clock arrival on them
-read_spef $build/final.spef
+# Read the wires before the constraints, because the budgets count from the clock arrival on them. A release
+# handed off with each corner's extraction takes those wires here too, so that its references match its views.
+set wires $::env(HANDOFF_WIRES)
+if {$wires eq "corner"} {
+    foreach corner $corners {
+        puts "handoff: $mode $corner wires from $build/final_$corner.spef"
+        read_spef -corner $corner $build/final_$corner.spef
+    }
+} elseif {$wires eq "nominal"} {
+    read_spef $build/final.spef
+} else {
+    error "handoff: HANDOFF_WIRES is $wires, not nominal or corner"
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

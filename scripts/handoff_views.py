@@ -114,7 +114,7 @@ def inline_constraints(path, references, sources, depth=0):
     return lines
 
 
-def write_constraints(level, mode, source, references, target, run, release):
+def write_constraints(level, mode, source, references, target, run, release, wires):
     sources = []
     body = inline_constraints(source, references, sources)
     header = [f"{level} constraints, {mode} mode",
@@ -124,7 +124,7 @@ def write_constraints(level, mode, source, references, target, run, release):
               *release,
               "",
               "Port budgets count from the clock arrival at one register of the routed slice, the one nearest",
-              "the mean arrival of its clock at every corner. Its arrival, against the mean, on the nominal wires:"]
+              f"the mean arrival of its clock at every corner. Its arrival, against the mean, on {wires}:"]
     for clock, entry in references.items():
         header.append(f"  {clock}: {entry['pin']}")
         header.append("    " + ", ".join(f"{corner} {values['reference']:.3f} ns (mean {values['mean']:.3f})"
@@ -149,6 +149,10 @@ def liberty_corner(path):
     return f"{float(voltage.group(1)):.2f} V, {float(temperature.group(1)):.0f} C"
 
 
+def corner_wires(corner):
+    return f"the wires are extracted by the flow at the {corner} corner's sign-off values, not by sign-off itself"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slice", required=True, help="build folder of the slice")
@@ -163,6 +167,8 @@ def main():
     parser.add_argument("--release", help="release that the views belong to, named in every header")
     parser.add_argument("--constraints-prefix", default="dbf_slice",
                         help="constraints/PREFIX_MODE.sdc is each mode's constraint file")
+    parser.add_argument("--corner-spef", action="store_true",
+                        help="take BUILD/final_CORNER.spef at each corner instead of the nominal BUILD/final.spef")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -198,35 +204,49 @@ def main():
             source = f"{build}/{level}_{corner}.lib"
             name = f"{level}_{corner}.lib"
             point = liberty_corner(source)
-            note = estimate_lib if corner != "typ" else ""
+            if args.corner_spef:
+                note = corner_wires(corner)
+            else:
+                note = estimate_lib if corner != "typ" else ""
             header = [f"{level} timing view, {corner} corner ({point}), functional mode", made, *release]
             if note:
                 header.append(f"Estimate: {note}.")
             copy_with_header(source, f"{args.out}/{name}", header, "/*")
             record(name, f"timing view of ``{level}`` at the {corner} corner ({point}), functional mode", source, note)
 
-    # Parasitics: one extraction, written under each corner's name
-    estimate_spef = "nominal extraction; the platform has one set of rules, so every corner has the same wires"
-    for level, build in levels.items():
-        source = f"{build}/final.spef"
-        for corner in CORNERS:
-            name = f"{level}_{corner}.spef"
-            header = [f"{level} parasitics under the name of the {corner} corner", made, *release,
-                      "The kit's platform has one set of extraction rules, the nominal one, so this file holds the",
-                      "same wires as the other corners' files."]
-            if corner != "typ":
-                header.append(f"Estimate: {estimate_spef}.")
-            copy_with_header(source, f"{args.out}/{name}", header, "//")
-            record(name, f"parasitics of ``{level}`` for the {corner} corner", source,
-                   estimate_spef if corner != "typ" else "")
+    # Parasitics: each corner's own extraction, or one nominal extraction written under each corner's name
+    if args.corner_spef:
+        for level, build in levels.items():
+            for corner in CORNERS:
+                source = f"{build}/final_{corner}.spef"
+                name = f"{level}_{corner}.spef"
+                note = corner_wires(corner)
+                header = [f"{level} parasitics at the {corner} corner", made, *release, f"Estimate: {note}."]
+                copy_with_header(source, f"{args.out}/{name}", header, "//")
+                record(name, f"parasitics of ``{level}`` at the {corner} corner", source, note)
+    else:
+        estimate_spef = "nominal extraction; the platform has one set of rules, so every corner has the same wires"
+        for level, build in levels.items():
+            source = f"{build}/final.spef"
+            for corner in CORNERS:
+                name = f"{level}_{corner}.spef"
+                header = [f"{level} parasitics under the name of the {corner} corner", made, *release,
+                          "The kit's platform has one set of extraction rules, the nominal one, so this file holds the",
+                          "same wires as the other corners' files."]
+                if corner != "typ":
+                    header.append(f"Estimate: {estimate_spef}.")
+                copy_with_header(source, f"{args.out}/{name}", header, "//")
+                record(name, f"parasitics of ``{level}`` for the {corner} corner", source,
+                       estimate_spef if corner != "typ" else "")
 
     # Constraints of each mode, made self-contained
     references = {}
     for mode in args.modes:
         references[mode] = read_references(f"{args.references}/reference_{mode}.txt")
         name = f"dbf_slice_{mode}.sdc"
+        wires = "each corner's own wires" if args.corner_spef else "the nominal wires"
         sources = write_constraints("dbf_slice", mode, f"constraints/{args.constraints_prefix}_{mode}.sdc",
-                                    references[mode], f"{args.out}/{name}", run, release)
+                                    references[mode], f"{args.out}/{name}", run, release, wires)
         record(name, f"constraints of ``dbf_slice`` in {mode} mode, self-contained", " ".join(sources))
 
     # Pin order and feed points
@@ -246,6 +266,8 @@ def main():
                 "strap_pitch": args.strap_pitch, "strap_offsets": args.strap_offsets}
     if args.release:
         manifest["release"] = args.release
+    if args.corner_spef:
+        manifest["parasitics"] = "corner"
     with open(args.manifest, "w") as handle:
         json.dump(manifest, handle, indent=1)
     print(f"handoff: {len(files)} files in {args.out}, manifest {args.manifest}")
