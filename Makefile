@@ -110,7 +110,7 @@ SIGNOFF_LOG := build/signoff/signoff.log
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 
-signoff: layout eco grade lp-layout
+signoff: layout eco grade lp-layout lp-src
 	@mkdir -p build/signoff
 	@status=0; \
 	for level in $(SIGNOFF_CONFIGS); do \
