@@ -288,9 +288,9 @@ the RTL.
        own, and ``signoff/dbf_slice_lp.toml`` names the tile report that it
        reads (release 1.3's tile run).
      - Run 26: both baseline runs used ``--only power`` with their own
-       ``--out``. Not yet run: a clean ``make signoff`` in which
-       ``dbf_slice`` and ``dbf_slice_eco`` give their recorded power after
-       the baseline.
+       ``--out``. Run 31: in a clean ``make signoff`` after the baseline,
+       ``dbf_slice`` and ``dbf_slice_eco`` keep their recorded power (89.41
+       and 90.08 mW, the ``record`` check passes).
    * - R23
      - The slice's workload run loads a bank for about half its length with
        no vector in flight, and sign-off averages the whole run, so the

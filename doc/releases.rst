@@ -34,9 +34,22 @@ but its goal on ``power_mw``: 187.28 mW against 180.0 mW. Three attempts
 missed the goal, the recovery (run 28, 2.21 mW), the weight words at double
 spacing (run 30, 0.27 mW) and a fresh top (run 29, a rise), so it stands in
 ``signoff/pending`` and release 1.3 is not signed off. Its figures below
-come from whole sign-off runs in the working tree at commit d6ac2e6; a
-clean ``make signoff`` of all four releases and ``signoff run --release``
-were not run for it.
+come from whole sign-off runs in the working tree at commit d6ac2e6 (run
+28). A clean ``make signoff`` of all four releases (run 31) signed off
+releases 1.0 to 1.2 with their recorded figures and unchanged routed DEFs,
+passed every check of the project's own, and rebuilt release 1.3 with
+identical routed DEFs; its two configurations then ran again in that clone
+after a fix to the make rule (commit 3e7bee8). ``signoff run --release``
+gives SIGNOFF PASS on ``dbf_tile_lp`` and fails ``dbf_slice_lp`` on its
+power goal alone.
+
+.. image:: images/dbf_slice_lp.png
+   :alt: Routed slice of release 1.3, the same floorplan as release 1.1's
+   :width: 500
+
+The picture is release 1.3's routed slice, drawn from its GDS by
+``scripts/layout_picture.py`` in run 28. The spares stand in the rows and
+are too small to show at this scale.
 
 What each release's power figure was measured on
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -319,3 +319,13 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - 391,673
+   * - 31
+     - b3cc6e7 and 3e7bee8
+     - all four releases, clean clone
+     - make signoff; release 1.3's release runs: tile PASS, slice fails its power goal
+     - +0.270 tile, +0.401 slice (release 1.3)
+     - 0
+     - +0.092 tile, +0.045 slice (release 1.3)
+     - 0
+     - 0
+     - 188,612 and 380,882 (release 1.3)
