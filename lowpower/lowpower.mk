@@ -34,3 +34,4 @@ lp-src: $(LP_SRC)/patched
 include lowpower/layout.mk
 include lowpower/checks.mk
 include lowpower/handoff.mk
+include lowpower/toggles.mk
