@@ -98,6 +98,12 @@ Weaknesses
   the throughput, and the tiles' registers and logic work in every cycle of
   sustained operation. Within the bands the recovery buys about 0.3 mW per
   1,000 um2 at the clock leaves and 0.05 at the data cells.
+- Three register banks of the top are clocked in every cycle of the window
+  with an unchanged value: the port B read chain (256 flip-flops), the
+  saturation count's upper bits (54) and the control response (32). They
+  draw 2.82 mW, their clock leaves' share included (run 32). Gating them
+  needs an RTL change, which was not made; it would leave the slice at
+  about 184.5 mW, still 4.5 mW above the goal.
 - The top stands at 61.05%, 300 um2 above its band's floor; a later fix
   that adds cells has room up to 63%.
 - After the recovery, the flow's timing of the tile's output ports reads

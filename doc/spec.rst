@@ -1061,6 +1061,29 @@ partial-sum wires of the four tiles.
      - 0.02
      - 1.39
 
+Register banks that hold their value
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The class table gives power, not activity. The toggle rates of the slice's
+signals in the window (``make lp-toggles``, run 32) show three register
+banks of the top that are clocked in every cycle of sustained operation
+while their value does not change, so that they draw only their clock
+pins' power and their share of the clock leaves:
+
+==========================================  ===========  ==========
+Bank                                        Flip-flops   mW
+==========================================  ===========  ==========
+Port B read chain (``port_chain_out``)      256          2.08
+Saturation count's upper bits               54           0.47
+Control response (``response_rdata``)       32           0.27
+==========================================  ===========  ==========
+
+The figures are sign-off's power of release 1.3's top in the window, the
+clock leaves' share estimated by their loads. In the tiles no bus holds its
+value in the window. Layout cannot put these registers on a gated clock,
+so the saving needs an RTL change, which release 1.3 does not make (see
+release 1.3's figures below).
+
 Area budgets
 ~~~~~~~~~~~~
 
@@ -1153,7 +1176,9 @@ Total               22.472       22.303       189.49       187.28
 ==================  ===========  ===========  ===========  ===========
 
 The slice's figure misses the target of 180.0 mW by 7.28 mW and stands
-open in ``signoff/pending``. The recovery stops at each level's
+open in ``signoff/pending``. Gating the three banks that hold their
+value would save at most 2.82 mW and leave about 184.5 mW, so release 1.3
+does not make that RTL change. The recovery stops at each level's
 utilization band: the tile recovered 543 um2 (68.41% with spares to
 68.21%), the top 10,790 um2 (62.78% to 61.05%). Each level holds 64 spare
 cells and 8 spare flip-flops. Setup at the slow corner is +0.270 ns in the

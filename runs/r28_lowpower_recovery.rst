@@ -151,5 +151,8 @@ Not run
 - A clean ``make signoff`` with all four releases, and ``signoff run
   --release`` on release 1.3's configurations, which the open goal would
   fail.
-- An RTL change: the class table shows no register bank that loads an
-  unchanged value in the window.
+- An RTL change. This record said that the class table shows no register
+  bank that loads an unchanged value in the window; the table gives power,
+  not activity, and cannot show it. Run 32 measured the activity: three
+  banks of the top load an unchanged value in every cycle and draw
+  2.82 mW, which an RTL change could save at most. It was not made.
