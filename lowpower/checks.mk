@@ -138,3 +138,12 @@ lp-bad-inputs: $(LP_TILE)/final.def
 	if [ $$status -eq 1 ] && grep -qx 'FAULT 1 scan flip-flops lie on no chain' $(LP_BAD)/renamed_spare.log; then \
 		echo "lowpower: the spare renamed out of the prefix failed the floorplan check, as expected"; \
 	else echo "lowpower: the floorplan check gave $$status on the renamed spare, not a failure on its chain"; exit 1; fi
+
+# The tile's worst output path at the slow corner with the budget's reference register chosen before and after
+# the extracted wires are read (a trace, not a check)
+.PHONY: lp-port-budget
+lp-port-budget: $(LP_TILE)/final.odb $(LP_TILE)/final_slow.spef
+	@mkdir -p $(LP_CHECKS)
+	@FLOW_SPEF=$(LP_TILE)/final_slow.spef $(call run_timing,dbf_tile_lp,$(LP_CHECKS),$(dbf_tile_lp_SDC),flow/lowpower_port_budget.tcl,$(LP_TILE)/final.odb) \
+		> $(LP_CHECKS)/port_budget.log 2>&1 || { tail -5 $(LP_CHECKS)/port_budget.log; exit 1; }
+	@grep -E '^port_budget:|output external delay|slack \(|/CLK \(' $(LP_CHECKS)/port_budget.log
