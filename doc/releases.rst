@@ -109,8 +109,13 @@ Weaknesses
 - After the recovery, the flow's timing of the tile's output ports reads
   0.15 ns worse than sign-off's (+0.117 against +0.270 ns), where before it
   agreed within 0.02 ns (run 27). Both count the budget from a register near
-  the mean clock arrival, and the recovery resized clock leaves; the cause
-  was not traced further. The flow errs on the safe side.
+  the mean clock arrival, and the recovery resized clock leaves. ``make
+  lp-port-budget`` traces part of it: the flow's sessions read the
+  constraints before the extracted wires, so the reference register is
+  chosen on unextracted clock arrivals (0.635 ns once the wires are read,
+  against a mean of 0.931 ns). Reading the constraints again after the
+  wires gives +0.166 ns; the remaining 0.10 ns was not traced (run 33).
+  The flow errs on the safe side, and its sessions are left as they are.
 - Release 1.3's hand-off views carry each corner's own extraction, where
   the earlier releases carry one nominal extraction under every corner's
   name; ``make handoff`` reads them back (113 checks passed).
