@@ -290,7 +290,8 @@ the RTL.
      - Run 26: both baseline runs used ``--only power`` with their own
        ``--out``. Run 31: in a clean ``make signoff`` after the baseline,
        ``dbf_slice`` and ``dbf_slice_eco`` keep their recorded power (89.41
-       and 90.08 mW, the ``record`` check passes).
+       and 90.08 mW, the ``record`` check passes); run 33 gives the same
+       in a second clean ``make signoff``.
    * - R23
      - The slice's workload run loads a bank for about half its length with
        no vector in flight, and sign-off averages the whole run, so the

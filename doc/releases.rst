@@ -39,9 +39,12 @@ come from whole sign-off runs in the working tree at commit d6ac2e6 (run
 releases 1.0 to 1.2 with their recorded figures and unchanged routed DEFs,
 passed every check of the project's own, and rebuilt release 1.3 with
 identical routed DEFs; its two configurations then ran again in that clone
-after a fix to the make rule (commit 3e7bee8). ``signoff run --release``
-gives SIGNOFF PASS on ``dbf_tile_lp`` and fails ``dbf_slice_lp`` on its
-power goal alone.
+after a fix to the make rule (commit 3e7bee8). A second clean ``make
+signoff`` after that fix (run 33, commit 4f807d4, 8,617 s) gave the same
+verdicts and figures at every level, with the same routed DEFs, and every
+check of the project's own passed. ``signoff run --release`` gives SIGNOFF
+PASS on ``dbf_tile_lp`` and fails ``dbf_slice_lp`` on its power goal alone
+(runs 31 and 33).
 
 .. image:: images/dbf_slice_lp.png
    :alt: Routed slice of release 1.3, the same floorplan as release 1.1's

@@ -60,4 +60,5 @@ is signed off; its slice is not.
 Not run
 -------
 
-- A second whole ``make signoff`` from a clean clone after commit 3e7bee8.
+- A second whole ``make signoff`` from a clean clone after commit 3e7bee8
+  (run 33 made it).

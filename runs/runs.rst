@@ -339,3 +339,13 @@ fill. The record titled with a run's number gives its cause and fix.
      - not run
      - not run
      - 380,882
+   * - 33
+     - 4f807d4
+     - all four releases, clean clone
+     - make signoff again after the make rule's fix; release 1.3's release runs: tile PASS, slice fails its power goal
+     - +0.270 tile, +0.401 slice (release 1.3, sign-off)
+     - 0
+     - +0.092 tile, +0.045 slice (release 1.3, sign-off)
+     - 0
+     - 0
+     - 188,612 and 380,882 (release 1.3)
