@@ -62,6 +62,9 @@ comma_list = $(subst $(space),$(comma)$(space),$(strip $(1)))
 # Simulation of a bench in four states: $(call SIM_RUN,FILELIST,TOP,PLUSARGS)
 SIM_RUN = $(POPPY) sim -f $(1) --top $(2) --seed 1 --threads 4 --build-threads 4 $(3)
 
+# The same with a value change dump of the whole design: $(call SIM_DUMP_RUN,FILELIST,TOP,DUMP,PLUSARGS)
+SIM_DUMP_RUN = $(POPPY) sim -f $(1) --top $(2) --seed 1 --threads 4 --build-threads 4 -vcd $(3) $(4)
+
 # Gate-level simulation with the cells' timing left out: $(call SIM_GATE_RUN,FILELIST,TOP)
 SIM_GATE_RUN = $(POPPY) sim -nospecify -f $(1) --top $(2) --seed 1 --threads 4 --build-threads 4
 
