@@ -10,53 +10,93 @@ banks that hold one value through it.
 Activity
 --------
 
-``make lp-toggles`` (commit b752de2) builds the slice's bench on release
-1.3's sources with a value change dump (``lowpower/dump_slice.sv``, bound
-into the bench by the make include alone), runs its workload run, and
-counts each signal's toggles per bit and cycle between the run's
-``steady_start_ns`` and ``steady_end_ns`` (328,087 to 663,165 ns, 50,267
-cycles; ``scripts/vcd_toggles.py``). It lists the top's buses of 8 bits or
-more that hold one value through the window:
+``make lp-toggles`` runs the slice's workload run on release 1.3's sources
+in the simulator with a value change dump (``SIM_DUMP_RUN`` in the tools'
+make include), and counts each signal's toggles per bit and cycle between
+the run's ``steady_start_ns`` and ``steady_end_ns`` (328,087 to 663,165 ns,
+50,267 cycles; ``scripts/vcd_toggles.py``). It lists the top's buses of 8
+bits or more that change in fewer than 1 cycle in 100, and the tiles' buses
+below 0.02:
 
 .. code-block:: text
 
-   lowpower: unchanged in the window: dropped_count (32 bits)
-   lowpower: unchanged in the window: g_channel[*].u_channel.port_chain_in (32 bits)
-   lowpower: unchanged in the window: g_channel[*].u_channel.port_chain_out (32 bits)
-   lowpower: unchanged in the window: g_channel[*].u_channel.port_rdata (64 bits)
-   lowpower: unchanged in the window: g_channel[*].u_channel.port_word[*] (32 bits)
-   lowpower: unchanged in the window: g_channel[*].u_channel.u_ram_east.port_rdata (32 bits)
-   lowpower: unchanged in the window: g_channel[*].u_channel.u_ram_west.port_rdata (32 bits)
-   lowpower: unchanged in the window: port_chain[*] (32 bits)
-   lowpower: unchanged in the window: read_half (8 bits)
-   lowpower: unchanged in the window: scan_in (8 bits)
-   lowpower: unchanged in the window: scan_out (8 bits)
-   lowpower: unchanged in the window: u_ctrl_core.count_high (27 bits)
-   lowpower: unchanged in the window: u_ctrl_core.count_high_next (27 bits)
-   lowpower: unchanged in the window: u_ctrl_core.dropped_count (32 bits)
-   lowpower: unchanged in the window: u_ctrl_core.port_rdata (32 bits)
-   lowpower: unchanged in the window: u_ctrl_core.saturated_count (32 bits)
-   lowpower: unchanged in the window: u_feeder.dropped_count (32 bits)
+   lowpower: held in the window: accepted_count (32 bits)
+   lowpower: held in the window: ctl_addr (16 bits)
+   lowpower: held in the window: ctl_rdata (32 bits)
+   lowpower: held in the window: dropped_count (32 bits)
+   lowpower: held in the window: g_channel[*].u_channel.port_addr (8 bits)
+   lowpower: held in the window: g_channel[*].u_channel.port_addr_q (8 bits)
+   lowpower: held in the window: g_channel[*].u_channel.port_chain_in (32 bits)
+   lowpower: held in the window: g_channel[*].u_channel.port_chain_out (32 bits)
+   lowpower: held in the window: g_channel[*].u_channel.port_rdata (64 bits)
+   lowpower: held in the window: g_channel[*].u_channel.port_wdata_q (32 bits)
+   lowpower: held in the window: g_channel[*].u_channel.u_ram_east.port_addr (8 bits)
+   lowpower: held in the window: g_channel[*].u_channel.u_ram_east.port_rdata (32 bits)
+   lowpower: held in the window: g_channel[*].u_channel.u_ram_east.port_wdata (32 bits)
+   lowpower: held in the window: g_channel[*].u_channel.u_ram_west.port_addr (8 bits)
+   lowpower: held in the window: g_channel[*].u_channel.u_ram_west.port_rdata (32 bits)
+   lowpower: held in the window: g_channel[*].u_channel.u_ram_west.port_wdata (32 bits)
+   lowpower: held in the window: port_addr (8 bits)
+   lowpower: held in the window: read_half (8 bits)
+   lowpower: held in the window: read_valid (8 bits)
+   lowpower: held in the window: req_addr (16 bits)
+   lowpower: held in the window: response_rdata (32 bits)
+   lowpower: held in the window: scan_in (8 bits)
+   lowpower: held in the window: scan_out (8 bits)
+   lowpower: held in the window: swap_frame (16 bits)
+   lowpower: held in the window: sync_count (16 bits)
+   lowpower: held in the window: u_ctrl_core.accepted_count (32 bits)
+   lowpower: held in the window: u_ctrl_core.count_high (27 bits)
+   lowpower: held in the window: u_ctrl_core.count_high_next (27 bits)
+   lowpower: held in the window: u_ctrl_core.dropped_count (32 bits)
+   lowpower: held in the window: u_ctrl_core.port_addr (8 bits)
+   lowpower: held in the window: u_ctrl_core.port_rdata (32 bits)
+   lowpower: held in the window: u_ctrl_core.register_value (32 bits)
+   lowpower: held in the window: u_ctrl_core.req_addr (16 bits)
+   lowpower: held in the window: u_ctrl_core.request_addr (16 bits)
+   lowpower: held in the window: u_ctrl_core.response_rdata (32 bits)
+   lowpower: held in the window: u_ctrl_core.saturated_count (32 bits)
+   lowpower: held in the window: u_ctrl_core.swap_frame (16 bits)
+   lowpower: held in the window: u_ctrl_core.sync_count (16 bits)
+   lowpower: held in the window: u_ctrl_port.ctl_addr (16 bits)
+   lowpower: held in the window: u_ctrl_port.ctl_rdata (32 bits)
+   lowpower: held in the window: u_ctrl_port.req_addr (16 bits)
+   lowpower: held in the window: u_ctrl_port.response_rdata (32 bits)
+   lowpower: held in the window: u_feeder.accepted_count (32 bits)
+   lowpower: held in the window: u_feeder.dropped_count (32 bits)
+   lowpower: held in the window: u_feeder.swap_frame (16 bits)
+   lowpower: held in the window: u_feeder.sync_count (16 bits)
+   lowpower: 0 tile buses below 0.02
 
-The wires into and out of those registers, the SRAMs' port B read data and
-the scan ports are among them. In the tiles no bus of 8 bits or more holds
-its value (none toggles below 0.02 per bit and cycle): only the gates'
-enables and the test inputs do.
-
-Of these registers, three banks are clocked in every cycle of the window:
+Most of these are wires, registers on gated clocks that stay closed in the
+window (the pair channels' ``port_rdata``, ``port_addr_q`` and
+``port_wdata_q``, the feeder's counters), or the control port's registers.
+The RTL's clocks, and each register's clock net in the final netlist, show
+which are held in the window while their clock runs in every cycle; with
+sign-off's power below, they are:
 
 - The port B read chain, ``port_chain_out`` of each pair channel (8 x 32
   flip-flops on ``core_clk``): each cycle it loads the word of the channel
-  before it, which does not change without a port B read.
+  before it, which changes only after a port B read. In this run it
+  toggles at 0.0002 to 0.0011 per bit and cycle (a few port B reads fall in
+  the window of this run, whose random stream is the simulator's); in
+  sign-off's run of the same bench its switching power is 0.
 - The upper bits of the saturation count and their successor,
   ``count_high`` and ``count_high_next`` (2 x 27 flip-flops on
-  ``core_clk``, loaded on a carry out of the lower bits).
+  ``core_clk``, loaded on a carry out of the lower bits): rate 0.
 - The control response, ``response_rdata`` (32 flip-flops on
-  ``core_clk``, loaded on a response), at a rate of 0.00001.
+  ``core_clk``, loaded on a response): rate 0.00001.
+- Smaller, and left out of the table below: the control port's
+  ``ctl_rdata`` (32 flip-flops on ``ctrl_clk``, 0.087 mW with its clock
+  leaf share) and the saturation count's lower bits with the clip flags and
+  the read chain's wait count (20 flip-flops on ``core_clk``, 0.170 mW),
+  both by ``scripts/bank_power.py`` as below.
 
-The pair channels' ``port_rdata`` and the feeder's ``dropped_count`` hold
-their values too, but their clocks are already gated
-(``capture_clk``, ``dropped_clk``) and stop in the window.
+In the tiles no bus of 8 bits or more toggles below 0.02 per bit and cycle.
+
+An earlier form of this run dumped the bench from Verilator instead of the
+simulator; it was replaced because the simulator can dump, and it listed
+the same three banks at a rate of exactly 0.
 
 Power
 -----
