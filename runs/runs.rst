@@ -330,7 +330,7 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 188,612 and 380,882 (release 1.3)
    * - 32
-     - b752de2
+     - 98af0c2
      - release 1.3's top
      - toggle rates in the traffic window; sign-off's power of three banks that hold their value (2.82 mW)
      - not run
