@@ -93,10 +93,16 @@ bad-inputs: check-floorplan-bad reset-query-bad check-pipeline-bad check-equival
 eco: eco-src eco-tile-check eco-final build/dbf_slice_eco/frozen_except.toml
 
 # Everything that a landing must pass
-ci: model cases-check eco-model eco-cases-check function-signoff bench-sim layout eco eco-checks-routed grade grade-checks-routed \
+CI_STEPS := model cases-check eco-model eco-cases-check function-signoff bench-sim layout eco eco-checks-routed grade grade-checks-routed \
 	lp-eco early routed-signoff dbf_tile-checks-routed dbf_slice-checks-routed lp-checks-routed lp-bench-sim \
 	dbf_tile-checks dbf_slice-checks dbf_tile-equivalence-final dbf_slice-equivalence-final \
 	dbf_tile-scan-shift dbf_slice-scan-shift flat-timing reset-query dbf_slice-sram-clock handoff bad-inputs
+ci: $(CI_STEPS)
+
+# The same steps one after another, each timed, for the run record of CI's time
+.PHONY: ci-timing
+ci-timing:
+	scripts/time_steps.sh $(CI_STEPS)
 
 # The project's own checks on the built levels, beside sign-off
 OWN_CHECKS := bench-sim dbf_tile-checks dbf_slice-checks dbf_tile-checks-routed dbf_slice-checks-routed \
