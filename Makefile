@@ -15,6 +15,7 @@ include grade/grade.mk
 include grade/checks.mk
 include grade/handoff.mk
 include lowpower/lowpower.mk
+include cancel/cancel.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8

@@ -261,7 +261,9 @@ Bank 0 is active after a control reset. The controller writes the other
 bank, the shadow bank, and arms a swap. The swap takes effect at the next
 accepted vector with ``smp_sync`` set: that vector and all after it read the
 new active bank, the pending flag clears, and ``STATUS.RUN`` is set.
-Vectors accepted before it keep the bank they were accepted with.
+Vectors accepted before it keep the bank they were accepted with. From
+release 1.4 you can withdraw a pending swap with ``CANCEL`` (see Swap
+cancel).
 
 Control port
 ------------
@@ -321,7 +323,9 @@ reset alone.
      - W
      - 0
      -
-     - [0] ``SWAP``: writing 1 arms a bank swap; reads 0
+     - [0] ``SWAP``: writing 1 arms a bank swap; [1] ``CANCEL``, from
+       release 1.4: writing 1 withdraws a pending swap, also when bit 0 is
+       set in the same write; reads 0
    * - 0x0003
      - ``STATUS``
      - R, W1C
@@ -397,6 +401,52 @@ The count changes once per core cycle:
   you cannot see which core edge decodes your request, a read that starts
   close to an increment can return the count with or without it.
 
+Swap cancel
+~~~~~~~~~~~
+
+From release 1.4, a ``COMMAND`` write with bit 1 set clears the pending flag
+at the core edge that decodes it. The active bank, ``RUN``, ``FRAMES`` and
+the weights are not changed, and weight writes are accepted again from the
+next request. A cancel with no swap pending has no effect. Every cancel
+completes without ``ctl_err``, so the response says nothing of the outcome.
+
+A sync vector accepted at the edge that decodes the cancel, or before it,
+has already made the swap, and the cancel then finds nothing to withdraw.
+Because you cannot see which core edge decodes your request, a sync vector
+that arrives while the cancel is in flight can leave either outcome. You
+therefore read ``STATUS`` after every cancel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STATUS`` after the cancel
+     - Outcome
+   * - ``PENDING`` = 0, ``BANK`` as before the arm
+     - the swap was withdrawn, and ``SWAP_FRAME`` is unchanged
+   * - ``PENDING`` = 0, ``BANK`` changed
+     - the swap was made before the cancel, at the frame that
+       ``FRAMES.SWAP_FRAME`` gives
+   * - ``PENDING`` = 1
+     - the slice has no cancel command (releases 1.0 to 1.3), or the
+       cancel was refused with ``ctl_err`` in a core reset
+
+A weight write after the cancel goes to the bank that ``STATUS.BANK`` shows
+inactive. After a withdrawn swap that is the bank that you had armed, so you
+can correct it and arm again. After a swap made before the cancel it is the
+bank that was active until that frame, and the bank with the word that you
+meant to correct is now live.
+
+``ID`` is 0x44424601 in releases 1.0 to 1.4, so it does not tell you whether
+the slice has the command. Releases 1.0 to 1.3 ignore bit 1 of ``COMMAND``
+like every unused bit, and a swap armed there stays pending after a cancel.
+The read of ``STATUS`` after a cancel therefore also tells the releases
+apart. ``PENDING`` = 1 after a cancel that completed without ``ctl_err``
+means that the slice has no cancel command, and ``PENDING`` = 0 with
+``BANK`` unchanged means that it has. A swap made while the cancel was in
+flight leaves the question open. If you need the answer before you rely on the command,
+arm and cancel while no sync vector can arrive, for example before the first
+swap, and read ``STATUS``.
+
 Where requests meet
 -------------------
 
@@ -441,11 +491,43 @@ Where requests meet
    * - Control reset alone while fields are counted (release 1.1)
      - ``SATURATED`` keeps its value, and vectors in flight finish with the
        ``LAST`` that they were accepted with and still count
+   * - ``CANCEL`` arriving in the core at the edge that accepts a sync
+       vector, with a swap pending (release 1.4)
+     - the swap is made and the cancel finds nothing to withdraw, as for a
+       sync vector accepted before that edge
+   * - Sync vector accepted after the edge that decodes the ``CANCEL``
+       (release 1.4)
+     - no swap is made, the vector and those after it use the old bank,
+       and ``SYNCS`` counts it
+   * - ``SWAP`` and ``CANCEL`` in one write (release 1.4)
+     - the cancel wins, and no swap is pending afterwards
+   * - Weight write after a ``CANCEL`` (release 1.4)
+     - accepted, into the bank that ``STATUS.BANK`` shows inactive, which
+       after a lost race is the bank that was active before the swap
+   * - Core reset while a ``CANCEL`` is in progress (release 1.4)
+     - a cancel that has crossed is carried out once the reset ends. One
+       that starts while the control side sees the core in reset completes
+       with ``ctl_err`` and leaves the swap pending
+   * - Control reset while a ``CANCEL`` is in progress (release 1.4)
+     - the reset clears the pending flag itself, and a cancel that it cuts
+       short never acts on a swap armed after the reset
 
 To swap all slices of a chain on the same frame, read ``FRAMES``, write
 ``SWAP`` and read ``FRAMES`` again in each slice. If ``SYNCS`` is unchanged
 between the two reads in every slice, all of them swap at the next frame,
 and ``SWAP_FRAME`` shows the frame afterwards.
+
+A chain is cancelled in the same way. Read ``FRAMES`` in every slice, then
+write ``CANCEL`` in every slice, then read ``FRAMES`` and ``STATUS`` in every
+slice, so that each slice's two reads enclose all the cancels. If ``SYNCS``
+is unchanged between the two reads in every slice, no sync vector met a
+cancel, and every slice shows the same ``BANK``. If ``SYNCS`` moved in any
+slice, some slices may have swapped while others withdrew. Compare ``BANK``
+over the chain and, if it differs, re-arm with the procedure above to bring
+the chain to one bank at the next frame. To go back, you arm the slices that
+swapped, whose shadow bank is the bank that was active before. To go
+forward, you correct the shadow bank of the slices that withdrew and arm
+them.
 
 Resets
 ------

@@ -1185,6 +1185,99 @@ cells and 8 spare flip-flops. Setup at the slow corner is +0.270 ns in the
 tile and +0.401 ns in the slice, hold at the fast corner +0.092 ns and
 +0.045 ns.
 
+Release 1.4: swap cancel
+------------------------
+
+Up to release 1.3 a swap, once armed, is cleared only by the next accepted
+sync vector or by a control reset, and every weight write is refused while
+it is pending. If you find a wrong word in the shadow bank after arming, or
+arm while the sample stream has stopped, the only way out is a control
+reset, which also clears ``CTRL``, the active bank and ``RUN`` and so stops
+the slice. Release 1.4 adds a cancel command, bit 1 of ``COMMAND``. It is
+built as a metal-only ECO on release 1.3's routed slice, with the spare
+cells that release 1.3 laid in. Its levels are release 1.3's tile
+``dbf_tile_lp``, used as it is, and the slice ``dbf_slice_cancel``. The
+rest of the function, the latencies, the clocks and modes, the outline and
+the pins are release 1.3's, and releases 1.0 to 1.3 keep building
+unchanged.
+
+Cancel
+~~~~~~
+
+The change touches only the next state of the pending flag in the control
+block. At the core edge that decodes a ``COMMAND`` write with bit 1 set, the
+flag is cleared, whatever bit 0 of the same write says. The bank swap
+itself is unchanged, and an accepted sync vector makes it from the flag's
+value before that edge. The cancel leaves the active bank, ``RUN``, ``FRAMES`` and
+the weights alone, and it completes without ``ctl_err`` in every case.
+
+.. list-table:: Outcomes of a cancel
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A swap is pending
+     - the swap is withdrawn, so ``PENDING`` clears, and ``BANK``, ``RUN``
+       and ``SWAP_FRAME`` keep their values
+   * - No swap is pending
+     - no effect
+   * - ``SWAP`` and ``CANCEL`` in one write
+     - the cancel wins, and no swap stays armed
+   * - A sync vector accepted at the decoding edge or before it
+     - the swap is made first, and the cancel finds nothing to withdraw
+   * - A weight write after the cancel
+     - accepted, into the bank that ``STATUS.BANK`` shows inactive
+
+A cancel crosses from the control clock like any request, in about six
+``ctrl_clk`` cycles, and you cannot see which core edge decodes it. A sync
+vector that arrives meanwhile can therefore leave either outcome, and the
+response does not say which. You read ``STATUS`` after the cancel: an
+unchanged ``BANK`` means that the swap was withdrawn, and a changed one
+means that it was made, at the frame that ``SWAP_FRAME`` gives. In the
+second case the weight that you write next goes to the bank that was active
+before, while the bank with the wrong word is live. Peridotite-DBF
+interface gives the rows of this race in Where requests meet, and the
+procedure for a chain of slices.
+
+``ID`` keeps its value, 0x44424601, because its low byte did not change with
+release 1.1's register either, and a new value would need more gates than
+the spares near the control block hold. Releases 1.0 to 1.3 ignore bit 1,
+so there ``PENDING`` stays set after a cancel, and the same read of
+``STATUS`` tells you whether the slice has the command.
+
+Both resets act on the pending flag as before. A core reset keeps it with
+the rest of the configuration, so a swap armed before the reset is still
+pending after it. A cancel that has crossed before the reset is carried out
+once the reset ends, and one that starts while the control side sees the
+core in reset completes with ``ctl_err`` and leaves the swap pending. A
+control reset clears the flag itself, and it ends any request in progress,
+so a cancel that it cuts short never acts on a swap armed after the reset.
+The minimum reset lengths are unchanged.
+
+Verification of the cancel
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model clears the pending flag at the request's edge, after
+that edge's vector, and its own tests cover each row of the table above and
+both resets. The testbench's run ``test=cancel`` covers:
+
+- a cancel with and without a swap pending, before the first swap and while
+  running, both bits in one write, and ``COMMAND`` writes without bits 0
+  and 1, which leave the swap pending;
+- a read of ``FRAMES``, a cancel and a second read of ``FRAMES``, with a
+  sync vector at every core cycle from 6 cycles before the first read
+  starts to 64 cycles after, which takes it from before the first read to
+  after the second, and ``STATUS`` and ``FRAMES`` read after each;
+- a weight write after a withdrawn swap and after a cancel that lost the
+  race, followed through the next swap;
+- cancels in traffic with a sync vector every 48 cycles;
+- each reset alone in every cycle of a cancel, and a cancel as the first
+  request after each reset.
+
+Sign-off takes at most 12 bench runs, so from release 1.4 the
+runs ``overrun`` and ``align`` share one run (``+test=overrun +then=align``),
+with both resets between them. The workload run is unchanged.
+
 Measured figures
 ----------------
 
