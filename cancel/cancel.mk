@@ -32,3 +32,4 @@ CANCEL_DESIGN_FILES := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(
 	print(" ".join(d["files"] + d["bench"]["files"]))')
 $(sort $(CANCEL_DESIGN_FILES)): $(CANCEL_SRC)/patched ;
 include cancel/function.mk
+include cancel/layout.mk
