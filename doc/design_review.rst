@@ -8,8 +8,10 @@ row of R1 with a block of SRAMs beside a column of tiles, R16 and R17
 from a reading of the plan for release 1.1, which adds the ``SATURATED``
 register by a functional ECO on release 1.0's routed slice, and R18 to R21
 from a reading of the plan for release 1.2, release 1.1 closed at 6.0 ns in
-the same outline, and R22 to R26 from a reading of the plan for release 1.3,
-a low-power build of release 1.1 at 150 MHz in the same slot. Bench runs are runs
+the same outline, R22 to R26 from a reading of the plan for release 1.3,
+a low-power build of release 1.1 at 150 MHz in the same slot, and R27 to R32
+from a reading of the plan for release 1.4, a swap cancel added to release
+1.3's routed slice by a metal-only ECO on its spare cells. Bench runs are runs
 of ``dbf_slice_tb`` selected by the ``+test`` plusarg. All named runs pass on
 the RTL.
 
@@ -338,3 +340,69 @@ the RTL.
        with the same wires and activity, and the routed band decides.
      - Run 29: the fresh top reached 68.6% at global route and 98.42 mW
        against the ECO's 61.05% and 93.31 mW; release 1.3 is the ECO.
+   * - R27
+     - A new ``ID`` value does not fit the spare group beside the control
+       block next to the cancel, and the other groups lie 1.2 to 1.8 mm away,
+       about 1 ns each way at the slow corner on paths from the request
+       address.
+     - high
+     - ``ID`` stays as it is. The mapping is worked out on release 1.3's
+       routed netlist before routing, with each tapped net and each changed
+       path's slack, and the fallbacks are taken in order: the group at
+       (250, 37) alone, then a second group with its buffers as repeaters and
+       Via3 and Metal4 released, then new cells, with the release no longer
+       metal-only.
+     - Run 35: group 0 alone takes the cancel on eight spares, every changed
+       path keeps +0.91 ns on the estimate. Run 36: +0.391 ns at the pending
+       flag in sign-off; the frozen check keeps base layers and the clock
+       tree.
+   * - R28
+     - A cancel that loses the race to a sync vector completes without
+       ``ctl_err``, and the word written next goes to the other bank.
+     - medium
+     - The interface document says how to read the outcome after a cancel
+       (``STATUS.BANK``, ``PENDING``, ``SWAP_FRAME``), gives the chain
+       procedure, and words the weight write by the bank that ``STATUS``
+       shows inactive.
+     - Run ``test=cancel``: a cancel at every offset from 6 cycles before to
+       64 cycles after a sync vector, both outcomes seen (34 swaps made, 37
+       withdrawn) and checked against the model, and a weight write after
+       each outcome.
+   * - R29
+     - The held masks conflict with tie nets routed up to TopMetal1 and with
+       ECO routing that redraws a touched net and moves its neighbours, and
+       the slice's fast-corner hold margin is +0.045 ns with no cell to add.
+     - medium
+     - A given-up net with wire in the held layers is cut at the spare's
+       pin and keeps the rest; the changed nets are routed in a session in
+       which every other net is held as special wiring, and a tapped net
+       with wire in the held layers gets its branch as a net of its own,
+       joined to its kept wire.
+     - Run 36: the frozen check finds 0 changes in Via3 and above, base
+       layers and clock tree, and 17 rerouted nets, the changed ones; fast
+       hold stays +0.045 ns. Group 0's ties lie in Metal2 and Metal3 alone
+       and are routed again there.
+   * - R30
+     - Metal4 as a fallback cannot connect while Via3 is held.
+     - low
+     - Via3 and Metal4 are released together in that fallback, and both are
+       then listed as changed.
+     - Not needed: group 0 alone fitted (run 35), so Via3 and Metal4 stay
+       held in ``signoff/dbf_slice_cancel.toml``.
+   * - R31
+     - A long Metal2 run to a remote spare's input breaks the antenna rule,
+       and a spare buffer at that end does not help.
+     - low
+     - The ECO's route may cure an antenna by metal bridges alone, which
+       hop a long run up to Metal3 near the gate, and adds no cell; the
+       antenna check after the route and sign-off's must find none.
+     - Run 36: 0 antenna violations after the route and in sign-off's
+       antenna check.
+   * - R32
+     - The low byte of ``ID`` is no register-map revision, since release 1.1
+       kept it.
+     - low
+     - ``ID`` stays 0x44424601, and software finds the cancel by its
+       outcome: releases 1.0 to 1.3 leave ``PENDING`` set after a cancel.
+       The interface document says so.
+     - Run ``test=cancel`` reads ``PENDING`` and ``ID`` after a cancel.

@@ -37,6 +37,25 @@ dbf_slice_167,setup_slack_ns,0.087345
 dbf_slice_167,synth_cells,5411
 dbf_slice_167,timed_endpoints,15003
 dbf_slice_167,wire_length_um,2.52591e+06
+dbf_slice_cancel,bench_beams_per_cycle,2
+dbf_slice_cancel,bench_dropped_vectors,0
+dbf_slice_cancel,bench_psum_latency_cycles,7
+dbf_slice_cancel,bench_steady_end_ns,663165
+dbf_slice_cancel,bench_steady_start_ns,328087
+dbf_slice_cancel,bench_vector_latency_cycles,14
+dbf_slice_cancel,cell_area_um2,380882
+dbf_slice_cancel,core_area_um2,3.40272e+06
+dbf_slice_cancel,die_area_um2,3.43437e+06
+dbf_slice_cancel,excepted_endpoints,368
+dbf_slice_cancel,exceptions,14
+dbf_slice_cancel,hold_slack_ns,0.045338
+dbf_slice_cancel,max_delays_ns,46.666
+dbf_slice_cancel,period_ns,6.666
+dbf_slice_cancel,power_mw,187.285
+dbf_slice_cancel,setup_slack_ns,0.391183
+dbf_slice_cancel,synth_cells,5402
+dbf_slice_cancel,timed_endpoints,15003
+dbf_slice_cancel,wire_length_um,2.52659e+06
 dbf_slice_eco,bench_beams_per_cycle,2
 dbf_slice_eco,bench_dropped_vectors,0
 dbf_slice_eco,bench_psum_latency_cycles,7
