@@ -86,7 +86,7 @@ reset-query-bad:
 .PHONY: bad-inputs
 bad-inputs: check-floorplan-bad reset-query-bad check-pipeline-bad check-equivalence-bad \
 	dbf_tile-scan-shift-bad dbf_slice-scan-shift-bad flat-timing-bad bench-stage-bad handoff-check-bad eco-bad-inputs \
-	grade-bad-inputs lp-bad-inputs lp-handoff-check-bad lp-toggles-bad
+	grade-bad-inputs lp-bad-inputs lp-handoff-check-bad lp-toggles-bad cancel-bad-inputs cancel-handoff-check-bad
 
 # Release 1.1: the patched copy, the tile's check, the ECO on release 1.0's routed slice, and the table of removed
 # cells that its sign-off reads

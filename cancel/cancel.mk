@@ -33,3 +33,5 @@ CANCEL_DESIGN_FILES := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(
 $(sort $(CANCEL_DESIGN_FILES)): $(CANCEL_SRC)/patched ;
 include cancel/function.mk
 include cancel/layout.mk
+include cancel/checks.mk
+include cancel/handoff.mk

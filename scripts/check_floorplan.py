@@ -234,11 +234,76 @@ def place_point(point, component, cell):
     return (component["location"][0] + moved[0] - low_x, component["location"][1] + moved[1] - low_y)
 
 
+def settings_list(value):
+    return [value] if isinstance(value, str) else list(value)
+
+
+def spare_use(design, cells, settings):
+    """Spares of each group, used or unused, and the faults of their ties.
+
+    A spare is used when its output drives a net with a load. An unused spare keeps every signal input on a tie
+    net of its own group, tied high for the pins that the settings name and low for the others. A used spare's
+    inputs are free, but its output must not drive a tie net."""
+    prefix = settings["spare_prefix"]
+    tie_masters = {settings.get("spare_tie_low"): "low", settings.get("spare_tie_high"): "high"}
+    tie_masters.pop(None, None)
+    high_pins = set(settings_list(settings.get("spare_high_pins", [])))
+    components = design["components"]
+
+    def group_of(name):
+        match = re.match(rf"{re.escape(prefix)}(\d+)_", name)
+        return int(match.group(1)) if match else None
+
+    # Find the tie nets by their driver
+    tie_nets = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            component = components.get(instance)
+            if component and instance.startswith(prefix) and component["master"] in tie_masters \
+                    and cells[component["master"]]["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                tie_nets[net] = (group_of(instance), tie_masters[component["master"]])
+    connected = collections.defaultdict(list)
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance.startswith(prefix):
+                connected[instance].append((pin, net))
+
+    groups = {}
+    faults = []
+    untied = []
+    for name in sorted(components):
+        component = components[name]
+        if not name.startswith(prefix) or component["master"] in tie_masters:
+            continue
+        group = group_of(name)
+        entry = groups.setdefault(group, {"used": [], "unused": []})
+        pins = cells[component["master"]]["pins"]
+        nets = dict(connected[name])
+        driven = [nets[pin] for pin, shape in pins.items() if shape["direction"] == "OUTPUT" and pin in nets
+                  and len(design["nets"][nets[pin]]) > 1]
+        if driven:
+            entry["used"].append(name)
+            faults += [f"used spare {name} drives the tie net {net}" for net in driven if net in tie_nets]
+            continue
+        entry["unused"].append(name)
+        for pin, shape in pins.items():
+            if shape["direction"] != "INPUT" or shape["use"] not in ("SIGNAL", "CLOCK"):
+                continue
+            wanted = (group, "high" if pin in high_pins else "low")
+            if tie_nets.get(nets.get(pin)) != wanted:
+                untied.append(f"{name}/{pin}")
+    if untied:
+        faults.append(f"{len(untied)} inputs of unused spares are not on a tie net of their group, such as {untied[0]}")
+    return groups, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
+    parser.add_argument("--spare-use", action="store_true",
+                        help="count the spares of each group as used or unused, for a release that connects some")
     parser.add_argument("lefs", nargs="+")
     args = parser.parse_args()
 
@@ -366,6 +431,18 @@ def main():
         print(f"spare_flops {len(spare_flops)}")
         if not spares:
             faults.append(f"no cell carries the spare prefix {spare_prefix}")
+
+    # Used and unused spares of each group
+    if args.spare_use:
+        if not spare_prefix:
+            raise ParseError(f"{args.settings} gives no spare_prefix, so no spare can be counted")
+        groups, spare_faults = spare_use(design, cells, settings)
+        faults += spare_faults
+        for group in sorted(groups, key=lambda group: (group is None, group or 0)):
+            entry = groups[group]
+            print(f"spare_group {group} used {len(entry['used'])} unused {len(entry['unused'])}")
+            for kind in ("used", "unused"):
+                print(f"spare_group {group} {kind}_cells {' '.join(entry[kind]) or 'none'}")
     chains = int(settings.get("scan_chains", 0))
     if chains and scan:
         net_of = {}

@@ -7,6 +7,7 @@ import re
 import sys
 
 TITLE = "dbf_slice hand-off views"
+CORNERS = ["slow", "typ", "fast"]
 
 
 def table(header, rows):
@@ -56,7 +57,8 @@ def budget_of(base, budgets):
 
 
 def release_notes(path):
-    """Paragraphs of a release's notes without their title, each on one line."""
+    """Paragraphs of a release's notes without their title, each on one line. Tables and lists keep their lines,
+    and comments are left out."""
     with open(path) as handle:
         lines = handle.read().strip().splitlines()
     if len(lines) > 1 and re.fullmatch(r"=+", lines[1]):
@@ -64,23 +66,42 @@ def release_notes(path):
     paragraphs = re.split(r"\n\s*\n", "\n".join(lines).strip())
     if not paragraphs[0]:
         raise ValueError(f"{path}: no notes below the title")
-    return [line for paragraph in paragraphs for line in (" ".join(paragraph.split()), "")]
+    out = []
+    for paragraph in paragraphs:
+        if paragraph.startswith(".. "):
+            continue
+        if re.match(r"=+( +=+)*$", paragraph.splitlines()[0]) or paragraph.startswith("- "):
+            out += paragraph.splitlines() + [""]
+        else:
+            out += [" ".join(paragraph.split()), ""]
+    return out
 
 
 def eco_changes(path):
-    """Cells and nets that an ECO changed, by action and by the corner of its session."""
+    """Cells and nets that an ECO changed, by action and by the corner of its session. A report whose lines
+    begin with the action, as that of a metal-only ECO, has no corner, and its counts stand under the corner ''."""
     counts = {}
+    kinds = set()
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
-            if len(words) < 3:
-                raise ValueError(f"{path}:{number}: not a change")
-            counts.setdefault(words[1], {}).setdefault(words[0], 0)
-            counts[words[1]][words[0]] += 1
+            if words[0] in CORNERS:
+                if len(words) < 3:
+                    raise ValueError(f"{path}:{number}: not a change")
+                corner, action = words[0], words[1]
+            else:
+                if len(words) < 2:
+                    raise ValueError(f"{path}:{number}: not a change")
+                corner, action = "", words[0]
+            kinds.add(bool(corner))
+            counts.setdefault(action, {}).setdefault(corner, 0)
+            counts[action][corner] += 1
     if not counts:
         raise ValueError(f"{path}: no change")
+    if len(kinds) > 1:
+        raise ValueError(f"{path}: some lines name a corner and some do not")
     return counts
 
 
@@ -127,16 +148,22 @@ def main():
             out += release_notes(args.notes)
         if args.changes:
             counts = eco_changes(args.changes)
-            corners = sorted({corner for entry in counts.values() for corner in entry}, key=["slow", "typ", "fast"].index)
-            out += [f"The ECO's change report (``{args.changes}``) counts these changes, by the corner of the "
-                    "session that made them:", ""]
+            corners = sorted({corner for entry in counts.values() for corner in entry}, key=([""] + CORNERS).index)
             kinds = {"added": "Cells added", "removed": "Cells removed", "resized": "Cells resized",
                      "moved": "Cells moved", "rerouted": "Nets rerouted"}
+            if corners == [""]:
+                out += [f"The ECO's change report (``{args.changes}``) counts these changes:", ""]
+                kinds.update({"spare": "Spares connected", "tapped": "Nets tapped", "cut": "Pins cut from a net"})
+                header = ["Change", "Count"]
+            else:
+                out += [f"The ECO's change report (``{args.changes}``) counts these changes, by the corner of the "
+                        "session that made them:", ""]
+                header = ["Change"] + [f"{corner.capitalize()} corner" for corner in corners]
             rows = [[kinds.get(action, action)] + [counts[action].get(corner, 0) for corner in corners]
                     for action in kinds if action in counts]
             rows += [[action] + [counts[action].get(corner, 0) for corner in corners]
                      for action in counts if action not in kinds]
-            out += table(["Change"] + [f"{corner.capitalize()} corner" for corner in corners], rows)
+            out += table(header, rows)
 
     # Run
     changed = f"{run['changed']} files changed and not committed" if run["changed"] else "none"
