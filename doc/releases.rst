@@ -6,7 +6,93 @@ the installed ``signoff`` command at every level, beside the project's own
 checks. This document gives, newest first, how each release was built, its
 sign-off, its figures against the specification's targets and the
 weaknesses that stay. The README's table of targets holds the main figures
-of all four.
+of all five.
+
+Release 1.4: swap cancel by a metal-only ECO
+--------------------------------------------
+
+Release 1.4 adds a cancel command, ``COMMAND[1]``, that withdraws an armed
+swap, to release 1.3's routed slice by a metal-only ECO on the spare cells
+that release 1.3 laid in. Every cell keeps its place and size, only
+Metal1, Via1, Metal2, Via2 and Metal3 may change, and release 1.3's tile is
+used as it is. The function, the outcomes of a cancel against a sync vector
+and the chain procedure are in Peridotite-DBF specification, under Release
+1.4, and Peridotite-DBF interface, under Swap cancel.
+
+The RTL, model and testbench changes are one patch, ``cancel/swap_cancel.patch``,
+that ``make`` applies after release 1.1's and release 1.3's to a copy
+(``build/cancel/src``). ``make cancel-map`` works out the mapping on
+release 1.3's routed netlist with its extraction before any routing (run
+35), and ``make cancel-layout`` runs the ECO (``flow/cancel_eco.tcl``, run
+36): eight spares of the group at (250, 37) take the cancel, the reset net
+is cut at the pin it gives up, and the changed nets are routed in Metal2 and
+Metal3 with every other net held as special wiring. The sign-off
+configuration ``signoff/dbf_slice_cancel.toml`` includes its locked limits,
+names release 1.3's tile, and has a frozen table that starts from release
+1.3's routed slice, keeps base layers, clock tree, ports, pins, pin order
+and outline, and holds Via3 and above. Its goals keep power at most
+187.4 mW in release 1.3's window, no cell added, removed, resized or moved,
+and the rerouted nets to the 17 that the ECO changes.
+
+``dbf_slice_cancel`` gives SIGNOFF PASS (run 36), and release 1.3's tile
+``dbf_tile_lp`` gives SIGNOFF PASS as before.
+
+.. image:: images/dbf_slice_cancel.png
+   :alt: Routed slice of release 1.4, release 1.3's floorplan with eight spares of the south strip connected
+   :width: 500
+
+The picture is release 1.4's routed slice, drawn from its GDS by
+``scripts/layout_picture.py`` in run 36. The new wires lie in the south strip
+between the spare group at (250, 37) and the control block near x = 1170 um,
+and are too fine to show at this scale.
+
+Against release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+==============================  ==================  ==================
+Figure                          Release 1.3         Release 1.4
+==============================  ==================  ==================
+Setup, func, slow (ns)          slice +0.401        slice +0.391 (the
+                                                    cancel's path)
+Hold, func, fast (ns)           slice +0.045        slice +0.045
+Slice power, sustained (mW)     187.279             187.285
+Static IR drop, VDD             0.532%              0.532%
+Cells                           380,882 um2         the same cells in
+                                                    the same places
+Spares used                     none                8 of group 0's 12
+Nets rerouted                   --                  17
+Masks changed                   all                 within Metal1 to
+                                                    Metal3; Via3 and up
+                                                    held
+==============================  ==================  ==================
+
+Every check of the project's own passes on release 1.4 (``make
+cancel-checks``): floorplan and scan with the spares counted as used and
+unused, reset query, scan shift through every chain, flat timing with its
+boundary classes, SRAM clock lead, equivalence with the patched sources,
+and the bench in four states.
+
+Weaknesses
+~~~~~~~~~~
+
+- The cancel's path is now the slice's worst setup path at the slow corner,
+  +0.391 ns in sign-off. The mapping's estimate, which counted the new
+  wires' capacitance alone, read +1.285 ns; the routed wires' resistance
+  and their jogs across the full south strip cost the difference (runs 35
+  and 36).
+- ``net12628``'s held Via3 that led to the clearing gate's old pin stays
+  in place with its Metal3 landing, a dead end that the router's checker
+  marks and sign-off's routing check does not count (run 36).
+- Group 0's two ties lie in Metal2 and Metal3 alone and were routed again
+  there, where the plan cut each at the spare's pin; a cut left ends that
+  the router's checker marks (run 36). No held mask changed.
+- Group 0 keeps one buf_2, its clock buffer and its two flip-flops; a later
+  fix near the control block has no logic spare left there, and the other
+  groups are 1.3 to 1.8 mm away.
+- The testbench cannot fix which core edge decodes a cancel, so the rule
+  that a sync at that edge swaps first is checked exactly only in the
+  model's tests; the bench bounds it with ``FRAMES`` reads around the
+  cancel.
 
 Release 1.3: low-power build (not signed off)
 ---------------------------------------------
