@@ -35,6 +35,18 @@ are those of release 1.1, so a slice of either release fits the same slot.
 views, the Liberty of both levels and the constraints at 6.0 ns, and reads
 them back. ``make grade-handoff-check`` repeats that read-back.
 
+Release 1.3 is a low-power build of release 1.1 with spare cells, and
+release 1.4 adds a swap cancel to it by a metal-only ECO: its slice keeps
+release 1.3's cells in their places and its outline, pins and pin order,
+and its tile is release 1.3's. ``make handoff`` writes their views to
+``build/handoff_1_3/`` and ``build/handoff_1_4/`` and reads them back
+(``make lp-handoff-check``, ``make cancel-handoff-check``). The README in
+``build/handoff_1_4/`` lists the masks that changed against release 1.3, as
+sign-off's frozen check states them (within Metal1, Via1, Metal2, Via2 and
+Metal3, none from Via3 up), and the spares that remain in each group: 4 in
+group 0 (a buf_2, the clock buffer and both flip-flops) and all 12 in each
+of the other three.
+
 ==============================  =============================================================
 File                            Contents
 ==============================  =============================================================
@@ -295,17 +307,19 @@ What the views leave out
   The sign-off command times the slow corner with maximum and the fast
   corner with minimum RC, about 11% either side of nominal. The README
   marks these views as estimates.
-  Release 1.3's views carry each corner's own extraction, at sign-off's
-  maximum and minimum RC, so its slow and fast views include that spread.
+  Release 1.3's and 1.4's views carry each corner's own extraction, at
+  sign-off's maximum and minimum RC, so their slow and fast views include
+  that spread.
 - The timing views carry no port delays, loads, drivers or uncertainty,
   which you give. They also leave out the exceptions that name a
   ``-through`` or ``-to`` point, which can only make them tighter.
 - The timing views hold no power data. The project's README gives the
   power at the typical corner and what each release's figure was measured
   on: releases 1.0 to 1.2 over the slice's whole workload run with each
-  tile at its bench's first run, release 1.3 in sustained operation (a
-  vector every 8 cycles). Release 1.1 takes 90.08 mW on the first measure
-  and 189.49 mW in sustained operation, and release 1.3 187.28 mW; budget
+  tile at its bench's first run, releases 1.3 and 1.4 in sustained
+  operation (a vector every 8 cycles). Release 1.1 takes 90.08 mW on the
+  first measure and 189.49 mW in sustained operation, release 1.3
+  187.28 mW and release 1.4 187.29 mW; budget
   your supply for the sustained figure.
 - The layout holds no metal fill. Fill over the slice adds capacitance that
   the parasitics do not include.
