@@ -21,10 +21,17 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 LEVELS := dbf_tile dbf_slice
 # Sign-off configurations: both levels of release 1.0, release 1.1's slice, built by ECO on release 1.0's, both
-# levels of release 1.2, the 166.7 MHz grade, whose slice reads its tile's run, and both levels of release 1.3, the
-# low-power build, whose slice reads its tile's run too
-SIGNOFF_CONFIGS := $(LEVELS) dbf_slice_eco dbf_tile_167 dbf_slice_167 dbf_tile_lp dbf_slice_lp
-ROUTED_CONFIGS := $(LEVELS) dbf_tile_167 dbf_slice_167 dbf_tile_lp dbf_slice_lp
+# levels of release 1.2, the 166.7 MHz grade, whose slice reads its tile's run, both levels of release 1.3, the
+# low-power build, whose slice reads its tile's run too, and release 1.4's slice, which reads release 1.3's tile run
+SIGNOFF_CONFIGS := $(LEVELS) dbf_slice_eco dbf_tile_167 dbf_slice_167 dbf_tile_lp dbf_slice_lp dbf_slice_cancel
+ROUTED_CONFIGS := $(LEVELS) dbf_tile_167 dbf_slice_167 dbf_tile_lp dbf_slice_lp dbf_slice_cancel
+
+# What CI checks of the sign-off command: release 1.0's levels, which its flow builds at full size, and the levels
+# of release 1.4, release 1.3's tile and the swap-cancel slice. Releases 1.1 to 1.3 are released ECOs with locked
+# sources, whose slice RTL and bench release 1.4 patches, so make signoff rebuilds and checks them in full.
+CI_CONFIGS := dbf_tile dbf_slice dbf_tile_lp dbf_slice_cancel
+CI_CORES ?= 3
+CI_JOBS ?= 5
 
 .PHONY: all layout handoff ci signoff clean
 
@@ -33,43 +40,57 @@ all: layout
 
 layout: dbf_tile-final dbf_tile-views dbf_slice-final
 
-# Testbench, coverage and mutants in sign-off, for every configuration side by side. Release 1.1's configuration
-# includes the ECO's list of removed cells, so the ECO is built first.
+# Testbench, coverage and mutants in sign-off, each configuration of CI a job of its own
 .PHONY: function-signoff
-function-signoff: eco-src lp-src $(ECO_BUILD)/frozen_except.toml
+function-signoff: $(addprefix function-,$(CI_CONFIGS))
+
+function-%: eco-src lp-src cancel-src
 	@mkdir -p build/signoff
-	@status=0; \
-	for level in $(SIGNOFF_CONFIGS); do \
-		$(SIGNOFF) run -j 4 signoff/$$level.toml --only lock,design,bench,coverage,mutants \
-			--out build/signoff/$$level.function > build/signoff/$$level.function.log 2>&1 & \
-	done; \
-	for level in $(SIGNOFF_CONFIGS); do wait -n || status=1; done; \
-	for level in $(SIGNOFF_CONFIGS); do cat build/signoff/$$level.function.log; done; \
-	exit $$status
+	@status=0; $(SIGNOFF) run -j $(CI_CORES) signoff/$*.toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff/$*.function > build/signoff/$*.function.log 2>&1 || status=1; \
+	cat build/signoff/$*.function.log; exit $$status
 
-# Constraints and taps of each placed level, and of the grade's levels after their timing ECOs
-.PHONY: early
-early: dbf_tile-place dbf_slice-place grade-tile-eco grade-slice-eco lp-eco
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_tile.toml --early build/dbf_tile/4_place.def --out build/signoff/dbf_tile.early
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_slice.toml --early build/dbf_slice/4_place.def --out build/signoff/dbf_slice.early
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_tile_167.toml --early $(GRADE_TILE)/8_eco.def --out build/signoff/dbf_tile_167.early
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_slice_167.toml --early $(GRADE_SLICE)/8_eco.def --out build/signoff/dbf_slice_167.early
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_tile_lp.toml --early $(LP_TILE)/8_eco.def --out build/signoff/dbf_tile_lp.early
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/dbf_slice_lp.toml --early $(LP_SLICE)/8_eco.def --out build/signoff/dbf_slice_lp.early
+# Constraints and taps of every level: on the database that CI places, or else on the level's synthesized netlist
+# (release 1.2's levels, whose timing ECOs make signoff builds)
+EARLY_LEVELS := dbf_tile dbf_slice dbf_slice_eco dbf_tile_167 dbf_slice_167 dbf_tile_lp dbf_slice_lp dbf_slice_cancel
+early_input_dbf_tile := build/dbf_tile/4_place.def
+early_input_dbf_slice := build/dbf_slice/4_place.def
+early_input_dbf_slice_eco := $(ECO_BUILD)/8_eco.def
+early_input_dbf_tile_167 := build/dbf_tile/1_synth.v
+early_input_dbf_slice_167 := $(ECO_BUILD)/1_synth.v
+early_input_dbf_tile_lp := $(LP_TILE)/8_eco.def
+early_input_dbf_slice_lp := $(LP_SLICE)/8_eco.def
+early_input_dbf_slice_cancel := $(CANCEL_BUILD)/8_cancel.def
 
-# Slack, routing, macros and grid of each routed level of releases 1.0, 1.2 and 1.3, side by side; a miss that
-# signoff/pending does not list fails
+.PHONY: early $(addprefix early-,$(EARLY_LEVELS))
+early: $(addprefix early-,$(EARLY_LEVELS))
+
+$(foreach level,$(EARLY_LEVELS),$(eval early-$(level): $(early_input_$(level))))
+# Release 1.1's configuration includes the ECO's list of removed cells
+early-dbf_slice_eco: $(ECO_BUILD)/frozen_except.toml
+$(addprefix early-,$(EARLY_LEVELS)): early-%:
+	@mkdir -p build/signoff
+	@status=0; $(SIGNOFF) run -j $(CI_CORES) signoff/$*.toml --early $(early_input_$*) --out build/signoff/$*.early \
+		> build/signoff/$*.early.log 2>&1 || status=1; cat build/signoff/$*.early.log; exit $$status
+
+# Slack, routing, macros and grid of each routed level, each a job of its own; a miss that signoff/pending does not
+# list fails. Release 1.4's slice is also held to its start by the frozen check.
 .PHONY: routed-signoff
-routed-signoff: layout grade lp-layout
+routed-signoff: $(addprefix routed-,$(CI_CONFIGS))
+
+routed-dbf_tile: dbf_tile-final
+routed-dbf_slice: dbf_slice-final
+routed-dbf_tile_167: grade-tile
+routed-dbf_slice_167: grade-slice
+routed-dbf_tile_lp: lp-tile
+routed-dbf_slice_lp: lp-slice lp-tile-views
+routed-dbf_slice_cancel: cancel-layout lp-tile-views lp-slice
+routed_checks = slack,routing,antenna,macros,grid,placement$(if $(filter dbf_slice_cancel,$(1)),$(comma)frozen)
+$(addprefix routed-,$(ROUTED_CONFIGS)): routed-%:
 	@mkdir -p build/signoff
-	@status=0; \
-	for level in $(ROUTED_CONFIGS); do \
-		$(SIGNOFF) run -j 4 signoff/$$level.toml --only slack,routing,antenna,macros,grid,placement \
-			--out build/signoff/$$level.routed > build/signoff/$$level.routed.log 2>&1 & \
-	done; \
-	for level in $(ROUTED_CONFIGS); do wait -n || status=1; done; \
-	for level in $(ROUTED_CONFIGS); do cat build/signoff/$$level.routed.log; done; \
-	exit $$status
+	@status=0; $(SIGNOFF) run -j $(CI_CORES) signoff/$*.toml --only $(call routed_checks,$*) \
+		--out build/signoff/$*.routed > build/signoff/$*.routed.log 2>&1 || status=1; \
+	cat build/signoff/$*.routed.log; exit $$status
 
 # No asynchronously reset flip-flop may reach an SRAM input
 .PHONY: reset-query reset-query-bad
@@ -83,33 +104,79 @@ reset-query-bad:
 		else echo "reset-query: the bad netlist failed, as expected"; fi
 
 # Own checks shown to fail on a bad input
-.PHONY: bad-inputs
-bad-inputs: check-floorplan-bad reset-query-bad check-pipeline-bad check-equivalence-bad \
+BAD_INPUTS := check-floorplan-bad reset-query-bad check-pipeline-bad check-equivalence-bad \
 	dbf_tile-scan-shift-bad dbf_slice-scan-shift-bad flat-timing-bad bench-stage-bad handoff-check-bad eco-bad-inputs \
 	grade-bad-inputs lp-bad-inputs lp-handoff-check-bad lp-toggles-bad cancel-bad-inputs cancel-handoff-check-bad
+.PHONY: bad-inputs
+bad-inputs: $(BAD_INPUTS)
 
 # Release 1.1: the patched copy, the tile's check, the ECO on release 1.0's routed slice, and the table of removed
 # cells that its sign-off reads
 .PHONY: eco
 eco: eco-src eco-tile-check eco-final build/dbf_slice_eco/frozen_except.toml
 
-# Everything that a landing must pass
-CI_STEPS := model cases-check eco-model eco-cases-check function-signoff bench-sim layout eco eco-checks-routed grade grade-checks-routed \
-	lp-eco early routed-signoff dbf_tile-checks-routed dbf_slice-checks-routed lp-checks-routed lp-bench-sim \
-	dbf_tile-checks dbf_slice-checks dbf_tile-equivalence-final dbf_slice-equivalence-final \
-	dbf_tile-scan-shift dbf_slice-scan-shift flat-timing reset-query dbf_slice-sram-clock handoff bad-inputs
-ci: $(CI_STEPS)
+# Everything that a landing must pass. The steps run side by side as make's jobs, each tool run at its own fixed
+# thread count, so that results repeat, and each job's output is printed when it ends. The function checks, the
+# models and benches and the builds start at once, and the checks of the built levels wait for the builds. Those
+# checks run in one job, one after another, because they share build folders and the content stamps of the stages,
+# which only one make may rewrite at a time; the sign-off runs beside them read only what the builds wrote.
+CI_BUILDS := layout eco-layout $(ECO_BUILD)/frozen_except.toml lp-layout cancel-layout cancel-synth
+CI_MODELS := model cases-check eco-model eco-cases-check cancel-model cancel-cases-check bench-sim lp-bench-sim \
+	cancel-bench-sim
+CI_OWN_CHECKS := dbf_tile-checks dbf_slice-checks dbf_tile-checks-routed dbf_slice-checks-routed lp-checks-routed \
+	cancel-checks-routed dbf_tile-equivalence-final dbf_slice-equivalence-final lp-equivalence-final \
+	cancel-equivalence-final dbf_tile-scan-shift dbf_slice-scan-shift cancel-scan-shift flat-timing cancel-flat-timing \
+	reset-query cancel-reset-query dbf_slice-sram-clock cancel-sram-clock cancel-handoff
+CI_STEPS := $(CI_MODELS) $(addprefix function-,$(CI_CONFIGS)) $(CI_BUILDS) early routed-signoff $(CI_OWN_CHECKS) \
+	ci-bad-inputs
+.PHONY: ci-steps ci-builds ci-checks ci-models ci-own-checks
+
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-steps
+
+ci-steps: $(addprefix function-,$(CI_CONFIGS)) ci-models ci-checks
+ci-builds: $(CI_BUILDS)
+
+ci-models: eco-src lp-src cancel-src
+	@$(MAKE) --no-print-directory -j1 $(CI_MODELS)
+
+ci-checks: ci-builds ci-models
+	@$(MAKE) --no-print-directory $(addprefix ci-early-,$(EARLY_LEVELS)) $(addprefix ci-routed-,$(CI_CONFIGS)) ci-own-checks
+
+ci-own-checks:
+	@$(MAKE) --no-print-directory -j1 $(CI_OWN_CHECKS) ci-bad-inputs
+
+# The sign-off runs of CI on what the builds wrote, without make's prerequisites
+$(addprefix ci-early-,$(EARLY_LEVELS)): ci-early-%:
+	@mkdir -p build/signoff
+	@status=0; $(SIGNOFF) run -j $(CI_CORES) signoff/$*.toml --early $(early_input_$*) --out build/signoff/$*.early \
+		> build/signoff/$*.early.log 2>&1 || status=1; cat build/signoff/$*.early.log; exit $$status
+
+$(addprefix ci-routed-,$(CI_CONFIGS)): ci-routed-%:
+	@mkdir -p build/signoff
+	@status=0; $(SIGNOFF) run -j $(CI_CORES) signoff/$*.toml --only $(call routed_checks,$*) \
+		--out build/signoff/$*.routed > build/signoff/$*.routed.log 2>&1 || status=1; \
+	cat build/signoff/$*.routed.log; exit $$status
 
 # The same steps one after another, each timed, for the run record of CI's time
 .PHONY: ci-timing
 ci-timing:
 	scripts/time_steps.sh $(CI_STEPS)
 
-# The project's own checks on the built levels, beside sign-off
+# Own checks on bad inputs that CI runs, within the groups above; those that need release 1.2's build or the
+# hand-off views of releases 1.0 to 1.3 run in make signoff
+CI_BAD_INPUTS := check-floorplan-bad reset-query-bad check-pipeline-bad check-equivalence-bad dbf_tile-scan-shift-bad \
+	dbf_slice-scan-shift-bad flat-timing-bad bench-stage-bad eco-bad-inputs lp-bad-inputs lp-toggles-bad \
+	cancel-bad-inputs cancel-handoff-check-bad
+SIGNOFF_BAD_INPUTS := $(filter-out $(CI_BAD_INPUTS),$(BAD_INPUTS))
+.PHONY: ci-bad-inputs
+ci-bad-inputs: $(CI_BAD_INPUTS)
+
+# The project's own checks on the built levels, beside sign-off, with the bad inputs that CI leaves out
 OWN_CHECKS := bench-sim dbf_tile-checks dbf_slice-checks dbf_tile-checks-routed dbf_slice-checks-routed \
 	dbf_tile-scan-shift dbf_slice-scan-shift flat-timing reset-query dbf_tile-equivalence-final \
 	dbf_slice-equivalence-final dbf_slice-sram-clock eco-checks eco-bench-sim eco-bench-lanes1 \
-	grade-checks grade-bench-sim grade-bench-lanes1 lp-checks
+	grade-checks grade-bench-sim grade-bench-lanes1 lp-checks cancel-checks cancel-bench-lanes1 $(SIGNOFF_BAD_INPUTS)
 
 # Every check of the sign-off command at both levels, the tile first, then the project's own checks. Each
 # step runs even when one before it fails, and the verdict lines of all of them close the log.
@@ -117,7 +184,7 @@ SIGNOFF_LOG := build/signoff/signoff.log
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 
-signoff: layout eco grade lp-layout lp-src
+signoff: layout eco grade lp-layout lp-src cancel-layout cancel-synth cancel-src
 	@mkdir -p build/signoff
 	@status=0; \
 	for level in $(SIGNOFF_CONFIGS); do \
