@@ -194,7 +194,7 @@ signoff: layout eco grade lp-layout lp-src cancel-layout cancel-synth cancel-src
 	done; \
 	$(MAKE) --no-print-directory -k own-checks > build/signoff/own_checks.log 2>&1 || status=1; \
 	{ for level in $(SIGNOFF_CONFIGS); do tail -1 build/signoff/$$level.log; done; \
-	  grep -hE '^(FLOORPLAN|STAGE SPREAD|REGISTER FANOUT|SCAN SHIFT|FLAT TIMING|SRAM CLOCK LEAD) |^reset_query: async|^sram_clock_lead:|Verdict:|^bench: .* (pass|FAIL)' \
+	  grep -hE '^(FLOORPLAN|STAGE SPREAD|REGISTER FANOUT|SCAN SHIFT|FLAT TIMING|SRAM CLOCK LEAD) |^reset_query: async|^sram_clock_lead:|Verdict:|^bench: .* (pass|FAIL)|, as expected$$' \
 		build/signoff/own_checks.log; } | tee $(SIGNOFF_LOG); \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see build/signoff/"; fi; \
 	exit $$status

@@ -319,7 +319,7 @@ What the views leave out
   tile at its bench's first run, releases 1.3 and 1.4 in sustained
   operation (a vector every 8 cycles). Release 1.1 takes 90.08 mW on the
   first measure and 189.49 mW in sustained operation, release 1.3
-  187.28 mW and release 1.4 187.29 mW; budget
+  187.28 mW and release 1.4 187.28 mW; budget
   your supply for the sustained figure.
 - The layout holds no metal fill. Fill over the slice adds capacitance that
   the parasitics do not include.

@@ -35,7 +35,11 @@ and outline, and holds Via3 and above. Its goals keep power at most
 and the rerouted nets to the 17 that the ECO changes.
 
 ``dbf_slice_cancel`` gives SIGNOFF PASS (run 36), and release 1.3's tile
-``dbf_tile_lp`` gives SIGNOFF PASS as before.
+``dbf_tile_lp`` gives SIGNOFF PASS as before. One ``make signoff`` of all
+five releases from a clean clone of commit 2b35313 gave both verdicts again
+with the same figures, kept releases 1.0 to 1.3's verdicts and recorded
+figures, and ``signoff run --release`` passed on both configurations (run
+37). Release 1.4 is signed off.
 
 .. image:: images/dbf_slice_cancel.png
    :alt: Routed slice of release 1.4, release 1.3's floorplan with eight spares of the south strip connected

@@ -349,3 +349,43 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - 188,612 and 380,882 (release 1.3)
+   * - 34
+     - 0a4f738 and 2b35313
+     - all levels that CI builds, clean clone
+     - make ci timed step by step, before and after the parallel CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 35
+     - 8a9a3d9
+     - slice, release 1.4
+     - mapping on release 1.3's routed slice, before routing
+     - +1.285 at the pending flag (estimated wires)
+     - 0
+     - +0.388 at the pending flag
+     - not run
+     - not run
+     - 380,882
+   * - 36
+     - 8a9a3d9
+     - slice, release 1.4
+     - metal-only ECO to GDS and sign-off; SIGNOFF PASS
+     - +0.391 (sign-off)
+     - 0
+     - +0.045 (sign-off)
+     - 0
+     - 0
+     - 380,882
+   * - 37
+     - 2b35313
+     - all five releases, clean clone
+     - make signoff; release runs of dbf_tile_lp and dbf_slice_cancel: SIGNOFF PASS both
+     - +0.270 tile (release 1.3), +0.391 slice (release 1.4, sign-off)
+     - 0
+     - +0.092 tile, +0.045 slice (sign-off)
+     - 0
+     - 0
+     - 188,612 and 380,882 (release 1.4)
