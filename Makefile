@@ -30,8 +30,8 @@ ROUTED_CONFIGS := $(LEVELS) dbf_tile_167 dbf_slice_167 dbf_tile_lp dbf_slice_lp 
 # of release 1.4, release 1.3's tile and the swap-cancel slice. Releases 1.1 to 1.3 are released ECOs with locked
 # sources, whose slice RTL and bench release 1.4 patches, so make signoff rebuilds and checks them in full.
 CI_CONFIGS := dbf_tile dbf_slice dbf_tile_lp dbf_slice_cancel
-CI_CORES ?= 3
-CI_JOBS ?= 5
+CI_CORES ?= 2
+CI_JOBS ?= 4
 
 .PHONY: all layout handoff ci signoff clean
 
@@ -115,11 +115,14 @@ bad-inputs: $(BAD_INPUTS)
 .PHONY: eco
 eco: eco-src eco-tile-check eco-final build/dbf_slice_eco/frozen_except.toml
 
-# Everything that a landing must pass. The steps run side by side as make's jobs, each tool run at its own fixed
-# thread count, so that results repeat, and each job's output is printed when it ends. The function checks, the
-# models and benches and the builds start at once, and the checks of the built levels wait for the builds. Those
-# checks run in one job, one after another, because they share build folders and the content stamps of the stages,
-# which only one make may rewrite at a time; the sign-off runs beside them read only what the builds wrote.
+# Everything that a landing must pass. The steps run side by side as make's jobs, at most four at a time, each
+# tool run at its own fixed thread count, so that results repeat, and each job's output is printed when it ends.
+# make counts jobs, not threads, so the thread counts are chosen to keep the sum within the machine's 15 cores: one
+# job runs the models and benches and then the builds (the simulator at 4 threads, the layout at 8), and the
+# function checks of the four configurations, the longest first, take the other three at 2 threads each. Once the
+# builds end, the checks of the built levels follow: the project's own checks in one job, one after another,
+# because they share build folders and the content stamps of the stages, which only one make may rewrite at a
+# time, and the sign-off runs beside them, which read only what the builds wrote.
 CI_BUILDS := layout eco-layout $(ECO_BUILD)/frozen_except.toml lp-layout cancel-layout cancel-synth
 CI_MODELS := model cases-check eco-model eco-cases-check cancel-model cancel-cases-check bench-sim lp-bench-sim \
 	cancel-bench-sim
@@ -129,19 +132,21 @@ CI_OWN_CHECKS := dbf_tile-checks dbf_slice-checks dbf_tile-checks-routed dbf_sli
 	reset-query cancel-reset-query dbf_slice-sram-clock cancel-sram-clock cancel-handoff
 CI_STEPS := $(CI_MODELS) $(addprefix function-,$(CI_CONFIGS)) $(CI_BUILDS) early routed-signoff $(CI_OWN_CHECKS) \
 	ci-bad-inputs
-.PHONY: ci-steps ci-builds ci-checks ci-models ci-own-checks
+# The function checks, the longest first
+CI_FUNCTION := function-dbf_slice_cancel function-dbf_slice function-dbf_tile_lp function-dbf_tile
+.PHONY: ci-steps ci-builds ci-checks ci-own-checks
 
 ci:
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-steps
 
-ci-steps: $(addprefix function-,$(CI_CONFIGS)) ci-models ci-checks
-ci-builds: $(CI_BUILDS)
+# ci-checks comes first, so that its builds take the first job
+ci-steps: ci-checks $(CI_FUNCTION)
 
-ci-models: eco-src lp-src cancel-src
-	@$(MAKE) --no-print-directory -j1 $(CI_MODELS)
+ci-builds: eco-src lp-src cancel-src
+	@$(MAKE) --no-print-directory -j1 $(CI_MODELS) $(CI_BUILDS)
 
-ci-checks: ci-builds ci-models
-	@$(MAKE) --no-print-directory $(addprefix ci-early-,$(EARLY_LEVELS)) $(addprefix ci-routed-,$(CI_CONFIGS)) ci-own-checks
+ci-checks: ci-builds
+	@$(MAKE) --no-print-directory ci-own-checks $(addprefix ci-routed-,$(CI_CONFIGS)) $(addprefix ci-early-,$(EARLY_LEVELS))
 
 ci-own-checks:
 	@$(MAKE) --no-print-directory -j1 $(CI_OWN_CHECKS) ci-bad-inputs
