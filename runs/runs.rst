@@ -350,7 +350,7 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 188,612 and 380,882 (release 1.3)
    * - 34
-     - 0a4f738 and 2b35313
+     - 0a4f738, 2b35313 and 4dfb3b6
      - all levels that CI builds, clean clone
      - make ci timed step by step, before and after the parallel CI
      - not run
