@@ -110,16 +110,29 @@ release runs.
 Before and after
 ----------------
 
+The slice's figures from this run's ``make signoff``, release 1.3's
+configuration against release 1.4's (``build/signoff/*/report.json``,
+sign-off's slack, power and IR-drop checks):
+
 =================================  ===================  ===================
-Figure (sign-off)                  Release 1.3 (run 33) Release 1.4 (this run)
+Figure (sign-off)                  ``dbf_slice_lp``     ``dbf_slice_cancel``
 =================================  ===================  ===================
-Setup, slow, worst of modes (ns)   slice +0.401         slice +0.391
-Hold, worst corner and mode (ns)   slice +0.045         slice +0.045
-Power, sustained (mW)              187.28               187.28
-Static IR drop, VDD                0.532%               0.532%
-Cells, area (um2)                  380,882              380,882, none added,
+Setup, func, slow / typ / fast     +0.401 / +1.606 /    +0.391 / +1.598 /
+(ns)                               +2.173               +2.167
+Hold, func, slow / typ / fast      +0.119 / +0.141 /    +0.119 / +0.141 /
+(ns)                               +0.045               +0.045
+Setup, shift, slow / typ / fast    +21.371 / +23.857 /  +21.369 / +23.856 /
+(ns)                               +25.241              +25.240
+Hold, shift, slow / typ / fast     +0.255 / +0.143 /    +0.255 / +0.141 /
+(ns)                               +0.058               +0.057
+Power, sustained (mW)              187.28               187.28 (187.2845)
+Static IR drop, VDD / VSS          0.532% / 0.450%      0.532% / 0.450%
+Cells, area (um2)                  380,882              380,882; none added,
                                                         moved, resized or
                                                         removed
 Nets rerouted                      --                   17
-Tile                               +0.270 / +0.092 ns   the same tile
 =================================  ===================  ===================
+
+The tile, ``dbf_tile_lp``, is the same in both, with setup +0.270 ns and
+hold +0.092 ns over its modes and corners, 22.303 mW and 0.381% of VDD
+drop.
