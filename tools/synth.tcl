@@ -6,6 +6,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macro_libs [expr {[info exists ::env(SYNTH_MACRO_LIBS)] ? $::env(SYNTH_MACRO_LIBS) : ""}]
 set blackboxes [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : ""}]
 set resets [expr {[info exists ::env(SYNTH_RESETS)] ? $::env(SYNTH_RESETS) : ""}]
+set defines [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}]
 set cell_lib [expr {[info exists ::env(SYNTH_CELL_LIBERTY)] ? $::env(SYNTH_CELL_LIBERTY) : "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"}]
 file mkdir $out
 
@@ -39,6 +40,9 @@ if {[llength $resets]} {
 set read_args [list -top $top]
 foreach box $blackboxes {
     lappend read_args -blackbox $box
+}
+foreach define $defines {
+    lappend read_args -define $define
 }
 read_rtl {*}$read_args {*}$::env(SYNTH_FILES)
 

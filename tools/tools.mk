@@ -31,9 +31,9 @@ run_equivalence = cd $(realpath $(1)) && $(EQCHECK) --config $(2)/1_synth_eqchec
 
 # Equivalence of the final netlist with scan held off, run from the real build folder; the scan outputs leave
 # the reference here and the netlist copy in the layout flow:
-# $(call run_equivalence_final,BUILD,LEVEL,TOP,FILES,CLOCKS,MACRO_LIBS,BLACKBOXES)
+# $(call run_equivalence_final,BUILD,LEVEL,TOP,FILES,CLOCKS,MACRO_LIBS,BLACKBOXES[,DEFINES])
 run_equivalence_final = $(GATESYN) ref --top $(3) --lib $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(addprefix --lib ,$(6)) $(addprefix --blackbox ,$(7)) --remove-port scan_out \
+	$(addprefix --lib ,$(6)) $(addprefix --blackbox ,$(7)) $(addprefix -D ,$(8)) --remove-port scan_out \
 	--findings $(1)/$(2)/final_ref.findings -o $(1)/$(2)/final_ref.v $(4) > $(1)/$(2)/final_ref.log 2>&1 \
 	|| { tail -20 $(1)/$(2)/final_ref.log; exit 1; }; \
 	{ echo "input_paths:"; \
