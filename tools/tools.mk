@@ -54,6 +54,41 @@ run_equivalence_final = $(GATESYN) ref --top $(3) --lib $(KIT_REF)/sg13g2_stdcel
 	  echo "budget_wall_s: 900"; } > $(1)/$(2)/final_eqcheck.yaml; \
 	cd $(realpath $(1)) && $(EQCHECK) --config $(2)/final_eqcheck.yaml
 
+# Equivalence of changed sources with the sources of an earlier release, register for register. The changed
+# sources are synthesized with every register kept, and that netlist is proved equal to a reference of the
+# earlier sources and to a reference of the changed sources themselves. Each job runs from the real folder above
+# the output folder, because the checker wants every file that it reads in a folder below the one that it runs in:
+# $(call run_equivalence_sources,OUTDIR,TOP,EARLIER_FILES,CHANGED_FILES,CLOCKS,MACRO_LIBS,BLACKBOXES,DEFINES)
+EQUIVALENCE_THREADS ?= 4
+equivalence_ref = $(GATESYN) ref --top $(2) --lib $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(5)) $(addprefix -D ,$(6)) --findings $(1)/$(3).findings \
+	-o $(1)/$(3).v $(7) > $(1)/$(3).log 2>&1 || { tail -20 $(1)/$(3).log; exit 1; }
+run_equivalence_sources = mkdir -p $(1)/netlist; \
+	$(call equivalence_ref,$(1),$(2),earlier,$(6),$(7),$(8),$(3)); \
+	$(call equivalence_ref,$(1),$(2),changed,$(6),$(7),$(8),$(4)); \
+	$(GATESYN) --top $(2) --lib $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(addprefix --lib ,$(6)) \
+		$(addprefix --blackbox ,$(7)) $(addprefix -D ,$(8)) --registers keep --effort 1 --threads $(EQUIVALENCE_THREADS) \
+		--stages $(1)/netlist/stages -o $(1)/netlist/netlist.v $(4) > $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; }; \
+	for golden in earlier changed; do \
+		{ echo "input_paths:"; \
+		  echo "  - ['$(notdir $(1))/$$golden.v', '$(notdir $(1))/$$golden.v.boxes']"; \
+		  echo "  - ['$(notdir $(1))/netlist/netlist.v', '$(notdir $(1))/$$golden.v.boxes']"; \
+		  echo "verilog_design1_top: '$(2)'"; \
+		  echo "verilog_design2_top: '$(2)'"; \
+		  echo "liberty_files: [$(call comma_list,$(foreach lib,$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(6),'$(realpath $(lib))'))]"; \
+		  echo "mode: replace"; \
+		  echo "golden_x: free"; \
+		  echo "coarse_cells: true"; \
+		  echo "clock: [$(call comma_list,$(5))]"; \
+		  $(if $(word 2,$(5)),echo "control_rule: off";) \
+		  echo "hints: ['$(notdir $(1))/netlist/stages']"; \
+		  echo "report_json: '$(notdir $(1))/$${golden}_eqcheck.json'"; \
+		  echo "log_file: '$(notdir $(1))/$${golden}_eqcheck.log'"; \
+		  echo "threads: $(EQUIVALENCE_THREADS)"; \
+		  echo "budget_wall_s: 900"; } > $(1)/$${golden}_eqcheck.yaml; \
+		( cd "$$(realpath $(dir $(1)))" && $(EQCHECK) --config $(notdir $(1))/$${golden}_eqcheck.yaml ) || exit $$?; \
+	done
+
 # Words of a list joined by commas, for the job files
 comma := ,
 space := $(subst x,,x x)
