@@ -16,6 +16,7 @@ include grade/checks.mk
 include grade/handoff.mk
 include lowpower/lowpower.mk
 include cancel/cancel.mk
+include onelane/onelane.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
