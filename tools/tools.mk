@@ -89,6 +89,9 @@ run_equivalence_sources = mkdir -p $(1)/netlist; \
 		( cd "$$(realpath $(dir $(1)))" && $(EQCHECK) --config $(notdir $(1))/$${golden}_eqcheck.yaml ) || exit $$?; \
 	done
 
+# Report of one proof of run_equivalence_sources, which exists once the proof has run: $(call equivalence_report,OUTDIR,earlier|changed)
+equivalence_report = $(1)/$(2)_eqcheck.json
+
 # Words of a list joined by commas, for the job files
 comma := ,
 space := $(subst x,,x x)
