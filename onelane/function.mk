@@ -104,6 +104,6 @@ l1-equivalence-bad: $(L1_SRC)/patched $(CANCEL_SRC)/patched
 	@! cmp -s $(L1_SRC)/rtl/dbf_tile.sv $(L1_EQ_BAD)/src/dbf_tile.sv || { echo "equivalence: the tile copy is unchanged"; exit 1; }
 	@status=0; ( $(call run_equivalence_sources,$(L1_EQ_BAD)/run,dbf_tile,$(L1_EARLIER_TILE_RTL),$(L1_BAD_TILE_RTL),core_clk,,,DBF_LANES=2) ) \
 		> $(L1_EQ_BAD)/equivalence.out 2>&1 || status=$$?; \
-	if [ $$status -eq 1 ] && [ -f $(L1_EQ_BAD)/run/earlier_eqcheck.json ]; then \
+	if [ $$status -eq 1 ] && [ -f $(call equivalence_report,$(L1_EQ_BAD)/run,earlier) ]; then \
 		echo "equivalence: the changed tile is not equivalent to release 1.4, as expected"; \
 	else echo "equivalence: the check gave $$status on the changed tile, not 1"; tail -5 $(L1_EQ_BAD)/equivalence.out; exit 1; fi
