@@ -51,7 +51,7 @@ $$($(1)_BUILD)/1_synth.stamp: $(2) $(5) tools/synth.tcl $$($(1)_SDC) $$($(1)_COM
 
 $$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/1_synth.stamp
 	@echo "flow: synthesizing $(1)"
-	@$$(if $$($(1)_SYNTH_LIBERTY),SYNTH_CELL_LIBERTY=$$($(1)_SYNTH_LIBERTY)) \
+	@$$(if $$($(1)_SYNTH_LIBERTY),SYNTH_CELL_LIBERTY=$$($(1)_SYNTH_LIBERTY)) $$(if $$($(1)_DEFINES),SYNTH_DEFINES="$$($(1)_DEFINES)") \
 		$$(call run_synthesis,$$($(1)_TOP),$$($(1)_BUILD),$(2),$$($(1)_SDC),$(3),$(4),$(5),$(6))
 	@cat $$($(1)_BUILD)/1_synth_summary.txt
 
@@ -186,7 +186,7 @@ $(1)-equivalence: $$($(1)_BUILD)/1_synth.v
 
 # Equivalence of the final netlist with the RTL, scan held off
 $(1)-equivalence-final: $$($(1)_BUILD)/final_equivalence.v
-	$$(call run_equivalence_final,build,$(1),$$($(1)_TOP),$(2),$(3),$(5),$(6))
+	$$(call run_equivalence_final,build,$(1),$$($(1)_TOP),$(2),$(3),$(5),$(6),$$($(1)_DEFINES))
 endef
 
 $(eval $(call level_rules,dbf_tile,$(DBF_TILE_RTL),core_clk,rst_n,,))

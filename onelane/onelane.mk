@@ -37,4 +37,5 @@ L1_DEFINES := $(call design_field,$(L1_SLICE_DESIGN)," ".join(f"{k}={v}" for k, 
 L1_DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(f for d in ("$(L1_TILE_DESIGN)", "$(L1_SLICE_DESIGN)") \
 	for f in json.load(open(d))["files"] + json.load(open(d))["bench"]["files"]))')
 $(sort $(L1_DESIGN_FILES)): $(L1_SRC)/patched ;
+include onelane/layout.mk
 include onelane/function.mk
