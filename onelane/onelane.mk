@@ -39,3 +39,5 @@ L1_DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(f for d in 
 $(sort $(L1_DESIGN_FILES)): $(L1_SRC)/patched ;
 include onelane/layout.mk
 include onelane/function.mk
+include onelane/checks.mk
+include onelane/duty.mk

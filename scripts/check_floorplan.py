@@ -297,6 +297,64 @@ def spare_use(design, cells, settings):
     return groups, faults
 
 
+def channel_of(srams, pair, box):
+    """The channel of a pair of the column arrangement, from the top of its lower SRAM to the foot of its upper one"""
+    members = [entry[0] for entry in srams if re.search(rf"g_channel\[{pair}\]", entry[1])]
+    if len(members) != 2:
+        return None
+    lower, upper = sorted(members, key=lambda member: member[1])
+    return lower[3], upper[1]
+
+
+def check_sram_columns(srams, master, pin_centre, settings, faults):
+    """Two columns of rows of facing pairs: SRAM 2p mirrored (MX) below with its pins north, SRAM 2p+1 unturned (R0)
+    above with its pins south, pair 2n in the west column and pair 2n+1 in the east one, both in row n"""
+    rows = int(settings["rows_of_pairs"])
+    pairs = {}
+    for box, name, component in srams:
+        found = re.search(r"g_channel\[(\d+)\]\.u_channel\.u_ram_(west|east)", name)
+        if not found:
+            faults.append(f"SRAM {name} has no pair and side in its name")
+            continue
+        pairs.setdefault(int(found.group(1)), {})[found.group(2)] = (box, name, component)
+    print(f"srams {len(srams)} in {len(pairs)} pairs")
+    if len(srams) != 4 * rows or sorted(pairs) != list(range(2 * rows)) or any(len(sides) != 2 for sides in pairs.values()):
+        faults.append(f"{len(srams)} SRAMs do not stand in {2 * rows} pairs")
+        return
+    widths = []
+    for pair, sides in sorted(pairs.items()):
+        for side, wanted, edge in (("west", "MX", "north"), ("east", "R0", "south")):
+            box, name, component = sides[side]
+            orientation = DEF_ORIENTATIONS.get(component["orientation"], component["orientation"])
+            _, y = place_point(pin_centre, component, master)
+            facing = "north" if abs(y - box[3]) < 1.0 else "south" if abs(y - box[1]) < 1.0 else "neither edge"
+            if orientation != wanted or facing != edge:
+                faults.append(f"SRAM {name} is {orientation} with its pins {facing}, not {wanted} with its pins {edge}")
+        lower, upper = sides["west"][0], sides["east"][0]
+        if abs(lower[0] - upper[0]) > 0.001 or upper[1] <= lower[3]:
+            faults.append(f"pair {pair} does not stand with SRAM {2 * pair + 1} straight above SRAM {2 * pair}")
+        widths.append(upper[1] - lower[3])
+    print(f"sram_channels_um {' '.join(f'{width:.2f}' for width in widths)}")
+    if any(abs(width - float(settings["sram_channel"])) > 0.01 for width in widths):
+        faults.append(f"SRAM channels are not {settings['sram_channel']} um wide")
+    west = {round(pairs[pair]["west"][0][0], 3) for pair in range(0, 2 * rows, 2)}
+    east = {round(pairs[pair]["west"][0][0], 3) for pair in range(1, 2 * rows, 2)}
+    if len(west) != 1 or len(east) != 1 or min(east) <= min(west):
+        faults.append("pairs 2n and 2n+1 do not stand in a west and an east column")
+        return
+    spine = min(east) - max(box[2] for box, _, _ in srams if round(box[0], 3) in west)
+    print(f"spine_um {spine:.2f}")
+    if not float(settings["spine"]) - 0.01 <= spine <= float(settings["spine"]) + float(settings["track_pitch_x"]):
+        faults.append(f"the spine is {spine:.2f} um, planned {float(settings['spine']):.2f} um")
+    for row in range(rows):
+        feet = {round(pairs[pair]["west"][0][1], 3) for pair in (2 * row, 2 * row + 1)}
+        if len(feet) != 1:
+            faults.append(f"the pairs of row {row} do not stand side by side")
+    feet = [pairs[2 * row]["west"][0][1] for row in range(rows)]
+    if any(upper <= lower for lower, upper in zip(feet, feet[1:])):
+        faults.append("the rows of pairs do not stand in order from the south")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -304,6 +362,8 @@ def main():
     parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
     parser.add_argument("--spare-use", action="store_true",
                         help="count the spares of each group as used or unused, for a release that connects some")
+    parser.add_argument("--listed-miss", action="append", default=[], choices=["utilization"],
+                        help="a fault of this kind is reported as a listed miss and does not fail the check")
     parser.add_argument("lefs", nargs="+")
     args = parser.parse_args()
 
@@ -615,27 +675,31 @@ def main():
         srams = sorted(((placed_box(component, cells[component["master"]]), name, component)
                         for name, component in macros.items() if component["master"] == sram_master),
                        key=lambda entry: (round(entry[0][1], 3), entry[0][0]))
-        per_row = 2 * int(settings["pairs_per_row"])
-        row_ys = sorted({round(box[1], 3) for box, _, _ in srams})
-        print(f"srams {len(srams)} in {len(row_ys)} rows")
-        if not srams or len(srams) % per_row or len(row_ys) != len(srams) // per_row:
-            faults.append(f"{len(srams)} SRAMs do not stand in rows of {per_row}")
-        channels = []
-        for index in range(0, len(srams) - 1, 2):
-            for (box, name, component), side, wanted in zip(srams[index:index + 2], ("east", "west"), ("R90", "R270")):
-                orientation = DEF_ORIENTATIONS.get(component["orientation"], component["orientation"])
-                x, _ = place_point(pin_centre, component, master)
-                facing = "east" if abs(x - box[2]) < 1.0 else "west" if abs(x - box[0]) < 1.0 else "neither side"
-                if orientation != wanted or facing != side:
-                    faults.append(f"SRAM {name} is {orientation} with its pins {facing}, not {wanted} with its pins {side}")
-            channels.append((round(srams[index][0][1], 3), srams[index][0][2], srams[index + 1][0][0]))
-        widths = [x1 - x0 for _, x0, x1 in channels]
-        print(f"sram_channels_um {' '.join(f'{width:.2f}' for width in widths)}")
-        if any(abs(width - float(settings["sram_channel"])) > 0.01 for width in widths):
-            faults.append(f"SRAM channels are not {settings['sram_channel']} um wide")
-        rows = [sorted((x0, x1) for y, x0, x1 in channels if y == row_y) for row_y in row_ys]
-        if any(len(row) != len(rows[0]) or any(abs(a[0] - b[0]) > 0.01 for a, b in zip(row, rows[0])) for row in rows):
-            faults.append("the pair channels do not line up through the rows")
+        if settings.get("sram_arrangement", "rows") == "columns":
+            check_sram_columns(srams, master, pin_centre, settings, faults)
+        else:
+            per_row = 2 * int(settings["pairs_per_row"])
+            row_ys = sorted({round(box[1], 3) for box, _, _ in srams})
+            print(f"srams {len(srams)} in {len(row_ys)} rows")
+            if not srams or len(srams) % per_row or len(row_ys) != len(srams) // per_row:
+                faults.append(f"{len(srams)} SRAMs do not stand in rows of {per_row}")
+            channels = []
+            for index in range(0, len(srams) - 1, 2):
+                for (box, name, component), side, wanted in zip(srams[index:index + 2], ("east", "west"), ("R90", "R270")):
+                    orientation = DEF_ORIENTATIONS.get(component["orientation"], component["orientation"])
+                    x, _ = place_point(pin_centre, component, master)
+                    facing = "east" if abs(x - box[2]) < 1.0 else "west" if abs(x - box[0]) < 1.0 else "neither side"
+                    if orientation != wanted or facing != side:
+                        faults.append(f"SRAM {name} is {orientation} with its pins {facing}, not {wanted} with its pins {side}")
+                channels.append((round(srams[index][0][1], 3), srams[index][0][2], srams[index + 1][0][0]))
+            widths = [x1 - x0 for _, x0, x1 in channels]
+            print(f"sram_channels_um {' '.join(f'{width:.2f}' for width in widths)}")
+            if any(abs(width - float(settings["sram_channel"])) > 0.01 for width in widths):
+                faults.append(f"SRAM channels are not {settings['sram_channel']} um wide")
+            rows = [sorted((x0, x1) for y, x0, x1 in channels if y == row_y) for row_y in row_ys]
+            if any(len(row) != len(rows[0]) or any(abs(a[0] - b[0]) > 0.01 for a, b in zip(row, rows[0])) for row in rows):
+                faults.append("the pair channels do not line up through the rows")
+
         block = (min(box[0] for box, _, _ in srams), min(box[1] for box, _, _ in srams),
                  max(box[2] for box, _, _ in srams), max(box[3] for box, _, _ in srams)) if srams else None
 
@@ -669,7 +733,12 @@ def main():
                 faults.append(f"SRAM {name} has no pair number, or there is no tile")
                 continue
             tile_box = {number: box for number, box, _, _ in tiles}.get(int(pair.group(1)) // 2)
-            if tile_box is None or not box[1] <= (tile_box[1] + tile_box[3]) / 2 <= box[3]:
+            if settings.get("sram_arrangement", "rows") == "columns":
+                beside = tile_box is not None and channel_of(srams, int(pair.group(1)), box) is not None and \
+                    channel_of(srams, int(pair.group(1)), box)[0] <= (tile_box[1] + tile_box[3]) / 2 <= channel_of(srams, int(pair.group(1)), box)[1]
+            else:
+                beside = tile_box is not None and box[1] <= (tile_box[1] + tile_box[3]) / 2 <= box[3]
+            if not beside:
                 faults.append(f"SRAM {name} does not stand in the row beside the tile that it feeds")
 
         # Channels beside the column, the strips above it and along the south edge, and the west pins
@@ -711,9 +780,18 @@ def main():
                     faults.append(f"macro {name} is {orientation}, not {wanted}")
     print(f"macros {len(macros)}")
 
+    listed = [fault for fault in faults if fault.split(" ", 1)[0] in args.listed_miss]
+    faults = [fault for fault in faults if fault not in listed]
     for fault in faults:
         print(f"FAULT {fault}")
-    print("FLOORPLAN " + ("FAIL" if faults else "PASS"))
+    for fault in listed:
+        print(f"LISTED MISS {fault}")
+    if faults:
+        print("FLOORPLAN FAIL")
+    elif listed:
+        print(f"FLOORPLAN PASS but for {len(listed)} listed miss{'es' if len(listed) > 1 else ''}: {'; '.join(listed)}")
+    else:
+        print("FLOORPLAN PASS")
     return 1 if faults else 0
 
 

@@ -135,3 +135,32 @@ flat-timing-bad: $(FLAT_SLICE_INPUTS) $(FLAT_SCRIPT)
 dbf_slice-sram-clock: $(dbf_slice_BUILD)/final.spef scripts/sram_clock_lead.tcl
 	@$(call run_layout,dbf_slice,$(dbf_slice_BUILD),$(dbf_slice_SDC),scripts/sram_clock_lead.tcl,sram_clock_lead)
 	@grep '^sram_clock_lead' $(dbf_slice_BUILD)/sram_clock_lead.out | tee $(dbf_slice_BUILD)/sram_clock_lead.txt
+
+# Congestion picture of a level after global routing, with the LEFs of its cells and macros:
+# make congestion-picture LEVEL=dbf_slice LEFS="..."
+CONGESTION_SCRIPT := scripts/congestion_picture.py
+LEFS ?= $(CELL_LEFS) $(SLICE_MACRO_LEFS)
+
+.PHONY: congestion-picture congestion-picture-bad
+
+congestion-picture: $(CONGESTION_SCRIPT)
+	@test -n "$(LEVEL)" || { echo "congestion: give LEVEL, a folder under build/"; exit 1; }
+	@echo "congestion: drawing the global route congestion of build/$(LEVEL)"
+	@$(KLAYOUT) -zz -r $(CONGESTION_SCRIPT) -rd def_file=build/$(LEVEL)/6_1_groute.def \
+		-rd report=build/$(LEVEL)/6_1_groute_congestion.rpt -rd lefs="$(LEFS)" \
+		-rd png=build/$(LEVEL)/6_1_groute_congestion.png
+
+# Draw the small slice case with a report whose last bbox line is mangled; the script must stop on that line
+CONGESTION_BAD_OUT := build/congestion_bad
+congestion-picture-bad: $(CONGESTION_SCRIPT) tests/cases/congestion_bad.rpt tests/cases/floorplan_bad_slice.def
+	@mkdir -p $(CONGESTION_BAD_OUT) && rm -f $(CONGESTION_BAD_OUT)/congestion.png
+	@echo "congestion: drawing tests/cases/congestion_bad.rpt, which must fail on line 12"
+	@status=0; $(KLAYOUT) -zz -r $(CONGESTION_SCRIPT) -rd def_file=tests/cases/floorplan_bad_slice.def \
+		-rd report=tests/cases/congestion_bad.rpt -rd png=$(CONGESTION_BAD_OUT)/congestion.png \
+		-rd lefs="$(CELL_LEFS) $(SRAM_VIEWS)/lef/$(SRAM_NAME).lef tests/cases/floorplan_bad_slice_tile.lef" \
+		> $(CONGESTION_BAD_OUT)/congestion.log 2>&1 || status=$$?; \
+	cat $(CONGESTION_BAD_OUT)/congestion.log; \
+	if [ $$status -ne 0 ] && grep -q "^flow: tests/cases/congestion_bad.rpt:12: cannot read 'bbox" \
+		$(CONGESTION_BAD_OUT)/congestion.log && [ ! -e $(CONGESTION_BAD_OUT)/congestion.png ]; then \
+		echo "congestion: the mangled bbox line stopped the picture, as expected"; \
+	else echo "congestion: the bad report gave status $$status, not a stop on its line 12"; exit 1; fi
