@@ -40,4 +40,5 @@ $(sort $(L1_DESIGN_FILES)): $(L1_SRC)/patched ;
 include onelane/layout.mk
 include onelane/function.mk
 include onelane/checks.mk
+include onelane/handoff.mk
 include onelane/duty.mk
