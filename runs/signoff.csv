@@ -75,6 +75,25 @@ dbf_slice_eco,setup_slack_ns,0.217883
 dbf_slice_eco,synth_cells,5411
 dbf_slice_eco,timed_endpoints,15003
 dbf_slice_eco,wire_length_um,2.52528e+06
+dbf_slice_l1,bench_beams_per_cycle,1
+dbf_slice_l1,bench_dropped_vectors,0
+dbf_slice_l1,bench_psum_latency_cycles,7
+dbf_slice_l1,bench_steady_end_ns,669818
+dbf_slice_l1,bench_steady_start_ns,328087
+dbf_slice_l1,bench_vector_latency_cycles,14
+dbf_slice_l1,cell_area_um2,266628
+dbf_slice_l1,core_area_um2,2.74772e+06
+dbf_slice_l1,die_area_um2,2.77614e+06
+dbf_slice_l1,excepted_endpoints,368
+dbf_slice_l1,exceptions,14
+dbf_slice_l1,hold_slack_ns,0.037989
+dbf_slice_l1,max_delays_ns,46.666
+dbf_slice_l1,period_ns,6.666
+dbf_slice_l1,power_mw,80.6574
+dbf_slice_l1,setup_slack_ns,0.414067
+dbf_slice_l1,synth_cells,5685
+dbf_slice_l1,timed_endpoints,13537
+dbf_slice_l1,wire_length_um,1.74602e+06
 dbf_slice_lp,bench_beams_per_cycle,2
 dbf_slice_lp,bench_dropped_vectors,0
 dbf_slice_lp,bench_psum_latency_cycles,7
@@ -118,6 +137,20 @@ dbf_tile_167,setup_slack_ns,0.07065
 dbf_tile_167,synth_cells,11563
 dbf_tile_167,timed_endpoints,4864
 dbf_tile_167,wire_length_um,515578
+dbf_tile_l1,bench_steady_end_ns,16175
+dbf_tile_l1,bench_steady_start_ns,177
+dbf_tile_l1,cell_area_um2,98355
+dbf_tile_l1,core_area_um2,144778
+dbf_tile_l1,die_area_um2,149942
+dbf_tile_l1,excepted_endpoints,0
+dbf_tile_l1,exceptions,4
+dbf_tile_l1,hold_slack_ns,0.036844
+dbf_tile_l1,period_ns,6.666
+dbf_tile_l1,power_mw,11.2012
+dbf_tile_l1,setup_slack_ns,0.303191
+dbf_tile_l1,synth_cells,5914
+dbf_tile_l1,timed_endpoints,2598
+dbf_tile_l1,wire_length_um,233103
 dbf_tile_lp,bench_steady_end_ns,16122
 dbf_tile_lp,bench_steady_start_ns,123
 dbf_tile_lp,cell_area_um2,188612
