@@ -9,9 +9,12 @@ from a reading of the plan for release 1.1, which adds the ``SATURATED``
 register by a functional ECO on release 1.0's routed slice, and R18 to R21
 from a reading of the plan for release 1.2, release 1.1 closed at 6.0 ns in
 the same outline, R22 to R26 from a reading of the plan for release 1.3,
-a low-power build of release 1.1 at 150 MHz in the same slot, and R27 to R32
+a low-power build of release 1.1 at 150 MHz in the same slot, R27 to R32
 from a reading of the plan for release 1.4, a swap cancel added to release
-1.3's routed slice by a metal-only ECO on its spare cells. Bench runs are runs
+1.3's routed slice by a metal-only ECO on its spare cells, and R33 to R37
+from a reading of the plan for release 1.5, release 1.4's function with one
+beam lane per tile, built afresh at both levels in a smaller outline with
+the SRAMs unturned. Bench runs are runs
 of ``dbf_slice_tb`` selected by the ``+test`` plusarg. All named runs pass on
 the RTL.
 
@@ -406,3 +409,75 @@ the RTL.
        outcome: releases 1.0 to 1.3 leave ``PENDING`` set after a cancel.
        The interface document says so.
      - Run ``test=cancel`` reads ``PENDING`` and ``ID`` after a cancel.
+   * - R33
+     - The derivative's west channel and south strip were planned at the
+       widths that failed global route at 178% in run 14, where 701 nets
+       enter the feeder's corner and 260 sample wires climb the channel,
+       and its row channels open only at their ends, since the unturned
+       SRAMs obstruct Metal1 to Metal3, so the port B bus, the read chain
+       and about 100 nets at each row boundary had no vertical path.
+     - high
+     - The west channel and the south strip keep release 1.0's routed
+       widths (90.30 um and 18 rows), all four sample buses are counted in
+       the channel, and a spine of about 20 um between the SRAM columns
+       carries the nets between rows and the clock branch.
+     - Run 39: the derivative's global route at these widths (90.61 um,
+       18 rows and a spine of 20.05 um on the tracks) has no overflow, and
+       its congestion picture shows at most 2 and 3 in the south strip and
+       the west channel. ``make l1-checks-routed``: the floorplan check at the routed
+       outline (run 40), which measures the block, the spine, the channels
+       and both strips against the layout settings.
+   * - R34
+     - At the widths that route, the top's own cells fill only 51 to 58%
+       of its free rows, and the plan's lever for the band of 61 to 63% was
+       to narrow those same channels.
+     - high
+     - The free rows are derived at the routed widths, the tile channels
+       are set by the row pitch (13.52 um), the east channel is sized for
+       one lane's 53 return wires (21.12 um), no channel that routing sized
+       is narrowed and no cell is added, and a routed top below 61% is
+       listed with its figure.
+     - ``make l1-checks-routed`` on the routed derivative (run 40): the
+       top's own cells fill 53.8% of 495,190 um2 of free rows, listed as a
+       miss.
+   * - R35
+     - The tile bench stopped at once unless ``LANES`` was 2, drove a
+       128-bit weight port and expected both lanes' valids, so the one-lane
+       tile could not pass its bench, coverage, mutants or power window,
+       and the slice bench had no model cases at one lane.
+     - high
+     - The derivative's patch makes the tile bench follow ``LANES`` (weight
+       port of ``LANES`` x 64 bits, partial sums of ``LANES`` x 48 bits,
+       lanes and beam steps looped over ``LANES``, the guard removed) and
+       adds the model's cases at one lane (``tests/cases_l1``). Both benches
+       pass at one and two lanes before the tile is synthesized.
+     - Run 40: sign-off's bench, coverage and mutants on ``dbf_tile_l1``
+       and ``dbf_slice_l1``. ``make l1-bench``, which runs both benches at
+       one lane and at two on the patched sources.
+   * - R36
+     - At one lane the top registered all 96 bits of ``psi`` and drove lane
+       1 about 1.8 mm across the south strip into tile 0, which never read
+       it (48 flip-flops, about 3,000 um2, and their repeaters), and the
+       tiles carried lane 1 as zeros up the column.
+     - low
+     - Lane 1 of ``psi`` is kept out of the pipeline, lane 1 of ``pso`` is
+       driven to zero with its valid low, and the tile's partial-sum ports
+       are ``LANES`` x 48 bits wide. The slice's ports stay, because the
+       bus is the chip's.
+     - ``make l1-equivalence-lanes2``: the patched sources at two lanes are
+       equivalent to release 1.4's, tile and slice. The slice bench at one
+       lane checks lane 1 of ``pso`` at zero with its valid low in every
+       cycle of every run. Run 38: the top loses the 48 flip-flops.
+   * - R37
+     - The tile estimate ignored run 1's one-lane synthesis, which removed
+       45% of the tile, not 40%, so the routed tile would fill the planned
+       312 by 551 um tile to about 63%, outside the band of 67.5 to 68.5%.
+     - low
+     - The estimate starts from run 1 (about 6,300 cells, about 152,000 um2
+       of outline, a tile about 490 um wide), the tile's cell and outline
+       ceilings follow it, and the outline is derived from the first
+       synthesis at one lane and the first routed tile's growth.
+     - Run 38: 5,914 cells and 81,666 um2 against the estimate of about
+       6,300 cells.
+       ``make l1-checks-routed``: the routed tile fills 67.9% of its core
+       (run 40).

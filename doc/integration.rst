@@ -9,9 +9,11 @@ with the views that ``make handoff`` delivers. The ports and registers are
 defined in Peridotite-DBF interface, and the structure and budgets in
 Peridotite-DBF specification.
 
-The slice measures 2300.16 by 1493.10 um. Its pin positions, the clock
-arrival and the supply straps stand in the figures of the README in the
-hand-off folder, which is generated with the views of the same build.
+The slice measures 2300.16 by 1493.10 um, and release 1.5's one-lane slice
+2045.76 by 1357.02 um (see Release 1.5: one-lane slice). Each release's
+pin positions, the clock arrival and the supply straps stand in the figures
+of the README in its hand-off folder, which is generated with the views of
+the same build.
 
 Hand-off views
 --------------
@@ -46,6 +48,13 @@ sign-off's frozen check states them (within Metal1, Via1, Metal2, Via2 and
 Metal3, none from Via3 up), and the spares that remain in each group: 4 in
 group 0 (a buf_2, the clock buffer and both flip-flops) and all 12 in each
 of the other three.
+
+Release 1.5 is the one-lane derivative, built afresh from RTL at both
+levels in its own outline. ``make handoff`` also writes its views, the same
+set of files with the one-lane tile's views, to ``build/handoff_1_5/`` and
+reads them back. ``make l1-handoff-check`` repeats that read-back. Like
+release 1.3's and 1.4's, its parasitics and timing views carry each
+corner's own extraction.
 
 ==============================  =============================================================
 File                            Contents
@@ -254,7 +263,8 @@ Release 1.2 keeps every budget outside the slice in nanoseconds, so at
 2.50 ns for ``psi`` and for ``pso``, and 10.4 ns for the control port. The
 budgets alone then guarantee the wire between two slices
 5.8 - 2.50 - 2.50 = 0.8 ns. Chain slices of one release, or time a mixed
-chain at the slower period.
+chain at the slower period. Release 1.5's one-lane slices chain only with
+each other (see Release 1.5: one-lane slice).
 
 Power
 -----
@@ -295,6 +305,70 @@ synchronizers are then bypassed, so the reset pins act on the flip-flops
 directly, and the SRAM enables are held off, so shifting never writes a
 weight. In functional mode hold ``scan_en`` and ``test_mode`` low.
 
+Release 1.5: one-lane slice
+---------------------------
+
+Release 1.5 is the one-lane derivative of release 1.4, for the payload's
+lower-rate variant. It has release 1.4's function, registers, clocks,
+resets, port budgets and latencies in cycles, and it delivers one beam a
+cycle, so it takes a vector at most every 16 cycles (9.375 M vectors/s at
+150 MHz). It is a new layout in a smaller slot of its own, 2045.76 by
+1357.02 um (2.776 mm2) against 2300.16 by 1493.10 um for releases 1.0 to
+1.4. Place it R0 like the others, with its wide buses facing south.
+
+Its ports are those of the other releases, on the same edges and layers and
+in the same order, at the positions of release 1.5's dbf_slice pin order,
+which is generated from its placed slice (``make l1-pin-order``). The
+hand-off build checks that the pin order in its folder equals that one.
+
+.. list-table:: Release 1.5 slice pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer, pitch
+     - Span (um)
+   * - South, west end
+     - ``psi_valid``, ``psi_beam``, ``psi_data`` (102)
+     - Metal4, 0.96 um
+     - 5.76 to 102.72
+   * - South, below the west channel
+     - ``smp_valid``, ``smp_sync``, ``smp_subband``, ``smp_data`` (262)
+     - Metal4, 0.96 um
+     - 1353.12 to 1603.68
+   * - South, east end
+     - ``pso_valid``, ``pso_beam``, ``pso_data`` (102)
+     - Metal4, 0.96 um
+     - 1943.04 to 2040.00
+   * - West, from the south end
+     - ``core_clk`` first, then resets, control and test (106)
+     - Metal3, 0.42 um
+     - 4.20 to 48.30
+
+``psi`` and the west pins stand where they stand in releases 1.0 to 1.4.
+The vector starts 124.32 um further east, and ``pso`` ends at 2040.00 um
+instead of 2294.40 um.
+
+A one-lane slice chains only with one-lane slices. Lane 1 of its ``pso``
+(``pso_data[95:48]``) is zero with ``pso_valid[1]`` low in every cycle, and
+its ``psi`` expects lane 1 low. ``psi_valid[1]`` is checked against the
+schedule, and ``psi_data[95:48]`` is not read. A two-lane slice on either
+side of it sets ``STATUS.ALIGN_ERROR`` in the slice downstream. Chain four
+release 1.5 slices with the same lag of 7 cycles as the others. The rounded
+beams of the last slice then leave 35 cycles after the first slice accepts
+the vector, one beam a cycle, and the last beam of a vector 15 cycles after
+the first. You may connect the whole bus as for the other releases, since
+lane 1 carries zeros. If you leave lane 1 out of the chain, tie
+``psi_valid[1]`` and ``psi_data[95:48]`` of every slice low.
+
+The supply pins are TopMetal1 straps of VDD and VSS that run north to south
+across the whole slice, a set every 70 um. The README in the hand-off folder
+gives their positions and the clock's insertion delay at each corner. The
+IR-drop analysis assumed the same chip grid as for the other releases, a
+TopMetal2 strap of each net every 75.6 um, the first VDD strap 13.6 um and
+the first VSS strap 51.4 um above the slice's origin (``make
+l1-power-sources`` writes the feed points).
+
 What the views leave out
 ------------------------
 
@@ -307,8 +381,8 @@ What the views leave out
   The sign-off command times the slow corner with maximum and the fast
   corner with minimum RC, about 11% either side of nominal. The README
   marks these views as estimates.
-  Release 1.3's and 1.4's views carry each corner's own extraction, at
-  sign-off's maximum and minimum RC, so their slow and fast views include
+  Release 1.3's, 1.4's and 1.5's views carry each corner's own extraction,
+  at sign-off's maximum and minimum RC, so their slow and fast views include
   that spread.
 - The timing views carry no port delays, loads, drivers or uncertainty,
   which you give. They also leave out the exceptions that name a
@@ -320,7 +394,13 @@ What the views leave out
   operation (a vector every 8 cycles). Release 1.1 takes 90.08 mW on the
   first measure and 189.49 mW in sustained operation, release 1.3
   187.28 mW and release 1.4 187.28 mW; budget
-  your supply for the sustained figure.
+  your supply for the sustained figure. Release 1.5 is measured in sustained
+  operation at its own rate, a vector every 16 cycles. Sign-off counts its
+  SRAMs' reads at about half their energy, because it takes the two enables
+  of port A as independent (Peridotite-DBF specification, Release 1.5:
+  one-lane derivative, SRAM reads). Budget its 16 SRAMs at their joint read
+  duty, about 31.2 mW in sustained operation, rather than at sign-off's
+  figure for them.
 - The layout holds no metal fill. Fill over the slice adds capacitance that
   the parasitics do not include.
 - The abstract gives no keep-out or halo around the slice.

@@ -14,6 +14,9 @@ counted between the edges that sample the two ports.
 The slice is built with ``LANES`` beam lanes per tile (2, or 1 as a
 variant). A vector then takes ``G = 16 / LANES`` cycles, one beam group a
 cycle. Beam group *g* carries beams ``LANES*g`` to ``LANES*g + LANES - 1``.
+Releases 1.0 to 1.4 are built with two lanes. Release 1.5 is the one-lane
+derivative, which delivers one beam a cycle with the same ports and
+registers.
 
 Ports
 -----
@@ -157,9 +160,14 @@ reset has acted. Data outputs are zero while their valid is low:
 ``pso_beam`` and ``pso_data`` are zero when ``pso_valid`` is zero, and
 ``ctl_err`` and ``ctl_rdata`` are zero when ``ctl_ack`` is low.
 ``ctl_rdata`` is also zero on the acknowledge of a write and of a refused
-request. With
-``LANES`` = 1, lane 1 of ``pso`` is always zero and ``pso_valid[1]`` is
-always low.
+request.
+
+With ``LANES`` = 1 (release 1.5) the partial-sum ports keep their widths,
+because the bus is the chip's, and only lane 0 carries beams. Lane 1 of
+``pso`` (``pso_data[95:48]``) is always zero and ``pso_valid[1]`` is always
+low. Lane 1 of ``psi`` (``psi_data[95:48]``) is never read, and
+``psi_valid[1]`` is checked against the schedule like bit 0, so it must be
+low (see Alignment check).
 
 Sample vectors
 --------------
@@ -187,6 +195,12 @@ vector is accepted.
 Every vector with ``smp_sync`` set that is not ignored by rule 1 counts in
 ``FRAMES.SYNCS``, whether it is then ignored, dropped or accepted.
 
+The least spacing of accepted vectors is therefore ``G`` cycles. With two
+lanes that is 8 cycles, two beams a cycle and at most 18.75 M vectors/s at
+150 MHz. With one lane (release 1.5) it is 16 cycles, one beam a cycle and
+at most 9.375 M vectors/s, and a vector 8 cycles after the last accepted one
+is dropped.
+
 Partial sums and latency
 ------------------------
 
@@ -205,9 +219,10 @@ For a vector accepted at edge 0 and beam group *g* (0 to ``G``-1):
      - 14 + *g*
 
 The partial-sum latency is therefore 7 cycles and the vector latency 14
-cycles. A downstream slice must accept the same vector 7 cycles after this
-one, so that its ``psi`` sampling edge 7 + *g* is this slice's edge
-14 + *g*.
+cycles, with one lane as with two. A downstream slice must accept the same
+vector 7 cycles after this one, so that its ``psi`` sampling edge 7 + *g* is
+this slice's edge 14 + *g*. With one lane *g* runs from 0 to 15, so the last
+beam of a vector is sampled downstream at edge 29.
 
 In the cycle before edge 14 + *g*, ``pso`` holds beam group *g*:
 
@@ -221,7 +236,14 @@ The slice expects the upstream ``psi`` of a vector at edge 7 + *g* with
 ``psi_valid`` equal to the ``pso_valid`` above and ``psi_beam`` equal to
 ``LANES * g``. It adds ``psi_data`` as it is, whatever ``psi_valid`` says,
 unless the vector was accepted with ``FIRST`` set, in which case the
-upstream sum is taken as zero.
+upstream sum is taken as zero. With one lane it adds lane 0 alone.
+
+A one-lane slice therefore chains only with one-lane slices. Its ``pso``
+carries one beam a group with ``pso_valid`` = ``2'b01`` and ``pso_beam`` =
+*g*, which a two-lane slice downstream records in ``STATUS.ALIGN_ERROR``. A
+two-lane slice upstream drives ``psi_valid`` = ``2'b11`` and ``psi_beam`` =
+2 *g*, which a one-lane slice records in the same bit, and the odd beams in
+lane 1 are lost.
 
 Alignment check
 ~~~~~~~~~~~~~~~
@@ -279,8 +301,10 @@ time and answers each with one ``ctl_ack``.
 The registers live in the core domain. The request crosses by a
 four-phase handshake, so an access takes about six ``ctrl_clk`` cycles,
 and a weight write can take up to 14 core cycles longer while vectors in
-flight still read the bank that it writes. The testbench should allow 40
-``ctrl_clk`` cycles before it calls a request lost.
+flight still read the bank that it writes. With one lane a vector reads its
+bank for 21 cycles instead of 13, so the wait is up to 22 core cycles. The
+testbench should allow 40 ``ctrl_clk`` cycles before it calls a request
+lost.
 
 A request completes with ``ctl_err`` = 1 and no effect when:
 

@@ -6,7 +6,109 @@ the installed ``signoff`` command at every level, beside the project's own
 checks. This document gives, newest first, how each release was built, its
 sign-off, its figures against the specification's targets and the
 weaknesses that stay. The README's table of targets holds the main figures
-of all five.
+of all six.
+
+Release 1.5: one-lane derivative
+--------------------------------
+
+Release 1.5 is release 1.4's function with one beam lane per tile
+(``LANES`` = 1), for the payload's lower-rate variant: one beam a cycle and a
+vector every 16 cycles (9.375 M vectors/s), the same SRAMs and the same
+slice ports, in a smaller outline of its own. Both levels are built afresh
+from RTL. Peridotite-DBF specification, under Release 1.5, gives the
+schedule, the SRAM reads, the ports, the size, the floorplan and the power;
+Peridotite-DBF interface and the integration notes give what changes for
+you.
+
+The derivative's patch, ``onelane/one_lane.patch``, is applied by ``make``
+after release 1.1's, release 1.3's tile workload patch and release 1.4's
+(``build/onelane/src``), and its design files set ``DBF_LANES`` to 1. It
+narrows the tile's weight port to 64 bits and its partial-sum ports to 48,
+keeps lane 1 of ``psi`` out of the pipeline, drives lane 1 of ``pso`` to
+zero with its valid low, and reads each SRAM word once for the two beam
+groups that it holds. Its reasons are the first synthesis at one lane and
+the workload run's SRAM enable duty, before and after (run 38). The tile
+bench follows ``LANES``, the slice bench has the model's cases at one lane
+(``tests/cases_l1``), both pass at one and two lanes, and the patched
+sources at two lanes are proved equal to release 1.4's.
+
+``make l1-layout`` builds both levels through every stage: the base levels
+from synthesis to detailed routing (``flow/dbf_tile_l1_base.tcl``,
+``flow/dbf_slice_l1_base.tcl``), then the spares, the ECO on the routed
+database, fill, GDS and views (``onelane/layout.mk``). The tile is 302.40
+um tall, at the slice's row pitch, and 495.84 um wide from its area. The
+slice stands the SRAMs unturned in two columns of facing pairs with a spine
+between them, keeps release 1.0's routed west channel and south strip, and
+measures 2045.76 by 1357.02 um. Its floorplan was judged at global route
+with its congestion picture (run 39), and its first routed build led to five
+fixes: a spare group moved, lane 1 listed in sign-off's structure check,
+every port buffered, and the frozen check's start read without its nets,
+and the rows cut 2.40 um from the SRAMs' pin edges (run 40).
+
+``dbf_tile_l1`` and ``dbf_slice_l1`` give SIGNOFF PASS (run 40). The slice's
+frozen table starts from release 1.4's routed slice and keeps its ports and
+their order on each edge. Run 41 is the whole ``make signoff`` from a clean
+clone and the release runs.
+
+.. image:: images/dbf_slice_l1.png
+   :alt: Routed slice of release 1.5, two columns of four rows of unturned SRAM pairs and the column of four tiles
+   :width: 500
+
+The picture is release 1.5's routed slice, drawn from its GDS by
+``scripts/layout_picture.py`` in run 40.
+
+Against release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+==============================  ==================  ==================
+Figure                          Release 1.4         Release 1.5
+==============================  ==================  ==================
+Beams a cycle, latencies        2; 7 and 14 cycles  1; 7 and 14 cycles
+Setup, func, slow (ns)          tile +0.270, slice  tile +0.303, slice
+                                +0.391              +0.414
+Hold, fast (ns)                 tile +0.092, slice  tile +0.037, slice
+                                +0.045              +0.038
+Static IR drop, VDD             0.381% tile, 0.532% 0.276% tile, 0.102%
+                                slice               slice
+Tile outline, utilization       284,527 um2, 68.2%  149,942 um2, 67.9%
+Slice outline, aspect           3,434,369 um2, 1.54 2,776,129 um2, 1.51
+Top utilization, routed         61.0%               53.8% (listed miss)
+Cells, synthesis                11,563 a tile,      5,914 a tile,
+                                5,402 the top       5,685 the top
+Power, sustained, sign-off      187.28 mW           80.66 mW; 96.75 mW
+                                                    with the SRAMs at
+                                                    the joint duty
+SRAM port A enable duty         0.9993              0.4997
+==============================  ==================  ==================
+
+Weaknesses
+~~~~~~~~~~
+
+- The top's own cells fill 53.8% of its free rows, below the band of 61 to
+  63%. The west channel and the south strip keep the widths that routing
+  needs, the row channels already hold each SRAM's output registers beside
+  its pins, and no cell was added, so the miss stands with its figure. The
+  floorplan check reports it as a listed miss and fails on any other fault.
+- Sign-off's power check takes ``A_MEN`` and ``A_REN`` as independent and
+  counts the SRAM reads at the product of their duties, 0.2497, where both
+  pins are one net with a duty of 0.4997. Its 80.66 mW for the slice reads
+  the SRAMs at 16.06 mW; at the joint duty they draw 32.15 mW, and the
+  slice 96.75 mW. The correction rests on the project's own duty script and
+  on the SRAM's typical Liberty alone.
+- Four mutants of the slice survive within sign-off's bars (16, 27, 92 and
+  93); none can be seen at the slice's ports within what the specification
+  states (run 40).
+- The frozen check reads release 1.4's routed slice without its nets,
+  because its nets name pins of the two-lane tile. Ports and pin order are
+  in the part that it reads.
+- The east channel beside tiles 1 and 2 and the spine at each row's
+  channel are the most congested places at global route (worst 5 and 3 over
+  the adjusted capacity, run 39), with no overflow.
+- A one-lane slice chains only with one-lane slices: its ``pso`` lane 1 is
+  zero with its valid low, and its ``psi`` lane 1 must be low.
+- The spare group that release 1.3 put at the north end of a pair channel
+  stands in the strip above pair 6, about 150 um above the top row's
+  channel, because no channel had room for its flip-flops.
 
 Release 1.4: swap cancel by a metal-only ECO
 --------------------------------------------

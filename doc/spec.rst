@@ -1278,6 +1278,580 @@ Sign-off takes at most 12 bench runs, so from release 1.4 the
 runs ``overrun`` and ``align`` share one run (``+test=overrun +then=align``),
 with both resets between them. The workload run is unchanged.
 
+Release 1.5: one-lane derivative
+--------------------------------
+
+Release 1.5 serves the payload's lower-rate variant, whose channelizer
+delivers a vector every 16 cycles. It is release 1.4's function with one
+beam lane per tile (``LANES`` = 1, set by the define ``DBF_LANES=1``),
+built afresh from RTL at both levels in an outline of its own. Its levels
+are ``dbf_tile_l1`` and ``dbf_slice_l1``. The clocks and modes, the port
+budgets, both latencies, the utilization bands, the layers and the IR-drop
+shares are release 1.0's, and the slice's ports and their order on each edge
+are the fabric's. Releases 1.0 to 1.4 keep building unchanged.
+
+The sources are release 1.4's, that is release 1.0's RTL, testbench and
+model with the patches of release 1.1, of release 1.3's tile workload and of
+release 1.4. The derivative's own patch, ``onelane/one_lane.patch``, is
+applied after them. It narrows the tile's weight and partial-sum ports to
+the lanes that the tile has, keeps lane 1 of ``psi`` out of the pipeline,
+drives lane 1 of ``pso`` to zero, and reads each SRAM word once for the two
+beam groups that it holds. At ``LANES`` = 2 it leaves the design as it was.
+
+Schedule at one lane
+~~~~~~~~~~~~~~~~~~~~
+
+With one lane a vector takes ``GROUPS`` = 16 beam groups, one beam a cycle,
+and group g carries beam g. The schedule in Pipeline and latency holds for g
+= 0 to 15 with the same stage constants, so ``PSI_EDGE`` is 7 and
+``PSO_EDGE`` is 13, as at two lanes. The upstream sum of group g is sampled
+at edge 7 + g, the ``pso`` register is loaded at edge 13 + g, and the
+downstream slice samples it at edge 14 + g. The partial-sum latency is
+therefore 7 cycles and the vector latency 14 cycles, against limits of 11
+and 18, and the last beam of a vector is sampled downstream at edge 29.
+
+Accepted vectors must be at least 16 cycles apart, so the slice takes at
+most 150 / 16 = 9.375 M vectors/s. A vector reads its bank during
+``BANK_READ_SPAN`` = 1 + 1 + 3 + 16 = 21 cycles after edge 0 (13 at two
+lanes), which bounds the wait of a weight write just after a swap.
+
+.. list-table:: Workload run of the slice bench at one lane (run 40)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - ``beams_per_cycle``
+     - at least 1.0
+     - 1.000
+   * - ``dropped_vectors``
+     - 0
+     - 0
+   * - ``psum_latency_cycles``
+     - at most 11
+     - 7
+   * - ``vector_latency_cycles``
+     - at most 18
+     - 14
+
+SRAM reads
+~~~~~~~~~~
+
+One 32-bit word holds the weights of two beam groups, beam 2k in its low
+half and beam 2k+1 in its high half. At two lanes both halves are used in
+the cycle after the read. At one lane the pair channel enables port A only
+for the first group of each two (``read_half`` = 0), and the pin registers
+load only in the cycle after a read, so they hold the word for the second
+group. The channel then selects the group's half of each word, and each
+tile receives 16 weight bits an element, 64 a cycle. Port A of every SRAM is
+therefore enabled in every second busy cycle.
+
+The duty of port A's enables is measured on the slice's workload run with a
+value change dump by ``scripts/sram_duty.py`` (``make l1-sram-duty``). In
+the traffic window (``steady_start_ns`` 328,087 ns to ``steady_end_ns``
+669,818 ns) it gives:
+
+.. list-table:: Port A enable duty, averaged over the 16 SRAMs (run 38)
+   :header-rows: 1
+
+   * - Sources
+     - ``A_MEN`` and ``A_REN`` together, window
+     - Product of the two, window
+     - Together, whole run
+   * - Release 1.4's, at one lane
+     - 0.9994
+     - 0.9987
+     - 0.5091
+   * - Release 1.5's
+     - 0.4997
+     - 0.2497
+     - 0.2546
+
+Sign-off's power check counts the read energy at the product of the
+``A_MEN`` and ``A_REN`` duties, as if the two pins were independent. In this
+design both pins are driven by one net, so the true read duty is the joint
+one. The SRAM's Liberty charges 26.006 pJ per read on the rise of ``A_CLK``,
+so 16 SRAMs read in every cycle at 150 MHz draw 62.4 mW. At a joint duty of
+0.4997 they draw about 0.4997 x 62.4 = 31.2 mW, while sign-off counts
+0.2497 x 62.4 = 15.6 mW. For release 1.4 the product (0.9987) and the joint
+duty (0.9993) differ so little that its 62.58 mW is right within 0.04 mW.
+The project's own duty measurement therefore stands beside sign-off's
+figure, and the SRAMs' share of release 1.5's power is read with the ratio
+of the joint duty to the product, 0.4997 / 0.2497 = 2.00, from the table
+that the duty script writes.
+
+Ports
+~~~~~
+
+The slice's ports are those of Peridotite-DBF interface, because the bus is
+the chip's. ``psi_valid`` and ``pso_valid`` keep two bits, and
+``psi_data`` and ``pso_data`` 96. With one lane, lane 1 of ``psi``
+(``psi_data[95:48]``) is not registered and is never read, and
+``psi_valid[1]`` is still checked against the schedule and must be low.
+Lane 1 of ``pso`` (``pso_data[95:48]``) is driven to zero, with
+``pso_valid[1]`` low in every cycle. A one-lane slice therefore chains only
+with one-lane slices.
+
+The tile's ports follow ``LANES``:
+
+.. list-table:: Tile ports that follow ``LANES``
+   :header-rows: 1
+
+   * - Ports
+     - Width
+     - At one lane
+   * - ``weight_data``
+     - ``LANES`` x 64
+     - 64, 16 bits for each of the 4 elements
+   * - ``psum_in_valid``, ``psum_out_valid``
+     - ``LANES``
+     - 1
+   * - ``psum_in_data``, ``psum_out_data``
+     - ``LANES`` x 48
+     - 48
+
+At ``LANES`` = 2 the widths are release 1.4's (128, 2 and 96 bits), and the
+patched sources are proved equal to release 1.4's by the equivalence check
+(``make l1-equivalence-lanes2``).
+
+Size
+~~~~
+
+The first synthesis at two lanes gave 11,512 cells a tile, and run 1
+counted 5,724 logic cells at one lane against 10,418 at two, so one lane
+removes about 45% of the tile. The one-lane tile was therefore estimated at
+about 6,300 cells. Run 38 synthesized both levels at one lane, first
+release 1.4's sources and then the patched ones:
+
+.. list-table:: First synthesis at one lane (run 38)
+   :header-rows: 1
+
+   * - Level
+     - Cells (logic, buffers and inverters, ties)
+     - Flip-flops
+     - Area (um2)
+     - Release 1.4's sources at one lane
+   * - Tile
+     - 5,914 (5,380, 532, 2)
+     - 618
+     - 81,666
+     - 5,984 cells, 82,099 um2
+   * - Top
+     - 5,685 (4,608, 1,075, 2)
+     - 2,611
+     - 154,701
+     - 5,746 cells, 2,659 flip-flops, 157,257 um2
+
+The tile has 6% fewer cells than the estimate and 51% of release 1.0's
+11,563. The patch takes 48 flip-flops from the top, the lane 1 register of
+``psi``. The top has more cells than release 1.0's 5,089, because the pair
+channels select each element's half of the word at one lane and repair
+buffers the pin registers' longer nets. Both stay well within the planned
+sizes of the limits, 12,700 cells a tile (about twice the estimate) and
+8,600 in the top.
+
+Floorplan at one lane
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs are not turned. The SRAM is 702.83 um wide and 136.97 um tall with
+every signal pin on its south edge, so pair p holds SRAM 2p below, mirrored
+(MX) with its pins north, and SRAM 2p+1 above it, R0 with its pins south.
+The two face each other across a horizontal channel of 40 um, which holds
+the pair's address registers, pin registers and port B logic. The block has
+two columns of four rows. Row n holds pair 2n in the west column and pair
+2n+1 in the east column, with their channels in one line, and tile n stands
+beside it in the tile column, R0, with its middle at the height of the row's
+channel. Each tile's 64 weight bits thus leave its row's channel eastwards
+and enter the tile's west edge at the same height, and no weight wire
+crosses an SRAM. Port B's read chain runs through the rows in order.
+
+Rows stand back to back 1.98 um apart, and the gaps are closed to wires
+below Metal5, as in release 1.0. A row channel opens only at its two ends,
+because the SRAMs obstruct Metal1 to Metal3 over their whole area. The nets
+that pass from row to row (the port B bus, the read chain and the address
+hops) and the clock branch to the rows therefore run in a spine of about
+20 um between the two columns. The south strip, the west channel, the east
+return channel, the strip above tile 3, the control block at the west end
+of the south strip and the pin sides are as in release 1.0. Tile 0's
+sample pins also sit at the middle of its west edge, so all four sample
+buses climb the west channel.
+
+The west channel and the south strip keep the widths at which release 1.0
+routed (90.30 um and 18 rows), because at 60 um and 16 rows global route
+failed at 178% where the feeder's nets meet the sample buses (run 14), and
+the derivative keeps every one of those nets. The east channel carries the
+53 return wires of one lane. Between tiles the channel is 13.52 um, what the
+row pitch leaves beside a tile of 80 rows, below the limit of 30 um. The sizes below are those of the
+floorplan of run 39, with each width rounded up to the 0.48 um tracks.
+
+.. list-table:: Floorplan sizes
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Size
+     - Derivation
+     - Value
+   * - Row pitch
+     - 2 x 136.97 + 40 + 1.98
+     - 315.92 um
+   * - SRAM block height
+     - 4 x 315.92 - 1.98
+     - 1261.70 um
+   * - Spine
+     - 20 um, the east column on the tracks
+     - 20.05 um
+   * - SRAM block width
+     - 2 x 702.83 + 20.05
+     - 1425.71 um
+   * - West channel
+     - 90.30 um, the tiles on the tracks
+     - 90.61 um
+   * - Tile column
+     - see Tile outline at one lane
+     - 495.84 um
+   * - East channel
+     - 21 um for 53 wires, on the tracks
+     - 21.12 um
+   * - Tile offset in its row
+     - 136.97 + 40 / 2 - 302.40 / 2
+     - 5.77 um
+   * - Channel between tiles
+     - 315.92 - 302.40
+     - 13.52 um
+   * - South strip
+     - 18 rows of 3.78 um
+     - 68.04 um
+   * - Core margins
+     - east and west, north and south
+     - 4.80 and 3.78 um
+
+.. list-table:: Macro positions (run 39)
+   :header-rows: 1
+
+   * - Macros
+     - x (um)
+     - y (um)
+   * - SRAM block
+     - 7.68 to 1433.39
+     - 71.82 to 1333.52
+   * - Pair 2n, west column
+     - 7.68 to 710.51
+     - from 71.82 + 315.92 n
+   * - Pair 2n+1, east column
+     - 730.56 to 1433.39
+     - from 71.82 + 315.92 n
+   * - Tile n
+     - 1524.00 to 2019.84
+     - from 77.59 + 315.92 n
+
+In each row the lower SRAM ends 136.97 um above the row's foot, the channel
+takes the next 40 um, and the upper SRAM the 136.97 um above it.
+
+Die outline at one lane
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core holds the two SRAM columns, the west channel, the tile column and
+the east channel side by side, above the south strip. The tile column with
+the strip above it is a little taller than the block, so it sets the height.
+
+.. list-table:: Die outline
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - Size
+     - Derivation
+     - Value
+   * - Core width
+     - 2.88 (margin west of the block) + 1425.71 + 90.61 + 495.84 + 21.12
+     - 2036.16 um
+   * - Core height
+     - 68.04 + 5.77 + 3 x 315.92 + 302.40 + 25, up to whole rows
+     - 357 rows, 1349.46 um
+   * - Strip above tile 3
+     - 1349.46 - 68.04 - 5.77 - 947.76 - 302.40
+     - 25.49 um
+   * - Die
+     - 2036.16 + 2 x 4.80 by 1349.46 + 2 x 3.78
+     - 2045.76 by 1357.02 um
+   * - Die area
+     - 2045.76 x 1357.02
+     - 2.776 mm2
+   * - Aspect ratio
+     - 2045.76 / 1357.02
+     - 1.51
+
+The die lies within the outline ceiling of 3,200,000 um2 in the sign-off
+configuration and takes 0.66 mm2 less than release 1.0's 3.434 mm2. The
+outline is fixed at the derivative's RTL freeze at these figures.
+
+Tile outline at one lane
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's height is set by the slice's row pitch. A tile of 80 rows, 78 in
+its core and a margin of one row at each end, is 302.40 um tall and leaves a
+channel of 13.52 um in each row pitch of 315.92 um. The width then follows
+from the area. Scan flip-flops, the clock tree, repair and the spares took
+the first routed one-lane tile from 81,691 um2 of synthesis area to
+98,389 um2, a growth of 1.205, and the flow sizes the core for that growth
+at 68%.
+
+.. list-table:: Tile outline at one lane
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Size
+     - Derivation
+     - Value
+   * - Core height
+     - 78 x 3.78
+     - 294.84 um
+   * - Routed cell area
+     - synthesis area 81,691 um2 x 1.205
+     - 98,438 um2
+   * - Core width
+     - 98,438 / 0.68 / 294.84 = 490.98 um, up to whole sites of 0.48 um
+     - 491.04 um
+   * - Die
+     - 491.04 + 2 x 2.40 by 294.84 + 2 x 3.78
+     - 495.84 by 302.40 um
+   * - Die area
+     - 495.84 x 302.40
+     - 149,942 um2
+
+The die lies within the tile's outline ceiling of 190,000 um2. The routed
+tile of run 40 holds 98,355 um2 of cells with its 64 spares, 67.9% of its
+core, within the band of 67.5 to 68.5%.
+
+.. list-table:: Tile pins at one lane
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Pins
+     - Edge, layer
+     - Position
+   * - ``weight_data`` (64)
+     - west, Metal3
+     - two tracks (0.84 um) apart, centred on the tile's middle, y = 124.74
+       to 177.66 um
+   * - ``sample_load``, ``sample_data`` (65)
+     - west, Metal3
+     - two tracks apart above the weights, y = 182.70 to 236.46 um
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``core_clk``, ``rst_n``,
+       ``scan_out`` (12)
+     - west, Metal3
+     - two tracks apart below the weights, y = 110.46 to 119.70 um
+   * - ``psum_in_valid``, ``psum_in_beam``, ``psum_in_data`` (53)
+     - south, Metal4
+     - two tracks (0.96 um) apart, centred at 0.70 of the width, x = 322.08
+       to 372.00 um
+   * - ``psum_out_valid``, ``psum_out_beam``, ``psum_out_data`` (53)
+     - north, Metal4
+     - each straight above its input
+
+The weights enter at the tile's middle, where its row's channel meets it.
+The tile's Metal4 straps run north to south every 160 um, and its Metal5
+straps, every 60 um, are its supply pins.
+
+Slice pins at one lane
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every wide interface is on the long south edge and clocks, resets, control
+and test are on the west edge, in the order written at RTL freeze. The
+pins are placed as in release 1.0. ``psi`` starts two tracks east of the
+core's west edge, the vector is centred below the west channel (x =
+1478.70 um), and ``pso`` ends at the core's east end. The west pins are
+packed at one track from the south end of the edge, inside the south strip.
+Peridotite-DBF integration notes, Release 1.5: one-lane slice, gives each
+group's span.
+
+Power grid and clock at one lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the SRAMs unturned, their Metal4 supply stripes run north to south,
+parallel to the top's TopMetal1 straps, so Metal5 straps cross them. The
+TopMetal1 straps run north to south over the whole core in sets of a VDD
+and a VSS strap, 5 um wide and 4 um apart, one set every 70 um. Over each
+SRAM three sets of Metal5 straps, 4 um wide and 4 um apart, stand a third
+of its height apart (a pitch of 45.66 um from 15 um). They join every SRAM
+stripe below and the TopMetal1 straps above. In either orientation one VDD
+strap lies over the periphery supply, within 47 um of the pin edge, and two
+over the array supply. Metal5 over the SRAMs is free, because no weight
+crosses them. The tiles' Metal5 straps are joined to the TopMetal1 straps
+above them.
+
+``core_clk`` is built as in release 1.0, with ``sg13g2_buf_16`` at the root
+and only the larger buffers. The SRAM clock pins of each pair hang on a
+buffer of their own, taken from the tree at the net whose arrival leads the
+registers that capture their outputs by the flow's aim of 0.25 ns.
+
+Top utilization at one lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's utilization is its own cell area over the rows that the tiles, the
+SRAMs, their keep-outs and the cascade blockages leave free, with a routed
+band of 61 to 63%.
+
+.. list-table:: Top utilization at one lane (run 40)
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - Area
+     - Derivation
+     - Value
+   * - Core
+     - 2036.16 x 1349.46
+     - 2,747,716 um2
+   * - SRAMs
+     - 16 x 702.83 x 136.97
+     - 1,540,266 um2
+   * - Tiles
+     - 4 x 495.84 x 302.40
+     - 599,768 um2
+   * - Rows cut around the macros and under the cascade
+     - core less SRAMs, tiles and free rows
+     - 112,492 um2
+   * - Free rows
+     - measured by the floorplan check
+     - 495,190 um2
+   * - Top's own cells, routed
+     - measured by the floorplan check
+     - 266,628 um2
+   * - Utilization
+     - 266,628 / 495,190
+     - 53.8%
+
+The rows are cut 2.40 um from every macro's east and west edges, as in
+release 1.0, and 2.40 um from the SRAMs' north and south edges, where
+release 1.0 kept 2.00 um. The SRAMs' pin edges now face the rows above and
+below them, and the SRAM's NWell reaches 0.225 um beyond its pin edge, so the
+keep-out that clears the NWell spacing of 1.8 um beside a pin edge in
+release 1.0 now stands above and below. At 2.00 um the first routed slice
+had two NW.b1 markers under the pin edge of the top row's SRAMs (run 40).
+
+The routed top fills 53.8% of its free rows (48.8% when placed), below the
+band. The floorplan check reports it as a listed miss, and the README lists
+it with its figure; it is not a check of sign-off's. The channels and
+strips are the widths that routing needs, and none of them is narrowed to
+raise the figure, because the west channel and the south strip failed
+global route at smaller widths (run 14) and the spine and the row channels
+carry every net between rows. No cell is added to reach the band.
+
+Spare cells at one lane
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level carries release 1.3's set of spare cells (see Spare cells), in
+four groups, laid in afresh on the derivative's routed databases. Every
+spare's name begins with ``spare_``, every input is tied, and the spares
+stand off the scan chains and the clock tree. The anchors are set in
+``flow/dbf_tile_l1_spares.tcl`` and ``flow/dbf_slice_l1_spares.tcl``.
+
+========  ======================  ================================================
+Group     Tile anchor (um)        Top anchor (um)
+========  ======================  ================================================
+0         (63, 227)               (250, 37), beside the control block
+1         (185, 76)               (1770, 37), under the tile column
+2         (307, 227)              (1478, 680), in the west channel
+3         (429, 76)               (355, 1343), in the strip above pair 6
+========  ======================  ================================================
+
+In the tile the groups are staggered along the core, between a quarter and
+three quarters of its height. In the top the spine and the channels of the
+top row have no room for a group's flip-flops, so group 3 stands in the
+strip above the block at its north edge.
+
+Verification at one lane
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both benches follow ``LANES``. The slice bench runs the twelve runs of
+release 1.4 at one lane, with a vector every 16 cycles in the workload run.
+In every run at one lane it checks in every cycle that lane 1 of ``pso`` is
+zero and ``pso_valid[1]`` low. The reference model writes its cases for one
+lane to ``tests/cases_l1`` (``make l1-cases``), and the run ``test=cases``
+compares all 16 beam groups of every vector bit for bit. In these cases
+lane 1 of ``psi`` carries the complement of lane 0, which the slice must
+ignore. ``make l1-cases-check`` regenerates the cases of both lane counts
+and compares them with the committed ones, and ``make l1-model`` runs the
+model's own tests.
+
+The reset runs are release 1.4's, at one lane. The core reset of minimum
+length in mid-traffic is applied at each of the 16 cycle offsets of a
+vector, with a vector in the first cycle after it. The control reset run
+also checks, in test mode with ``scan_en`` low, that the control port works
+and that a one-cycle control reset clears the configuration, because test
+mode bypasses the reset synchronizers.
+
+The tile bench takes a weight port of ``LANES`` x 64 bits and partial-sum
+ports of ``LANES`` x 48 bits, loops its lanes and beam steps over
+``LANES``, and counts each lane's result under the beam that it carries.
+Its workload run gives the tile a vector every 16 cycles and checks each of
+the 16 beams once in every vector.
+
+.. list-table:: Checks at one lane
+   :header-rows: 1
+
+   * - Check
+     - Target
+   * - Both benches at one and at two lanes
+     - ``make l1-bench``
+   * - Both benches at one lane in four states
+     - ``make l1-bench-sim``
+   * - Patched sources equal to release 1.4's at two lanes
+     - ``make l1-equivalence-lanes2``, and ``make l1-equivalence-bad``,
+       which must fail on a tile whose adder subtracts
+   * - Port A enable duty, before and after the patch
+     - ``make l1-sram-duty``, and ``make l1-sram-duty-bad`` for the script
+   * - Floorplan and scan, stage spread, register fanout, reset query, SRAM
+       clock lead, scan shift, flat timing, equivalence of the final
+       netlists
+     - ``make l1-checks``
+   * - Bench, coverage and mutants
+     - sign-off of ``dbf_tile_l1`` and ``dbf_slice_l1``
+
+Sign-off's configuration of the slice allows lane 1 of ``pso`` as constant
+outputs and lane 1 of ``psi_data`` as unread inputs, each with its reason.
+Its frozen table starts from release 1.4's routed slice and keeps only the
+ports and their order on each edge, so that sign-off shows that the
+derivative keeps the fabric's pins in their order.
+
+Release 1.5's figures
+~~~~~~~~~~~~~~~~~~~~~
+
+Run 40 gives the routed build of both levels and its sign-off, SIGNOFF PASS
+at both levels.
+
+==========================  ===============  ===============
+Figure                      Tile             Slice
+==========================  ===============  ===============
+Setup slack, slow corner    +0.303 ns        +0.414 ns
+Hold slack, fast corner     +0.037 ns        +0.038 ns
+Static IR drop, VDD, VSS    0.276%, 0.293%   0.102%, 0.148%
+Utilization, routed         67.9%            53.8% (listed)
+Die                         495.84 x 302.40  2045.76 x 1357.02
+==========================  ===============  ===============
+
+The slice's power in sustained operation, sign-off at the typical corner in
+the workload window, is split by ``make l1-power-split`` beside release
+1.4's. Release 1.4's split is release 1.3's (run 28), whose cells release
+1.4 keeps, and its total is 187.28 mW in both. Sign-off counts the SRAMs at
+the product of the enable duties, and the last column reads them at the
+joint duty, twice the product (SRAM reads above):
+
+==============================  ===========  ============  ============
+Part                            Release 1.4  Release 1.5,  Release 1.5,
+                                             sign-off      SRAMs at the
+                                                           joint duty
+==============================  ===========  ============  ============
+SRAMs                           62.58 mW     16.06 mW      32.15 mW
+Tiles, 4 of them                89.21 mW     44.81 mW      44.81 mW
+Top clock tree                  6.04 mW      5.12 mW       5.12 mW
+Top registers                   13.14 mW     10.06 mW      10.06 mW
+Top logic and long nets         16.31 mW     4.61 mW       4.61 mW
+Slice                           187.28 mW    80.66 mW      96.75 mW
+==============================  ===========  ============  ============
+
+The tile draws 11.20 mW, against 22.30 mW for the two-lane tile of releases
+1.3 and 1.4.
+
 Measured figures
 ----------------
 

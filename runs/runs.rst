@@ -389,3 +389,33 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - 188,612 and 380,882 (release 1.4)
+   * - 38
+     - ed71c3a
+     - tile and slice, release 1.5
+     - first synthesis at one lane, before and after the derivative's patch
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 81,666 and 154,701 (synthesis)
+   * - 39
+     - ed71c3a
+     - slice, release 1.5
+     - floorplan judged at global route, with its congestion picture
+     - +0.589
+     - 0
+     - +0.089
+     - 0
+     - not run
+     - 241,529 (placed)
+   * - 40
+     - ed71c3a
+     - tile and slice, release 1.5
+     - routed build and sign-off; SIGNOFF PASS both
+     - +0.303 tile, +0.414 slice (sign-off)
+     - 0
+     - +0.037 tile, +0.038 slice (sign-off)
+     - 0
+     - 0
+     - 98,355 and 266,628
