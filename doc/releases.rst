@@ -47,7 +47,7 @@ and the rows cut 2.40 um from the SRAMs' pin edges (run 40).
 
 ``dbf_tile_l1`` and ``dbf_slice_l1`` give SIGNOFF PASS (run 40). The slice's
 frozen table starts from release 1.4's routed slice and keeps its ports and
-their order on each edge. Run 41 is the whole ``make signoff`` from a clean
+their order on each edge. Run 42 is the whole ``make signoff`` from a clean
 clone and the release runs.
 
 .. image:: images/dbf_slice_l1.png

@@ -167,5 +167,5 @@ Not run
 -------
 
 The whole ``make signoff`` of all six releases and the release runs are run
-41. No ECO was needed on the routed databases beyond the flow's own ECO
+42. No ECO was needed on the routed databases beyond the flow's own ECO
 stage, which changed nothing at either level.

@@ -419,3 +419,13 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - 98,355 and 266,628
+   * - 41
+     - f0a426e
+     - CI, clean clone
+     - make ci with release 1.5: passed in 693 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
