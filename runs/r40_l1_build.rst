@@ -157,7 +157,8 @@ within what the specification states:
 - 27, channel 3's port B capture enable inverted: the SRAM holds its port B
   output, and channel 3's word reaches the end of the read chain four cycles
   before the control block takes it, so the register loads the same word a
-  cycle later. The same mutant in channel 7 fails ``test=registers`` at once.
+  cycle later. A scratch copy with the same inversion in channel 7, which
+  has no cycle to spare, failed ``test=registers`` at once; it was not kept.
 - 92, channel 1's pin-register enable reset to 1: the pin registers load a
   stale word during a core reset, and every vector's first group reloads
   them before the tile takes them.
