@@ -17,6 +17,13 @@ $(L1_HANDOFF_TARGETS): HANDOFF_CELL_LIBS := $(foreach corner,slow_1p08V_125C typ
 	$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner).lib)
 $(L1_HANDOFF_TARGETS): HANDOFF_WIRES := corner
 $(L1_HANDOFF_TARGETS): HANDOFF_SPARE_PREFIX := $(L1_SPARE_PREFIX)
+$(L1_HANDOFF_TARGETS): HANDOFF_PIN_ORDER := doc/pin_order_l1.rst
+
+# Lane 1 of the partial-sum buses carries nothing at one lane: its psi bits are never read and its pso bits are
+# constant, so their budgets have no arcs in the slice's Liberty
+$(L1_HANDOFF_TARGETS): HANDOFF_IDLE_PORTS := psi_data[48] psi_data[49] psi_data[5?] psi_data[6?] psi_data[7?] \
+	psi_data[8?] psi_data[9?] pso_valid[1] pso_data[48] pso_data[49] pso_data[5?] pso_data[6?] pso_data[7?] \
+	pso_data[8?] pso_data[9?]
 
 # Timing views of the slice, each on its corner's wires
 l1-slice-views: $(addprefix $(L1_SLICE)/dbf_slice_,slow.lib typ.lib fast.lib)
@@ -37,10 +44,12 @@ l1-handoff-views: l1-layout l1-slice-views l1-power-sources $(L1_SLICE)/dbf_slic
 		|| { echo "onelane: the pin order of release 1.5's slice differs from doc/pin_order_l1.rst"; exit 1; }
 	@echo "onelane: the pin order of release 1.5's slice equals doc/pin_order_l1.rst"
 
+# The derivative is built by the whole flow, and its ECO stage on the routed database changed nothing, so no
+# change report goes with the views
 l1-handoff: l1-handoff-views
 	$(call handoff_read_back,$(L1_HANDOFF),$(L1_HANDOFF_CHECK),$(L1_HANDOFF_WORK))
 	@$(call handoff_readme,$(L1_HANDOFF),$(L1_HANDOFF_WORK),$(L1_HANDOFF_CHECK),--release 1.5 \
-		--notes onelane/release_notes.rst --changes $(L1_SLICE)/8_eco_changes.rpt --check-target l1-handoff-check)
+		--notes onelane/release_notes.rst --check-target l1-handoff-check)
 	@echo "onelane: release 1.5 views in $(L1_HANDOFF)"; ls $(L1_HANDOFF)
 
 # Read back the release 1.5 views that stand in their folder now

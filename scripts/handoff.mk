@@ -24,6 +24,10 @@ HANDOFF_WIRES ?= nominal
 # before 1.3 have no spares.
 HANDOFF_SPARE_PREFIX ?=
 
+# Pin order that the read-back compares with, and ports that carry nothing in a build (their budgets need no arcs)
+HANDOFF_PIN_ORDER ?= doc/pin_order.rst
+HANDOFF_IDLE_PORTS ?=
+
 .PHONY: handoff-views handoff-check handoff-check-bad
 
 # One router session on hand-off views, with its log judged later: $(call handoff_session,VIEWS,SDC,SCRIPT,LOG)
@@ -46,11 +50,12 @@ define handoff_read_back
 		HANDOFF_VIEW=tile HANDOFF_MODE=none HANDOFF_CORNER=$$corner \
 			$(call handoff_session,$(1),,scripts/handoff_timing.tcl,$(2)/tile_none_$$corner.log); \
 	done
-	@$(HANDOFF_PYTHON) scripts/handoff_check.py judge --views $(1) --out $(2) --pin-order doc/pin_order.rst \
+	@$(HANDOFF_PYTHON) scripts/handoff_check.py judge --views $(1) --out $(2) --pin-order $(HANDOFF_PIN_ORDER) \
 		--layer-map $(PLATFORM_DIR)/sg13g2.map --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
 		--cell-libs $(HANDOFF_CELL_LIBS) --top-layer dbf_slice=TopMetal1 dbf_tile=Metal5 --shift-ports $(HANDOFF_SHIFT_PORTS) \
 		--settings flow/dbf_slice.tcl --manifest $(3)/manifest.json \
-		$(if $(HANDOFF_SPARE_PREFIX),--spare-prefix $(HANDOFF_SPARE_PREFIX))
+		$(if $(HANDOFF_SPARE_PREFIX),--spare-prefix $(HANDOFF_SPARE_PREFIX)) \
+		$(if $(HANDOFF_IDLE_PORTS),--idle-ports $(HANDOFF_IDLE_PORTS))
 endef
 
 # Views of one release from its routed slice and the tile, with the budget references of the constraints

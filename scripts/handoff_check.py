@@ -437,6 +437,11 @@ def budgets_of(path):
     return budgets, constants, unbounded
 
 
+def is_idle(args, name):
+    """Whether a port carries nothing in this build, such as lane 1 of the partial-sum buses at one lane"""
+    return any(port_pattern(pattern).match(name.removeprefix("u_slice/")) for pattern in args.idle_ports)
+
+
 def check_liberty(args, verdict, macros, corner_points):
     budgets, constants, unbounded = budgets_of(f"{args.views}/dbf_slice_func.sdc")
     figures = {}
@@ -459,6 +464,11 @@ def check_liberty(args, verdict, macros, corner_points):
                 continue
             groups = {}
             missing = []
+            idle = sorted(name for name, pin in view["pins"].items() if is_idle(args, name))
+            if args.idle_ports:
+                bare = sorted(name for name, pin in view["pins"].items() if not pin["arcs"] and pin["direction"] == "output")
+                verdict.check(set(bare) <= set(idle), f"{label} only the {len(idle)} idle ports go without arcs",
+                              f"{label} outputs without arcs that are not idle: {', '.join(sorted(set(bare) - set(idle))[:8])}")
             for name, pin in view["pins"].items():
                 base = re.sub(r"\[\d+\]$", "", name)
                 kinds = sorted({f"{kind} {related}" for related, kind, _ in pin["arcs"]})
@@ -469,6 +479,8 @@ def check_liberty(args, verdict, macros, corner_points):
                     if kind.endswith("clock_tree_path"):
                         group["tree"][kind] = first
                 matched = [entry for pattern, entry in budgets.items() if port_pattern(pattern).match(name)]
+                if name in idle:
+                    continue
                 if not matched or any(port_pattern(pattern).match(name) for pattern in list(constants) + args.shift_ports):
                     continue
                 direction, clock = matched[0]
@@ -508,6 +520,9 @@ def read_timing(args, verdict, view, mode, corner):
     verdict.check(not nothing, f"{label} every name in the views found",
                   f"{label} names that match nothing: {nothing[0] if nothing else ''}")
     others = [line for line in warnings_of(text) if line not in nothing]
+    if args.idle_ports:
+        pinless = re.compile(r"\[WARNING STA-9716\] .*, pin (\S+) of dbf_slice has no timing group")
+        others = [line for line in others if not (pinless.search(line) and is_idle(args, pinless.search(line).group(1)))]
     verdict.check(not others, f"{label} no warning", f"{label} warnings: {'; '.join(others[:3])}")
     if not finished:
         return None
@@ -563,7 +578,7 @@ def expected_gaps(args, gaps):
         if re.match(r"\[WARNING (STA-3792|STA-3793)\]|Warning: There are \d+ (input ports missing set_input_delay|"
                     r"unconstrained endpoints)", gap):
             continue
-        if gap.removeprefix("u_slice/") in bounded:
+        if gap.removeprefix("u_slice/") in bounded or is_idle(args, gap):
             continue
         if "/" in gap and any(fnmatch.fnmatchcase(gap.rsplit("/", 1)[0], pattern) for pattern in patterns):
             continue
@@ -753,6 +768,9 @@ def main():
     step.add_argument("--settings", required=True)
     step.add_argument("--manifest", required=True)
     step.add_argument("--spare-prefix", help="name prefix of spare cells, whose tied clock pins may stay unclocked")
+    step.add_argument("--idle-ports", nargs="+", default=[],
+                      help="ports that carry nothing in this build; their budgets need no arcs, and an idle output alone "
+                           "may have no timing group")
     args = parser.parse_args()
     return prepare(args) if args.step == "prepare" else judge(args)
 
