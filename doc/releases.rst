@@ -47,8 +47,11 @@ and the rows cut 2.40 um from the SRAMs' pin edges (run 40).
 
 ``dbf_tile_l1`` and ``dbf_slice_l1`` give SIGNOFF PASS (run 40). The slice's
 frozen table starts from release 1.4's routed slice and keeps its ports and
-their order on each edge. Run 42 is the whole ``make signoff`` from a clean
-clone and the release runs.
+their order on each edge. One ``make signoff`` of all six releases from a
+clean clone of commit 0b2de9b gave both verdicts again, kept releases 1.0
+to 1.4's verdicts, recorded figures and routed DEFs, and ``signoff run
+--release`` passed on both configurations (run 42). Release 1.5 is signed
+off.
 
 .. image:: images/dbf_slice_l1.png
    :alt: Routed slice of release 1.5, two columns of four rows of unturned SRAM pairs and the column of four tiles
@@ -68,10 +71,11 @@ Setup, func, slow (ns)          tile +0.270, slice  tile +0.303, slice
                                 +0.391              +0.414
 Hold, fast (ns)                 tile +0.092, slice  tile +0.037, slice
                                 +0.045              +0.038
-Static IR drop, VDD             0.381% tile, 0.532% 0.276% tile, 0.102%
-                                slice               slice
+Static IR drop, VDD             tile 0.381%, slice  tile 0.276%, slice
+                                0.532%              0.102%
 Tile outline, utilization       284,527 um2, 68.2%  149,942 um2, 67.9%
-Slice outline, aspect           3,434,369 um2, 1.54 2,776,129 um2, 1.51
+Slice outline, aspect           3,434,369 um2,      2,776,137 um2,
+                                1.54                1.51
 Top utilization, routed         61.0%               53.8% (listed miss)
 Cells, synthesis                11,563 a tile,      5,914 a tile,
                                 5,402 the top       5,685 the top

@@ -27,19 +27,19 @@ Findings before the patch
 Before and after
 ----------------
 
-================================  ==================  ==================
-Figure                            Before the patch    After the patch
-================================  ==================  ==================
-Tile cells (logic, buffers, ties) 5,984               5,914
-Tile flip-flops                   618                 618
-Tile area, synthesis (um2)        82,099              81,666
-Tile weight port, psum ports      128 bits, 96 bits   64 bits, 48 bits
-Top cells (logic, buffers, ties)  5,746               5,685
-Top flip-flops                    2,659               2,611
-Top area, synthesis (um2)         157,257             154,701
-Port A enable duty, window        0.9994              0.4997
-Port A enable duty, whole run     0.5091              0.2546
-================================  ==================  ==================
+=================================  ==================  ==================
+Figure                             Before the patch    After the patch
+=================================  ==================  ==================
+Tile cells (logic, buffers, ties)  5,984               5,914
+Tile flip-flops                    618                 618
+Tile area, synthesis (um2)         82,099              81,666
+Tile weight port, psum ports       128 bits, 96 bits   64 bits, 48 bits
+Top cells (logic, buffers, ties)   5,746               5,685
+Top flip-flops                     2,659               2,611
+Top area, synthesis (um2)          157,257             154,701
+Port A enable duty, window         0.9994              0.4997
+Port A enable duty, whole run      0.5091              0.2546
+=================================  ==================  ==================
 
 The duty is the share of clock cycles in which both ``A_MEN`` and ``A_REN``
 are high, averaged over the 16 SRAMs, in the window between the figures

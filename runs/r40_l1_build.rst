@@ -113,7 +113,7 @@ Power, sustained           11.20 mW           80.66 mW (SRAMs at
                                               the product of the
                                               enable duties)
 Cells, synthesis           5,914              5,685
-Die                        149,942 um2        2,776,129 um2
+Die                        149,942 um2        2,776,137 um2
 Mutants, coverage          30/30, 20/20;      28/30, 18/20;
                            100%               100%
 =========================  =================  =================
@@ -168,5 +168,5 @@ Not run
 -------
 
 The whole ``make signoff`` of all six releases and the release runs are run
-42. No ECO was needed on the routed databases beyond the flow's own ECO
+42, which passed. No ECO was needed on the routed databases beyond the flow's own ECO
 stage, which changed nothing at either level.

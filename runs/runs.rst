@@ -429,3 +429,13 @@ fill. The record titled with a run's number gives its cause and fix.
      - not run
      - not run
      - not run
+   * - 42
+     - 0b2de9b
+     - all six releases, clean clone
+     - make signoff; release runs of dbf_tile_l1 and dbf_slice_l1: SIGNOFF PASS both
+     - +0.303 tile, +0.414 slice (release 1.5, sign-off)
+     - 0
+     - +0.037 tile, +0.038 slice (sign-off)
+     - 0
+     - 0
+     - 98,355 and 266,628 (release 1.5)
