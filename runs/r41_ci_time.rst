@@ -62,6 +62,9 @@ in the same job, and the function checks take the other three jobs in that
 time. The total stays well within the 30-minute aim, so the jobs were not
 regrouped.
 
+A second clean clone, of commit 262e1a3 with run 42's records, passed in
+835 s (13m55s, 95 minutes of processor time), also alone on the machine.
+
 Not run
 -------
 
