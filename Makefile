@@ -17,6 +17,7 @@ include grade/handoff.mk
 include lowpower/lowpower.mk
 include cancel/cancel.mk
 include onelane/onelane.mk
+include singleport/singleport.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8

@@ -37,9 +37,10 @@ class Span:
         self.name = name
         self.start = start
         self.end = end
-        self.high = dict.fromkeys(("MEN", "REN", "read"), 0.0)
+        self.high = dict.fromkeys(("MEN", "REN", "read", "WEN", "write"), 0.0)
         self.cycles = 0
         self.reads = 0
+        self.writes = 0
 
     def add_time(self, begin, finish, men, ren, wen):
         length = min(finish, self.end) - max(begin, self.start)
@@ -48,11 +49,14 @@ class Span:
         self.high["MEN"] += length * men
         self.high["REN"] += length * ren
         self.high["read"] += length * (men and ren and not wen)
+        self.high["WEN"] += length * wen
+        self.high["write"] += length * (men and wen)
 
-    def add_edge(self, time, read):
+    def add_edge(self, time, read, write):
         if self.start < time <= self.end:
             self.cycles += 1
             self.reads += read
+            self.writes += write
 
 
 class Sram:
@@ -128,7 +132,7 @@ def scan(handle, path, first_line, scale, srams, end):
                     men, ren, wen = (before.get(sram.codes[pin], state[sram.codes[pin]]) == "1"
                                      for pin in ("MEN", "REN", "WEN"))
                     for span in sram.spans:
-                        span.add_edge(time, men and ren and not wen)
+                        span.add_edge(time, men and ren and not wen, men and wen)
         before.clear()
 
     def add_time(finish):
@@ -181,6 +185,7 @@ def main():
     parser.add_argument("--instance", default="u_sram", help="the SRAM instances' own name")
     parser.add_argument("--port", default="A")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--writes", action="store_true", help="add the write enable's duty and the writes per cycle")
     args = parser.parse_args()
 
     start, end = read_window(args.log)
@@ -210,11 +215,16 @@ def main():
             if span.cycles == 0:
                 fail(f"{sram.name} sees no clock edge in the {span.name}")
             men, ren, read = (span.high[key] / length for key in ("MEN", "REN", "read"))
-            rows.append((span.name, sram.name, men, ren, read, span.reads / span.cycles, men * ren, span.cycles))
+            row = (span.name, sram.name, men, ren, read, span.reads / span.cycles, men * ren, span.cycles)
+            if args.writes:
+                row += (span.high["WEN"] / length, span.high["write"] / length, span.writes / span.cycles)
+            rows.append(row)
     with open(args.out, "w") as table:
-        table.write("span\tsram\tmen_duty\tren_duty\tread_duty\treads_per_cycle\tproduct\tcycles\n")
+        table.write("span\tsram\tmen_duty\tren_duty\tread_duty\treads_per_cycle\tproduct\tcycles"
+                    + ("\twen_duty\twrite_duty\twrites_per_cycle" if args.writes else "") + "\n")
         for row in rows:
-            table.write("%s\t%s\t%.6f\t%.6f\t%.6f\t%.6f\t%.6f\t%d\n" % row)
+            table.write("%s\t%s\t%.6f\t%.6f\t%.6f\t%.6f\t%.6f\t%d" % row[:8]
+                        + "".join("\t%.6f" % value for value in row[8:]) + "\n")
 
     # Summarize each span over all SRAMs
     for name, start_ns, end_ns in (("window", start, end), ("run", 0.0, finish)):
@@ -223,6 +233,10 @@ def main():
         print(f"sram_duty: {name} {start_ns:.0f} to {end_ns:.0f} ns: {args.port}_MEN {mean[0]:.4f}, "
               f"{args.port}_REN {mean[1]:.4f}, both {mean[2]:.4f}, reads per cycle {mean[3]:.4f}, "
               f"product of the two {mean[4]:.4f}")
+        if args.writes:
+            writes = [sum(row[column] for row in chosen) / len(chosen) for column in range(8, 11)]
+            print(f"sram_duty: {name}: {args.port}_WEN {writes[0]:.4f}, {args.port}_MEN with {args.port}_WEN "
+                  f"{writes[1]:.4f}, writes per cycle {writes[2]:.6f}")
     print(f"sram_duty: wrote {args.out}")
 
 
