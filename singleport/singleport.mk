@@ -46,4 +46,6 @@ SP_DESIGN_FILES := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(SP_S
 	print(" ".join(f for f in d["files"] + d["bench"]["files"] if f.startswith("$(SP_SRC)/")))')
 $(sort $(SP_DESIGN_FILES)): $(SP_SRC)/patched ;
 
+include singleport/tile.mk
+include singleport/layout.mk
 include singleport/function.mk
