@@ -25,16 +25,18 @@ LEVELS := dbf_tile dbf_slice
 # Sign-off configurations: both levels of release 1.0, release 1.1's slice, built by ECO on release 1.0's, both
 # levels of release 1.2, the 166.7 MHz grade, whose slice reads its tile's run, both levels of release 1.3, the
 # low-power build, whose slice reads its tile's run too, release 1.4's slice, which reads release 1.3's tile run, and
-# both levels of release 1.5, the one-lane derivative, whose slice reads its tile's run
+# both levels of release 1.5, the one-lane derivative, whose slice reads its tile's run, and both levels of release
+# 1.6, the single-port derivative, whose slice reads its tile's run too
 SIGNOFF_CONFIGS := $(LEVELS) dbf_slice_eco dbf_tile_167 dbf_slice_167 dbf_tile_lp dbf_slice_lp dbf_slice_cancel \
-	dbf_tile_l1 dbf_slice_l1
-ROUTED_CONFIGS := $(LEVELS) dbf_tile_167 dbf_slice_167 dbf_tile_lp dbf_slice_lp dbf_slice_cancel dbf_tile_l1 dbf_slice_l1
+	dbf_tile_l1 dbf_slice_l1 dbf_tile_sp dbf_slice_sp
+ROUTED_CONFIGS := $(LEVELS) dbf_tile_167 dbf_slice_167 dbf_tile_lp dbf_slice_lp dbf_slice_cancel dbf_tile_l1 dbf_slice_l1 \
+	dbf_tile_sp dbf_slice_sp
 
 # What CI checks of the sign-off command: release 1.0's levels, which its flow builds at full size, the levels of
-# release 1.4, release 1.3's tile and the swap-cancel slice, and both levels of release 1.5, built afresh. Releases
-# 1.1 to 1.3 are released ECOs with locked sources, whose slice RTL and bench release 1.4 patches, so make signoff
-# rebuilds and checks them in full.
-CI_CONFIGS := dbf_tile dbf_slice dbf_tile_lp dbf_slice_cancel dbf_tile_l1 dbf_slice_l1
+# release 1.4, release 1.3's tile and the swap-cancel slice, and both levels of releases 1.5 and 1.6, built afresh.
+# Releases 1.1 to 1.3 are released ECOs with locked sources, whose slice RTL and bench release 1.4 patches, so make
+# signoff rebuilds and checks them in full.
+CI_CONFIGS := dbf_tile dbf_slice dbf_tile_lp dbf_slice_cancel dbf_tile_l1 dbf_slice_l1 dbf_tile_sp dbf_slice_sp
 CI_CORES ?= 2
 CI_JOBS ?= 4
 
@@ -49,7 +51,7 @@ layout: dbf_tile-final dbf_tile-views dbf_slice-final
 .PHONY: function-signoff
 function-signoff: $(addprefix function-,$(CI_CONFIGS))
 
-function-%: eco-src lp-src cancel-src l1-src
+function-%: eco-src lp-src cancel-src l1-src sp-src
 	@mkdir -p build/signoff
 	@status=0; $(SIGNOFF) run -j $(CI_CORES) signoff/$*.toml --only lock,design,bench,coverage,mutants \
 		--out build/signoff/$*.function > build/signoff/$*.function.log 2>&1 || status=1; \
@@ -58,7 +60,7 @@ function-%: eco-src lp-src cancel-src l1-src
 # Constraints and taps of every level: on the database that CI places, or else on the level's synthesized netlist
 # (release 1.2's levels, whose timing ECOs make signoff builds)
 EARLY_LEVELS := dbf_tile dbf_slice dbf_slice_eco dbf_tile_167 dbf_slice_167 dbf_tile_lp dbf_slice_lp dbf_slice_cancel \
-	dbf_tile_l1 dbf_slice_l1
+	dbf_tile_l1 dbf_slice_l1 dbf_tile_sp dbf_slice_sp
 early_input_dbf_tile := build/dbf_tile/4_place.def
 early_input_dbf_slice := build/dbf_slice/4_place.def
 early_input_dbf_slice_eco := $(ECO_BUILD)/8_eco.def
@@ -69,6 +71,8 @@ early_input_dbf_slice_lp := $(LP_SLICE)/8_eco.def
 early_input_dbf_slice_cancel := $(CANCEL_BUILD)/8_cancel.def
 early_input_dbf_tile_l1 := build/dbf_tile_l1_base/4_place.def
 early_input_dbf_slice_l1 := build/dbf_slice_l1_base/4_place.def
+early_input_dbf_tile_sp := build/dbf_tile_sp_base/4_place.def
+early_input_dbf_slice_sp := build/dbf_slice_sp_base/4_place.def
 
 .PHONY: early $(addprefix early-,$(EARLY_LEVELS))
 early: $(addprefix early-,$(EARLY_LEVELS))
@@ -95,7 +99,9 @@ routed-dbf_slice_lp: lp-slice lp-tile-views
 routed-dbf_slice_cancel: cancel-layout lp-tile-views lp-slice
 routed-dbf_tile_l1: l1-tile
 routed-dbf_slice_l1: l1-slice l1-tile-views l1-frozen-start
-routed_checks = slack,routing,antenna,macros,grid,placement$(if $(filter dbf_slice_cancel dbf_slice_l1,$(1)),$(comma)frozen)
+routed-dbf_tile_sp: sp-tile
+routed-dbf_slice_sp: sp-slice sp-tile-views sp-frozen-start
+routed_checks = slack,routing,antenna,macros,grid,placement$(if $(filter dbf_slice_cancel dbf_slice_l1 dbf_slice_sp,$(1)),$(comma)frozen)
 $(addprefix routed-,$(ROUTED_CONFIGS)): routed-%:
 	@mkdir -p build/signoff
 	@status=0; $(SIGNOFF) run -j $(CI_CORES) signoff/$*.toml --only $(call routed_checks,$*) \
@@ -117,7 +123,8 @@ reset-query-bad:
 BAD_INPUTS := check-floorplan-bad reset-query-bad check-pipeline-bad check-equivalence-bad \
 	dbf_tile-scan-shift-bad dbf_slice-scan-shift-bad flat-timing-bad bench-stage-bad handoff-check-bad eco-bad-inputs \
 	grade-bad-inputs lp-bad-inputs lp-handoff-check-bad lp-toggles-bad cancel-bad-inputs cancel-handoff-check-bad \
-	l1-bad-inputs l1-sram-duty-bad l1-equivalence-bad congestion-picture-bad l1-handoff-check-bad
+	l1-bad-inputs l1-sram-duty-bad l1-equivalence-bad congestion-picture-bad l1-handoff-check-bad sp-bad-inputs \
+	sp-handoff-check-bad sp-lanes2-stop sp-sram-duty-bad
 .PHONY: bad-inputs
 bad-inputs: $(BAD_INPUTS)
 
@@ -135,18 +142,18 @@ eco: eco-src eco-tile-check eco-final build/dbf_slice_eco/frozen_except.toml
 # because they share build folders and the content stamps of the stages, which only one make may rewrite at a
 # time, and the sign-off runs beside them, which read only what the builds wrote.
 CI_BUILDS := layout eco-layout $(ECO_BUILD)/frozen_except.toml lp-layout cancel-layout cancel-synth l1-layout \
-	l1-frozen-start
+	l1-frozen-start sp-layout sp-frozen-start
 CI_MODELS := model cases-check eco-model eco-cases-check cancel-model cancel-cases-check bench-sim lp-bench-sim \
-	cancel-bench-sim l1-model l1-cases-check l1-bench l1-bench-sim l1-equivalence-lanes2
+	cancel-bench-sim l1-model l1-cases-check l1-bench l1-bench-sim l1-equivalence-lanes2 sp-bench sp-bench-sim
 CI_OWN_CHECKS := dbf_tile-checks dbf_slice-checks dbf_tile-checks-routed dbf_slice-checks-routed lp-checks-routed \
 	cancel-checks-routed dbf_tile-equivalence-final dbf_slice-equivalence-final lp-equivalence-final \
 	cancel-equivalence-final dbf_tile-scan-shift dbf_slice-scan-shift cancel-scan-shift flat-timing cancel-flat-timing \
-	reset-query cancel-reset-query dbf_slice-sram-clock cancel-sram-clock cancel-handoff l1-checks
+	reset-query cancel-reset-query dbf_slice-sram-clock cancel-sram-clock cancel-handoff l1-checks sp-checks
 CI_STEPS := $(CI_MODELS) $(addprefix function-,$(CI_CONFIGS)) $(CI_BUILDS) early routed-signoff $(CI_OWN_CHECKS) \
 	ci-bad-inputs
 # The function checks, the longest first
-CI_FUNCTION := function-dbf_slice_cancel function-dbf_slice_l1 function-dbf_slice function-dbf_tile_l1 function-dbf_tile_lp \
-	function-dbf_tile
+CI_FUNCTION := function-dbf_slice_cancel function-dbf_slice_sp function-dbf_slice_l1 function-dbf_slice function-dbf_tile_l1 \
+	function-dbf_tile_sp function-dbf_tile_lp function-dbf_tile
 .PHONY: ci-steps ci-builds ci-checks ci-own-checks
 
 ci:
@@ -155,7 +162,7 @@ ci:
 # ci-checks comes first, so that its builds take the first job
 ci-steps: ci-checks $(CI_FUNCTION)
 
-ci-builds: eco-src lp-src cancel-src l1-src
+ci-builds: eco-src lp-src cancel-src l1-src sp-src
 	@$(MAKE) --no-print-directory -j1 $(CI_MODELS) $(CI_BUILDS)
 
 ci-checks: ci-builds
@@ -185,7 +192,8 @@ ci-timing:
 # hand-off views of releases 1.0 to 1.3 run in make signoff
 CI_BAD_INPUTS := check-floorplan-bad reset-query-bad check-pipeline-bad check-equivalence-bad dbf_tile-scan-shift-bad \
 	dbf_slice-scan-shift-bad flat-timing-bad bench-stage-bad eco-bad-inputs lp-bad-inputs lp-toggles-bad \
-	cancel-bad-inputs cancel-handoff-check-bad l1-bad-inputs l1-sram-duty-bad l1-equivalence-bad congestion-picture-bad
+	cancel-bad-inputs cancel-handoff-check-bad l1-bad-inputs l1-sram-duty-bad l1-equivalence-bad congestion-picture-bad \
+	sp-bad-inputs sp-lanes2-stop sp-sram-duty-bad
 SIGNOFF_BAD_INPUTS := $(filter-out $(CI_BAD_INPUTS),$(BAD_INPUTS))
 .PHONY: ci-bad-inputs
 ci-bad-inputs: $(CI_BAD_INPUTS)
@@ -195,7 +203,7 @@ OWN_CHECKS := bench-sim dbf_tile-checks dbf_slice-checks dbf_tile-checks-routed 
 	dbf_tile-scan-shift dbf_slice-scan-shift flat-timing reset-query dbf_tile-equivalence-final \
 	dbf_slice-equivalence-final dbf_slice-sram-clock eco-checks eco-bench-sim eco-bench-lanes1 \
 	grade-checks grade-bench-sim grade-bench-lanes1 lp-checks cancel-checks cancel-bench-lanes1 l1-checks l1-bench \
-	l1-bench-sim l1-equivalence-lanes2 l1-sram-duty $(SIGNOFF_BAD_INPUTS)
+	l1-bench-sim l1-equivalence-lanes2 l1-sram-duty sp-checks sp-bench sp-bench-sim sp-sram-duty $(SIGNOFF_BAD_INPUTS)
 
 # Every check of the sign-off command at both levels, the tile first, then the project's own checks. Each
 # step runs even when one before it fails, and the verdict lines of all of them close the log.
@@ -203,7 +211,8 @@ SIGNOFF_LOG := build/signoff/signoff.log
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 
-signoff: layout eco grade lp-layout lp-src cancel-layout cancel-synth cancel-src l1-layout l1-src l1-frozen-start
+signoff: layout eco grade lp-layout lp-src cancel-layout cancel-synth cancel-src l1-layout l1-src l1-frozen-start \
+	sp-layout sp-src sp-frozen-start
 	@mkdir -p build/signoff
 	@status=0; \
 	for level in $(SIGNOFF_CONFIGS); do \

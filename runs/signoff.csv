@@ -113,6 +113,25 @@ dbf_slice_lp,setup_slack_ns,0.401263
 dbf_slice_lp,synth_cells,5411
 dbf_slice_lp,timed_endpoints,15003
 dbf_slice_lp,wire_length_um,2.52427e+06
+dbf_slice_sp,bench_beams_per_cycle,1
+dbf_slice_sp,bench_dropped_vectors,0
+dbf_slice_sp,bench_psum_latency_cycles,7
+dbf_slice_sp,bench_steady_end_ns,751736
+dbf_slice_sp,bench_steady_start_ns,369047
+dbf_slice_sp,bench_vector_latency_cycles,14
+dbf_slice_sp,cell_area_um2,322726
+dbf_slice_sp,core_area_um2,2.0065e+06
+dbf_slice_sp,die_area_um2,2.03083e+06
+dbf_slice_sp,excepted_endpoints,368
+dbf_slice_sp,exceptions,14
+dbf_slice_sp,hold_slack_ns,0.071584
+dbf_slice_sp,max_delays_ns,46.666
+dbf_slice_sp,period_ns,6.666
+dbf_slice_sp,power_mw,83.9215
+dbf_slice_sp,setup_slack_ns,0.424271
+dbf_slice_sp,synth_cells,5794
+dbf_slice_sp,timed_endpoints,13281
+dbf_slice_sp,wire_length_um,1.53887e+06
 dbf_tile,cell_area_um2,188197
 dbf_tile,core_area_um2,276500
 dbf_tile,die_area_um2,284527
@@ -165,3 +184,17 @@ dbf_tile_lp,setup_slack_ns,0.269864
 dbf_tile_lp,synth_cells,11563
 dbf_tile_lp,timed_endpoints,4864
 dbf_tile_lp,wire_length_um,516440
+dbf_tile_sp,bench_steady_end_ns,16175
+dbf_tile_sp,bench_steady_start_ns,177
+dbf_tile_sp,cell_area_um2,98536.4
+dbf_tile_sp,core_area_um2,144916
+dbf_tile_sp,die_area_um2,149688
+dbf_tile_sp,excepted_endpoints,0
+dbf_tile_sp,exceptions,4
+dbf_tile_sp,hold_slack_ns,0.054768
+dbf_tile_sp,period_ns,6.666
+dbf_tile_sp,power_mw,11.2986
+dbf_tile_sp,setup_slack_ns,0.262803
+dbf_tile_sp,synth_cells,5914
+dbf_tile_sp,timed_endpoints,2598
+dbf_tile_sp,wire_length_um,223358

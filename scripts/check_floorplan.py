@@ -355,6 +355,123 @@ def check_sram_columns(srams, master, pin_centre, settings, faults):
         faults.append("the rows of pairs do not stand in order from the south")
 
 
+def check_tile_row(srams, master, pin_centre, macros, cells, design, die, sites, settings, faults):
+    """Tiles in one row above the south strip and the SRAMs above them in two columns of facing pairs: tile n's
+    pair holds SRAM 2n mirrored (MX) below with its pins north and SRAM 2n+1 unturned (R0) above with its pins
+    south, in the column and at the level that pair_of_tile gives"""
+    channels = {}
+    for box, name, component in srams:
+        found = re.search(r"g_channel\[(\d+)\]\.u_channel\.u_ram\.", name)
+        if not found:
+            faults.append(f"SRAM {name} has no channel in its name")
+            continue
+        channels[int(found.group(1))] = (box, name, component)
+    places = [tcl_words(entry) for entry in settings["pair_of_tile"]]
+    print(f"srams {len(srams)} in {len(channels) // 2} pairs")
+    if sorted(channels) != list(range(2 * len(places))):
+        faults.append(f"{len(srams)} SRAMs do not make {len(places)} pairs")
+        return
+
+    # Each pair: SRAM 2n+1 straight above SRAM 2n across a channel, both pin edges facing it
+    pairs = []
+    for number in range(len(places)):
+        for channel, wanted, edge in ((2 * number, "MX", "north"), (2 * number + 1, "R0", "south")):
+            box, name, component = channels[channel]
+            orientation = DEF_ORIENTATIONS.get(component["orientation"], component["orientation"])
+            _, y = place_point(pin_centre, component, master)
+            facing = "north" if abs(y - box[3]) < 1.0 else "south" if abs(y - box[1]) < 1.0 else "neither edge"
+            if orientation != wanted or facing != edge:
+                faults.append(f"SRAM {name} is {orientation} with its pins {facing}, not {wanted} with its pins {edge}")
+        lower, upper = channels[2 * number][0], channels[2 * number + 1][0]
+        if abs(lower[0] - upper[0]) > 0.001 or upper[1] <= lower[3]:
+            faults.append(f"tile {number}'s pair does not stand with SRAM {2 * number + 1} straight above SRAM {2 * number}")
+        pairs.append((lower, upper))
+    widths = [upper[1] - lower[3] for lower, upper in pairs]
+    print(f"sram_channels_um {' '.join(f'{width:.2f}' for width in widths)}")
+    if any(abs(width - float(settings["sram_channel"])) > 0.01 for width in widths):
+        faults.append(f"SRAM channels are not {settings['sram_channel']} um wide")
+
+    # Pairs in their columns and at their levels
+    column_x = {}
+    level_y = {}
+    for (lower, _), (column, level) in zip(pairs, places):
+        column_x.setdefault(column, set()).add(round(lower[0], 3))
+        level_y.setdefault(level, set()).add(round(lower[1], 3))
+    if sorted(column_x) != ["east", "west"] or sorted(level_y) != ["lower", "upper"] or \
+            any(len(values) != 1 for values in list(column_x.values()) + list(level_y.values())):
+        faults.append("the pairs do not stand in two columns of two levels as pair_of_tile gives")
+        return
+    west_x, east_x = min(column_x["west"]), min(column_x["east"])
+    lower_y, upper_y = min(level_y["lower"]), min(level_y["upper"])
+    if east_x <= west_x or upper_y <= lower_y:
+        faults.append("the east column does not stand east of the west one, or the upper level above the lower one")
+        return
+    block = (min(box[0] for box, _, _ in srams), min(box[1] for box, _, _ in srams),
+             max(box[2] for box, _, _ in srams), max(box[3] for box, _, _ in srams))
+    spine = east_x - max(box[2] for box, _, _ in srams if round(box[0], 3) == west_x)
+    print(f"spine_um {spine:.2f}")
+    if not float(settings["spine"]) - 0.01 <= spine <= float(settings["spine"]) + float(settings["track_pitch_x"]):
+        faults.append(f"the spine is {spine:.2f} um, planned {float(settings['spine']):.2f} um")
+
+    # Tiles: R0, one row under the SRAM block, tile 0 at the west end, channels no wider than planned
+    tile_master = settings["tile_master"]
+    tiles = []
+    for name, component in macros.items():
+        if component["master"] == tile_master:
+            number = re.search(r"(\d+)$", name)
+            tiles.append((int(number.group(1)) if number else -1, placed_box(component, cells[tile_master]), name, component))
+    tiles.sort()
+    print(f"tiles {len(tiles)}")
+    if [number for number, _, _, _ in tiles] != list(range(len(places))):
+        faults.append(f"{len(tiles)} tiles do not match the {len(places)} pairs")
+        return
+    for number, box, name, component in tiles:
+        if DEF_ORIENTATIONS.get(component["orientation"]) != "R0":
+            faults.append(f"tile {name} is not R0")
+        if box[3] > block[1]:
+            faults.append(f"tile {name} does not stand below the SRAM block")
+    if any(abs(box[1] - tiles[0][1][1]) > 0.001 for _, box, _, _ in tiles):
+        faults.append("the tiles do not stand in one row")
+    if any(east[1][0] <= west[1][0] for west, east in zip(tiles, tiles[1:])):
+        faults.append("the tiles do not stand in order from the west")
+    gaps = [east[1][0] - west[1][2] for west, east in zip(tiles, tiles[1:])]
+    print(f"tile_channels_um {' '.join(f'{gap:.2f}' for gap in gaps)}")
+    if any(gap > float(settings["tile_channel_max"]) + 0.005 for gap in gaps):
+        faults.append(f"channels between tiles are wider than {settings['tile_channel_max']} um")
+
+    # Each tile under the column of its pair
+    for (number, box, name, _), (column, _) in zip(tiles, places):
+        middle = (box[0] + box[2]) / 2
+        columns = {"west": (block[0], west_x + (block[2] - block[0] - spine) / 2),
+                   "east": (east_x, block[2])}
+        if not columns[column][0] <= middle <= columns[column][1]:
+            faults.append(f"tile {name} does not stand under the {column} column of its pair")
+
+    # Channels beside the block, the channel over the tiles and the strips
+    core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
+            max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"]))
+    row_height = sites[design["row_site"]]
+    tile_top = max(box[3] for _, box, _, _ in tiles)
+    sizes = {"west_channel": block[0] - core[0], "east_channel": core[2] - block[2],
+             "over_tile_channel": block[1] - tile_top, "north_strip": core[3] - block[3],
+             "south_strip": tiles[0][1][1] - core[1]}
+    wanted = {"west_channel": float(settings["west_channel"]), "east_channel": float(settings["east_channel"]),
+              "over_tile_channel": float(settings["over_tile_channel"]), "north_strip": float(settings["north_strip"]),
+              "south_strip": int(settings["south_strip_rows"]) * row_height}
+    # Widths round up to the tracks, and heights to whole rows or the manufacturing grid
+    for key, value in sizes.items():
+        print(f"{key}_um {value:.2f}")
+        if value < wanted[key] - 0.01 or value > wanted[key] + row_height:
+            faults.append(f"{key.replace('_', ' ')} is {value:.2f} um, planned {wanted[key]:.2f} um")
+    west = [pin["location"][1] for name, pin in design["pins"].items()
+            if not pin["supply"] and pin["location"] and edge_of(pin["location"], die) == "west"]
+    strip_top = tiles[0][1][1] - float(settings["macro_halo_y"])
+    if west:
+        print(f"west_pins_um {min(west):.2f} to {max(west):.2f}")
+        if max(west) > strip_top:
+            faults.append(f"west pins reach {max(west):.2f} um, above the south strip at {strip_top:.2f} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -675,95 +792,98 @@ def main():
         srams = sorted(((placed_box(component, cells[component["master"]]), name, component)
                         for name, component in macros.items() if component["master"] == sram_master),
                        key=lambda entry: (round(entry[0][1], 3), entry[0][0]))
-        if settings.get("sram_arrangement", "rows") == "columns":
-            check_sram_columns(srams, master, pin_centre, settings, faults)
+        if settings.get("sram_arrangement", "rows") == "tile_row":
+            check_tile_row(srams, master, pin_centre, macros, cells, design, die, sites, settings, faults)
         else:
-            per_row = 2 * int(settings["pairs_per_row"])
-            row_ys = sorted({round(box[1], 3) for box, _, _ in srams})
-            print(f"srams {len(srams)} in {len(row_ys)} rows")
-            if not srams or len(srams) % per_row or len(row_ys) != len(srams) // per_row:
-                faults.append(f"{len(srams)} SRAMs do not stand in rows of {per_row}")
-            channels = []
-            for index in range(0, len(srams) - 1, 2):
-                for (box, name, component), side, wanted in zip(srams[index:index + 2], ("east", "west"), ("R90", "R270")):
-                    orientation = DEF_ORIENTATIONS.get(component["orientation"], component["orientation"])
-                    x, _ = place_point(pin_centre, component, master)
-                    facing = "east" if abs(x - box[2]) < 1.0 else "west" if abs(x - box[0]) < 1.0 else "neither side"
-                    if orientation != wanted or facing != side:
-                        faults.append(f"SRAM {name} is {orientation} with its pins {facing}, not {wanted} with its pins {side}")
-                channels.append((round(srams[index][0][1], 3), srams[index][0][2], srams[index + 1][0][0]))
-            widths = [x1 - x0 for _, x0, x1 in channels]
-            print(f"sram_channels_um {' '.join(f'{width:.2f}' for width in widths)}")
-            if any(abs(width - float(settings["sram_channel"])) > 0.01 for width in widths):
-                faults.append(f"SRAM channels are not {settings['sram_channel']} um wide")
-            rows = [sorted((x0, x1) for y, x0, x1 in channels if y == row_y) for row_y in row_ys]
-            if any(len(row) != len(rows[0]) or any(abs(a[0] - b[0]) > 0.01 for a, b in zip(row, rows[0])) for row in rows):
-                faults.append("the pair channels do not line up through the rows")
-
-        block = (min(box[0] for box, _, _ in srams), min(box[1] for box, _, _ in srams),
-                 max(box[2] for box, _, _ in srams), max(box[3] for box, _, _ in srams)) if srams else None
-
-        # Tiles: R0, one column east of the SRAM block, tile 0 at the south, channels no wider than planned
-        tile_master = settings.get("tile_master")
-        tiles = []
-        for name, component in macros.items():
-            if component["master"] == tile_master:
-                number = re.search(r"(\d+)$", name)
-                tiles.append((int(number.group(1)) if number else -1, placed_box(component, cells[tile_master]), name, component))
-        tiles.sort()
-        print(f"tiles {len(tiles)}")
-        for number, box, name, component in tiles:
-            if DEF_ORIENTATIONS.get(component["orientation"]) != "R0":
-                faults.append(f"tile {name} is not R0")
-            if block and box[0] < block[2]:
-                faults.append(f"tile {name} does not stand east of the SRAM block")
-        if tiles and any(abs(box[0] - tiles[0][1][0]) > 0.001 for _, box, _, _ in tiles):
-            faults.append("the tiles do not stand in one column")
-        if any(upper[1][1] <= lower[1][1] for lower, upper in zip(tiles, tiles[1:])):
-            faults.append("the tiles do not stand in order from the south")
-        gaps = [upper[1][1] - lower[1][3] for lower, upper in zip(tiles, tiles[1:])]
-        print(f"tile_channels_um {' '.join(f'{gap:.2f}' for gap in gaps)}")
-        if any(gap > float(settings["tile_channel_max"]) + 0.005 for gap in gaps):
-            faults.append(f"channels between tiles are wider than {settings['tile_channel_max']} um")
-
-        # Each pair in the row beside the tile that it feeds: pair p feeds tile p/2
-        for box, name, _ in srams:
-            pair = re.search(r"g_channel\[(\d+)\]", name)
-            if not pair or not tiles:
-                faults.append(f"SRAM {name} has no pair number, or there is no tile")
-                continue
-            tile_box = {number: box for number, box, _, _ in tiles}.get(int(pair.group(1)) // 2)
             if settings.get("sram_arrangement", "rows") == "columns":
-                beside = tile_box is not None and channel_of(srams, int(pair.group(1)), box) is not None and \
-                    channel_of(srams, int(pair.group(1)), box)[0] <= (tile_box[1] + tile_box[3]) / 2 <= channel_of(srams, int(pair.group(1)), box)[1]
+                check_sram_columns(srams, master, pin_centre, settings, faults)
             else:
-                beside = tile_box is not None and box[1] <= (tile_box[1] + tile_box[3]) / 2 <= box[3]
-            if not beside:
-                faults.append(f"SRAM {name} does not stand in the row beside the tile that it feeds")
+                per_row = 2 * int(settings["pairs_per_row"])
+                row_ys = sorted({round(box[1], 3) for box, _, _ in srams})
+                print(f"srams {len(srams)} in {len(row_ys)} rows")
+                if not srams or len(srams) % per_row or len(row_ys) != len(srams) // per_row:
+                    faults.append(f"{len(srams)} SRAMs do not stand in rows of {per_row}")
+                channels = []
+                for index in range(0, len(srams) - 1, 2):
+                    for (box, name, component), side, wanted in zip(srams[index:index + 2], ("east", "west"), ("R90", "R270")):
+                        orientation = DEF_ORIENTATIONS.get(component["orientation"], component["orientation"])
+                        x, _ = place_point(pin_centre, component, master)
+                        facing = "east" if abs(x - box[2]) < 1.0 else "west" if abs(x - box[0]) < 1.0 else "neither side"
+                        if orientation != wanted or facing != side:
+                            faults.append(f"SRAM {name} is {orientation} with its pins {facing}, not {wanted} with its pins {side}")
+                    channels.append((round(srams[index][0][1], 3), srams[index][0][2], srams[index + 1][0][0]))
+                widths = [x1 - x0 for _, x0, x1 in channels]
+                print(f"sram_channels_um {' '.join(f'{width:.2f}' for width in widths)}")
+                if any(abs(width - float(settings["sram_channel"])) > 0.01 for width in widths):
+                    faults.append(f"SRAM channels are not {settings['sram_channel']} um wide")
+                rows = [sorted((x0, x1) for y, x0, x1 in channels if y == row_y) for row_y in row_ys]
+                if any(len(row) != len(rows[0]) or any(abs(a[0] - b[0]) > 0.01 for a, b in zip(row, rows[0])) for row in rows):
+                    faults.append("the pair channels do not line up through the rows")
 
-        # Channels beside the column, the strips above it and along the south edge, and the west pins
-        core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
-                max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"]))
-        if block and tiles:
-            sizes = {"west_channel": tiles[0][1][0] - block[2], "east_channel": core[2] - tiles[0][1][2],
-                     "north_strip": core[3] - tiles[-1][1][3], "south_strip": min(block[1], tiles[0][1][1]) - core[1]}
-            for key, value in sizes.items():
-                print(f"{key}_um {value:.2f}")
-            wanted = {"west_channel": float(settings["west_channel"]), "east_channel": float(settings["east_channel"]),
-                      "north_strip": float(settings["north_strip"]),
-                      "south_strip": int(settings["south_strip_rows"]) * sites[design["row_site"]]}
-            # Widths round up to the tracks, and heights to whole rows
-            row_height = sites[design["row_site"]]
-            for key, value in sizes.items():
-                if value < wanted[key] - 0.01 or value > wanted[key] + row_height:
-                    faults.append(f"{key.replace('_', ' ')} is {value:.2f} um, planned {wanted[key]:.2f} um")
-            west = [pin["location"][1] for name, pin in design["pins"].items()
-                    if not pin["supply"] and pin["location"] and edge_of(pin["location"], die) == "west"]
-            strip_top = min(block[1], tiles[0][1][1]) - float(settings["macro_halo_y"])
-            if west:
-                print(f"west_pins_um {min(west):.2f} to {max(west):.2f}")
-                if max(west) > strip_top:
-                    faults.append(f"west pins reach {max(west):.2f} um, above the south strip at {strip_top:.2f} um")
+            block = (min(box[0] for box, _, _ in srams), min(box[1] for box, _, _ in srams),
+                     max(box[2] for box, _, _ in srams), max(box[3] for box, _, _ in srams)) if srams else None
+
+            # Tiles: R0, one column east of the SRAM block, tile 0 at the south, channels no wider than planned
+            tile_master = settings.get("tile_master")
+            tiles = []
+            for name, component in macros.items():
+                if component["master"] == tile_master:
+                    number = re.search(r"(\d+)$", name)
+                    tiles.append((int(number.group(1)) if number else -1, placed_box(component, cells[tile_master]), name, component))
+            tiles.sort()
+            print(f"tiles {len(tiles)}")
+            for number, box, name, component in tiles:
+                if DEF_ORIENTATIONS.get(component["orientation"]) != "R0":
+                    faults.append(f"tile {name} is not R0")
+                if block and box[0] < block[2]:
+                    faults.append(f"tile {name} does not stand east of the SRAM block")
+            if tiles and any(abs(box[0] - tiles[0][1][0]) > 0.001 for _, box, _, _ in tiles):
+                faults.append("the tiles do not stand in one column")
+            if any(upper[1][1] <= lower[1][1] for lower, upper in zip(tiles, tiles[1:])):
+                faults.append("the tiles do not stand in order from the south")
+            gaps = [upper[1][1] - lower[1][3] for lower, upper in zip(tiles, tiles[1:])]
+            print(f"tile_channels_um {' '.join(f'{gap:.2f}' for gap in gaps)}")
+            if any(gap > float(settings["tile_channel_max"]) + 0.005 for gap in gaps):
+                faults.append(f"channels between tiles are wider than {settings['tile_channel_max']} um")
+
+            # Each pair in the row beside the tile that it feeds: pair p feeds tile p/2
+            for box, name, _ in srams:
+                pair = re.search(r"g_channel\[(\d+)\]", name)
+                if not pair or not tiles:
+                    faults.append(f"SRAM {name} has no pair number, or there is no tile")
+                    continue
+                tile_box = {number: box for number, box, _, _ in tiles}.get(int(pair.group(1)) // 2)
+                if settings.get("sram_arrangement", "rows") == "columns":
+                    beside = tile_box is not None and channel_of(srams, int(pair.group(1)), box) is not None and \
+                        channel_of(srams, int(pair.group(1)), box)[0] <= (tile_box[1] + tile_box[3]) / 2 <= channel_of(srams, int(pair.group(1)), box)[1]
+                else:
+                    beside = tile_box is not None and box[1] <= (tile_box[1] + tile_box[3]) / 2 <= box[3]
+                if not beside:
+                    faults.append(f"SRAM {name} does not stand in the row beside the tile that it feeds")
+
+            # Channels beside the column, the strips above it and along the south edge, and the west pins
+            core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
+                    max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"]))
+            if block and tiles:
+                sizes = {"west_channel": tiles[0][1][0] - block[2], "east_channel": core[2] - tiles[0][1][2],
+                         "north_strip": core[3] - tiles[-1][1][3], "south_strip": min(block[1], tiles[0][1][1]) - core[1]}
+                for key, value in sizes.items():
+                    print(f"{key}_um {value:.2f}")
+                wanted = {"west_channel": float(settings["west_channel"]), "east_channel": float(settings["east_channel"]),
+                          "north_strip": float(settings["north_strip"]),
+                          "south_strip": int(settings["south_strip_rows"]) * sites[design["row_site"]]}
+                # Widths round up to the tracks, and heights to whole rows
+                row_height = sites[design["row_site"]]
+                for key, value in sizes.items():
+                    if value < wanted[key] - 0.01 or value > wanted[key] + row_height:
+                        faults.append(f"{key.replace('_', ' ')} is {value:.2f} um, planned {wanted[key]:.2f} um")
+                west = [pin["location"][1] for name, pin in design["pins"].items()
+                        if not pin["supply"] and pin["location"] and edge_of(pin["location"], die) == "west"]
+                strip_top = min(block[1], tiles[0][1][1]) - float(settings["macro_halo_y"])
+                if west:
+                    print(f"west_pins_um {min(west):.2f} to {max(west):.2f}")
+                    if max(west) > strip_top:
+                        faults.append(f"west pins reach {max(west):.2f} um, above the south strip at {strip_top:.2f} um")
         aspect_band = [float(value) for value in settings["aspect_ratio"]]
         aspect = (die[2] - die[0]) / (die[3] - die[1])
         if not aspect_band[0] <= aspect <= aspect_band[1]:

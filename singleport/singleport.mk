@@ -49,3 +49,5 @@ $(sort $(SP_DESIGN_FILES)): $(SP_SRC)/patched ;
 include singleport/tile.mk
 include singleport/layout.mk
 include singleport/function.mk
+include singleport/checks.mk
+include singleport/handoff.mk

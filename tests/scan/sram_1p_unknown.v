@@ -1,0 +1,26 @@
+// Single-port SRAM with unknown outputs
+
+// The read port gives X at all times, so a scan chain that ran through an SRAM would carry X to its scan output.
+module RM_IHPSG13_1P_256x64_c2_bm_bist (
+    input A_CLK,
+    input A_MEN,
+    input A_WEN,
+    input A_REN,
+    input [7:0] A_ADDR,
+    input [63:0] A_DIN,
+    input A_DLY,
+    output [63:0] A_DOUT,
+    input [63:0] A_BM,
+    input A_BIST_CLK,
+    input A_BIST_EN,
+    input A_BIST_MEN,
+    input A_BIST_WEN,
+    input A_BIST_REN,
+    input [7:0] A_BIST_ADDR,
+    input [63:0] A_BIST_DIN,
+    input [63:0] A_BIST_BM
+);
+
+  assign A_DOUT = 64'bx;
+
+endmodule
