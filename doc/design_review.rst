@@ -14,7 +14,9 @@ from a reading of the plan for release 1.4, a swap cancel added to release
 1.3's routed slice by a metal-only ECO on its spare cells, and R33 to R37
 from a reading of the plan for release 1.5, release 1.4's function with one
 beam lane per tile, built afresh at both levels in a smaller outline with
-the SRAMs unturned. Bench runs are runs
+the SRAMs unturned, and R38 to R40 from a reading of the plan for release
+1.6, release 1.5's function with eight single-port SRAMs, laid out again at
+both levels in a smaller outline. Bench runs are runs
 of ``dbf_slice_tb`` selected by the ``+test`` plusarg. All named runs pass on
 the RTL.
 
@@ -481,3 +483,55 @@ the RTL.
        6,300 cells.
        ``make l1-checks-routed``: the routed tile fills 67.9% of its core
        (run 40).
+   * - R38
+     - Tiles 1 and 2 both take their weights down the spine, which below
+       the lower pair channels carries 128 weight wires with the control
+       bus, the read chain, the address hops and the clock, and no vertical
+       route exists over the SRAMs. The plan's spine of about 20 um had
+       room for about 83 tracks, the east channel for tile 3's 64 wires was
+       denser than release 1.5's most crowded region, and the control bus
+       had no route past the tile row.
+     - high
+     - The spine, the west and east channels and the channel over the tiles
+       are sized from every wire that each carries, judged at global route
+       with the congestion picture by region before any detailed route. The
+       control bus climbs the west channel and runs along the channel over
+       the tiles. Signals stay below TopMetal1, so that no wire crosses an
+       SRAM or a tile.
+     - Run 44: at the plan's 65, 50 and 25 um the global route overflowed
+       in all three vertical channels beside the lower SRAMs, and with
+       TopMetal1 open repair buffered about 9,800 nets. At 100.16, 54.24
+       and 40.16 um, with signals on Metal2 to Metal5 and no cells between
+       the tiles, it has no overflow, and the congestion picture is
+       committed. ``make sp-checks-routed`` measures every channel against
+       the settings.
+   * - R39
+     - The plan's outline did not add up: its own parts gave a height of
+       about 1,076 um, not 1,060, and with R38's wider channels a 1.5:1
+       outline left the top at about 48%. The two SRAM columns fix the
+       width, so height added for the ratio is empty rows.
+     - medium
+     - The outline is derived from its parts at the derivative's RTL
+       freeze and takes the least height inside the floorplan check's band
+       of 1.45 to 1.55, given to the pair channels and the channel over the
+       tiles. The top's utilization that follows is stated and listed as a
+       miss; no cell is added and no routed channel narrowed for the band.
+     - Peridotite-DBF specification, Release 1.6: the derivation of the
+       1773.12 by 1145.34 um outline (aspect 1.55, 2.031 mm2) from the
+       first synthesis (run 44) and the placed trial. ``make
+       sp-checks-routed``: the routed top fills 56.5% of its free rows,
+       listed as a miss (run 45).
+   * - R40
+     - The slice's frozen start is release 1.5's routed slice, whose sixteen
+       two-port SRAMs and whose nets to their second ports and to release
+       1.5's tile pins are not among release 1.6's views, so it cannot be
+       read as it stands.
+     - low
+     - The start is built by a make target (``make sp-frozen-start``)
+       without the nets, since the ports and their order need only the die
+       area and the pins. The plan also removed the components, but
+       sign-off's frozen check reads no start without a cell (run 45), so
+       the start keeps the tiles and the standard cells, whose masters are
+       among release 1.6's views, and drops the two-port SRAMs.
+     - Run 45: sign-off's frozen check on ``dbf_slice_sp`` keeps the ports
+       and their order on each edge.

@@ -9,8 +9,10 @@ with the views that ``make handoff`` delivers. The ports and registers are
 defined in Peridotite-DBF interface, and the structure and budgets in
 Peridotite-DBF specification.
 
-The slice measures 2300.16 by 1493.10 um, and release 1.5's one-lane slice
-2045.76 by 1357.02 um (see Release 1.5: one-lane slice). Each release's
+The slice measures 2300.16 by 1493.10 um, release 1.5's one-lane slice
+2045.76 by 1357.02 um (see Release 1.5: one-lane slice), and release 1.6's
+single-port slice 1773.12 by 1145.34 um (see Release 1.6: single-port
+slice). Each release's
 pin positions, the clock arrival and the supply straps stand in the figures
 of the README in its hand-off folder, which is generated with the views of
 the same build.
@@ -369,6 +371,68 @@ TopMetal2 strap of each net every 75.6 um, the first VDD strap 13.6 um and
 the first VSS strap 51.4 um above the slice's origin (``make
 l1-power-sources`` writes the feed points).
 
+Release 1.6: single-port slice
+------------------------------
+
+Release 1.6 is release 1.5's one-lane function with a weight store of eight
+single-port SRAMs. Its registers, clocks, resets, port budgets and
+latencies in cycles are release 1.5's, and it takes a vector at most every
+16 cycles. It is a new layout in a slot of its own, 1773.12 by 1145.34 um
+(2.031 mm2), with 16 SRAMs' worth of weights in 8 macros. Place it R0 like
+the others, with its wide buses facing south.
+
+The control port waits longer for weights. A weight write is acknowledged
+two core cycles (13.3 ns) later than in release 1.5 and a weight read one
+core cycle later, because the control port's accesses take the cycles
+between the tiles' reads of the same SRAM (Peridotite-DBF interface,
+Weights in release 1.6). Every other request is answered as before, and an
+acknowledged write is always in its SRAM, so your sequence of writes,
+``SWAP`` and reads needs no change.
+
+Its ports are those of the other releases, on the same edges and layers and
+in the same order, at the positions of release 1.6's dbf_slice pin order,
+which is generated from its placed slice (``make sp-pin-order``). The
+hand-off build checks that the pin order in its folder equals that one.
+
+.. list-table:: Release 1.6 slice pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer, pitch
+     - Span (um)
+   * - South, west end
+     - ``psi_valid``, ``psi_beam``, ``psi_data`` (102)
+     - Metal4, 0.96 um
+     - 5.76 to 102.72
+   * - South, centred on the tile row
+     - ``smp_valid``, ``smp_sync``, ``smp_subband``, ``smp_data`` (262)
+     - Metal4, 0.96 um
+     - 768.00 to 1018.56
+   * - South, east end
+     - ``pso_valid``, ``pso_beam``, ``pso_data`` (102)
+     - Metal4, 0.96 um
+     - 1670.40 to 1767.36
+   * - West, from the south end
+     - ``core_clk`` first, then resets, control and test (106)
+     - Metal3, 0.42 um
+     - 4.20 to 48.30
+
+``psi`` and the west pins stand where they stand in the other releases. The
+vector starts at 768.00 um, and ``pso`` ends at 1767.36 um.
+
+Like release 1.5, a release 1.6 slice has one lane and chains only with
+one-lane slices, of either release, with the same lag of 7 cycles. Lane 1
+of its ``pso`` is zero with ``pso_valid[1]`` low, and its ``psi`` expects
+lane 1 low.
+
+The supply pins are TopMetal1 straps of VDD and VSS that run north to south
+across the whole slice, a set every 70 um. The IR-drop analysis assumed the
+chip grid of the other releases (``make sp-power-sources`` writes the feed
+points). Budget the SRAMs at their joint read duty, about 30.9 mW in
+sustained operation, rather than at sign-off's figure for them, for the
+reason given for release 1.5.
+
 What the views leave out
 ------------------------
 
@@ -387,11 +451,12 @@ What the views leave out
 - The timing views carry no port delays, loads, drivers or uncertainty,
   which you give. They also leave out the exceptions that name a
   ``-through`` or ``-to`` point, which can only make them tighter.
-- The timing views hold no power data. The project's README gives the
-  power at the typical corner and what each release's figure was measured
-  on: releases 1.0 to 1.2 over the slice's whole workload run with each
-  tile at its bench's first run, releases 1.3 and 1.4 in sustained
-  operation (a vector every 8 cycles). Release 1.1 takes 90.08 mW on the
+- The timing views hold no power data. Peridotite-DBF releases, under
+  Release 1.3, gives the power at the typical corner and what each
+  release's figure was measured on: releases 1.0 to 1.2 over the slice's
+  whole workload run with each tile at its bench's first run, releases 1.3
+  and 1.4 in sustained operation (a vector every 8 cycles). Release 1.1
+  takes 90.08 mW on the
   first measure and 189.49 mW in sustained operation, release 1.3
   187.28 mW and release 1.4 187.28 mW; budget
   your supply for the sustained figure. Release 1.5 is measured in sustained

@@ -16,7 +16,9 @@ variant). A vector then takes ``G = 16 / LANES`` cycles, one beam group a
 cycle. Beam group *g* carries beams ``LANES*g`` to ``LANES*g + LANES - 1``.
 Releases 1.0 to 1.4 are built with two lanes. Release 1.5 is the one-lane
 derivative, which delivers one beam a cycle with the same ports and
-registers.
+registers. Release 1.6 is release 1.5's function with single-port SRAMs,
+whose control port waits up to two core cycles longer (see Weights in
+release 1.6).
 
 Ports
 -----
@@ -287,6 +289,27 @@ Vectors accepted before it keep the bank they were accepted with. From
 release 1.4 you can withdraw a pending swap with ``CANCEL`` (see Swap
 cancel).
 
+Weights in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 keeps the word address and the content of every weight as
+above: a read of the shadow bank returns the 32-bit word of one element,
+and a write changes only the element that it names. Inside, the weights of
+elements 2m and 2m+1 share one single-port SRAM, and the control port's
+accesses take the cycles between the tiles' reads. What you see at the
+control port:
+
+- A weight write is acknowledged two core cycles later than in release
+  1.5, and a weight read one core cycle later, about 13 ns and 7 ns at
+  150 MHz. Every other request is answered as before. The testbench's
+  allowance of 40 ``ctrl_clk`` cycles stays ample.
+- A write has reached its SRAM when ``ctl_ack`` rises, so a ``SWAP`` or a
+  read issued after the acknowledge always sees it.
+- A write to one element never changes the other element of its SRAM
+  word, and a read returns the word of the element that it names.
+- The tiles' reads are never delayed or disturbed by a control access:
+  vectors, their spacing and both latencies are release 1.5's.
+
 Control port
 ------------
 
@@ -535,6 +558,21 @@ Where requests meet
    * - Control reset while a ``CANCEL`` is in progress (release 1.4)
      - the reset clears the pending flag itself, and a cancel that it cuts
        short never acts on a swap armed after the reset
+   * - Weight write or read in the cycle in which the tiles read the same
+       SRAM (release 1.6)
+     - the tiles' read goes first and the access follows in the next
+       cycle; the request's ``ctl_ack`` comes at the same time either way
+   * - Write to one element and read of the other element of the same SRAM
+       word (release 1.6)
+     - the read after the write's ``ctl_ack`` returns the other element's
+       word unchanged
+   * - Core reset while a weight access waits for its SRAM (release 1.6)
+     - the access is carried out once, and the request is answered as
+       without the reset
+   * - Control reset while a weight access waits for its SRAM (release 1.6)
+     - the request ends without ``ctl_ack``; a write may or may not have
+       reached the SRAM, as for any request that the control reset cuts
+       short
 
 To swap all slices of a chain on the same frame, read ``FRAMES``, write
 ``SWAP`` and read ``FRAMES`` again in each slice. If ``SYNCS`` is unchanged

@@ -1,12 +1,136 @@
 Peridotite-DBF releases
 =======================
 
-Each release is rebuilt by ``make`` from the repository and signed off by
-the installed ``signoff`` command at every level, beside the project's own
-checks. This document gives, newest first, how each release was built, its
-sign-off, its figures against the specification's targets and the
-weaknesses that stay. The README's table of targets holds the main figures
-of all six.
+Each release is rebuilt by ``make`` from the repository and checked by the
+installed ``signoff`` command at every level, beside the project's own
+checks. Only SIGNOFF PASS at every level signs a release off. This document
+gives, newest first, how each release was built, its sign-off, its figures
+against the specification's targets and the weaknesses that stay. The
+README's table of targets holds the main figures of releases 1.0 and 1.6.
+
+Release 1.6: single-port SRAMs in the one-lane derivative
+---------------------------------------------------------
+
+Release 1.6 is release 1.5's function with a weight store of eight
+single-port SRAMs, two elements each, in place of sixteen two-port ones:
+at one lane each SRAM is read in at most every second cycle, so the
+control port's accesses take the cycles between the pipeline's reads. Both
+levels are laid out again, the tile near square and the slice with the
+tiles in one row under two columns of SRAM pairs, in 2.031 mm2 against
+release 1.5's 2.776 mm2. Peridotite-DBF specification, under Release 1.6,
+gives the weight store, the size, the floorplan and the power;
+Peridotite-DBF interface, under Weights in release 1.6, and the integration
+notes give what changes for you.
+
+The derivative's patch, ``singleport/single_port.patch``, is applied by
+``make`` after release 1.5's (``build/singleport/src``). It replaces the
+SRAM wrapper, merges each channel's two ports into one with a waiting
+register, acknowledges a weight write two cycles later, once its SRAM
+cycle is over, takes a control read's word one cycle later, and stops at
+elaboration unless ``LANES`` is 1. The tile's RTL is release 1.5's. The
+slice bench adds the run ``test=single_port``, chained after
+``test=both_resets`` in the design file, and the assertions on the SRAM
+pins, which run in the project's own runs with the probes of
+``tb/dbf_slice_probes.sv`` (run 43).
+
+``make sp-layout`` builds both levels through every stage
+(``singleport/tile.mk``, ``singleport/layout.mk``). The slice's floorplan
+was judged at global route in seven tries, which sized the spine, the
+vertical channels and the pair channels from their wires, kept signals
+below TopMetal1 and closed the channels between tiles to cells (run 44).
+The routed build's ECO stage changed nothing at either level (run 45).
+
+``dbf_tile_sp`` and ``dbf_slice_sp`` give SIGNOFF PASS (run 45). The slice's
+frozen table starts from release 1.5's routed slice without its nets and
+its two-port SRAMs and keeps its ports and their order on each edge. Every
+check of the project's own passes on its databases and netlists (``make
+sp-checks``), the floorplan check with one listed miss, the top's
+utilization.
+
+.. image:: images/dbf_slice_sp.png
+   :alt: Routed slice of release 1.6, two columns of two facing pairs of single-port SRAMs above a row of four tiles
+   :width: 500
+
+The picture is release 1.6's routed slice, drawn from its GDS by
+``scripts/layout_picture.py`` in run 45.
+
+Against release 1.5
+~~~~~~~~~~~~~~~~~~~
+
+==============================  ========================  ========================
+Figure                          Release 1.5               Release 1.6
+==============================  ========================  ========================
+Beams a cycle, latencies        1, no dropped vector; 7   1, no dropped vector; 7
+                                and 14 cycles             and 14 cycles
+Control port, weight access     --                        write +2, read +1 core
+                                                          cycles; waits at most 1
+                                                          cycle in its channel
+Setup, func, slow (ns)          tile +0.303, slice        tile +0.263, slice
+                                +0.414                    +0.424
+Setup, typical and fast (ns)    tile +0.535 and +0.660,   tile +0.501 and +0.644,
+                                slice +1.566 and +2.202   slice +1.934 and +2.571
+Hold, fast (ns)                 tile +0.037, slice        tile +0.055, slice
+                                +0.038                    +0.072
+Flat setup and hold (ns)        +0.548 and +0.201         +0.401 and +0.070
+Static IR drop                  tile 0.276%, slice        tile 0.219%, slice
+                                0.102%                    0.163%
+Tile outline, utilization       495.84 x 302.40,          396.00 x 378.00,
+                                149,942 um2, 67.9%        149,688 um2 (at most
+                                                          175,000), 68.0%
+Slice outline, aspect           2,776,137 um2, 1.51       2,030,825 um2 (at most
+                                                          2,050,000), 1.55
+Top utilization, routed         53.8% (listed miss)       56.5% (listed miss)
+SRAMs                           16 two-port, 1,540,266    8 single-port, 745,444
+                                um2                       um2
+Cells, synthesis                5,914 a tile, 5,685 the   5,914 a tile, 5,794 the
+                                top                       top
+Stage spread, tile (ns)         0.599                     0.599
+Datapath register fanout        8                         8 in the tile, 2 in the
+                                                          top
+SRAM clock lead (ns)            0.30 to 0.63 (aim 0.25)   0.32 to 0.78 (aim 0.25)
+Mutants caught, coverage        tile 30 of 30 and 20 of   tile as release 1.5,
+                                20, slice 28 of 30 and    slice 29 of 30 and 19 of
+                                18 of 20; 100%            20; 100%
+Scan chains, routed             tile 155, 155, 155, 153;  the same; 8 spare flip-
+                                slice 714 to 715 and 92   flops a level on no chain
+Power, sustained, sign-off      80.66 mW (11.20 mW a      83.92 mW (11.30 mW a
+                                tile); 96.75 mW with the  tile); 99.26 mW with the
+                                SRAMs at the joint duty   SRAMs at the joint duty
+SRAM read duty, window          0.4997                    0.4997, writes 0.0045
+==============================  ========================  ========================
+
+Weaknesses
+~~~~~~~~~~
+
+- The top's own cells fill 56.5% of its free rows, below the band of 61 to
+  63%. The SRAM columns and the vertical channels that routing sized fix
+  the width, the outline takes the least height inside the aspect band,
+  and no cell was added, so the miss stands with its figure (run 45). The
+  floorplan check reports it as a listed miss.
+- The outline, 2,030,825 um2, lies within 1% of its ceiling, and the aspect
+  ratio, 1.548, within 0.01 of the band's top. A wider channel would need
+  more height to stay in the band, and the die would pass the ceiling.
+- Sign-off's bench may not reach inside the slice, so the assertions on the
+  SRAM pins (no two pipeline reads of an SRAM in adjacent cycles, every
+  control access once and at most one cycle late, a write acknowledged
+  after its SRAM cycle) run only in the project's own runs, ``make
+  sp-bench`` and ``make sp-bench-sim``. Sign-off's bench, coverage, mutants
+  and gate simulations judge the ports alone.
+- Two mutants of the slice survive within sign-off's bars: 16, a bit of the
+  bank-busy countdown, and 92, bit 21 of ``ACCEPTED``, which are release
+  1.5's survivors 16 and 93 in the same unchanged feeder (run 40 gives why
+  neither shows at the ports). Mutant 16 also survives the project's own
+  runs with the probes (run 43).
+- Sign-off's power check counts the SRAM reads at the product of the
+  enables' duties, as in release 1.5. Its 83.92 mW reads the SRAMs at
+  15.59 mW; at the joint duty they draw 30.93 mW, and the slice 99.26 mW.
+- The top's logic and long nets draw 8.41 mW against release 1.5's 4.61 mW,
+  because the weights run about 1 mm from the pair channels down to the
+  tiles and each write bit drives both halves of a 784 um SRAM edge.
+- Sign-off's frozen check reads no start without a cell, so the start keeps
+  release 1.5's tiles and standard cells, and the plan's start without
+  components could not be used (design review R40).
+- A release 1.6 slice chains only with one-lane slices, as release 1.5's.
 
 Release 1.5: one-lane derivative
 --------------------------------
@@ -51,7 +175,9 @@ their order on each edge. One ``make signoff`` of all six releases from a
 clean clone of commit 0b2de9b gave both verdicts again, kept releases 1.0
 to 1.4's verdicts, recorded figures and routed DEFs, and ``signoff run
 --release`` passed on both configurations (run 42). Release 1.5 is signed
-off.
+off. Every check of the project's own passes on its databases and netlists
+(``make l1-checks``), the floorplan check with one listed miss, the top's
+utilization (run 42).
 
 .. image:: images/dbf_slice_l1.png
    :alt: Routed slice of release 1.5, two columns of four rows of unturned SRAM pairs and the column of four tiles
@@ -63,27 +189,46 @@ The picture is release 1.5's routed slice, drawn from its GDS by
 Against release 1.4
 ~~~~~~~~~~~~~~~~~~~
 
-==============================  ==================  ==================
-Figure                          Release 1.4         Release 1.5
-==============================  ==================  ==================
-Beams a cycle, latencies        2; 7 and 14 cycles  1; 7 and 14 cycles
-Setup, func, slow (ns)          tile +0.270, slice  tile +0.303, slice
-                                +0.391              +0.414
-Hold, fast (ns)                 tile +0.092, slice  tile +0.037, slice
-                                +0.045              +0.038
-Static IR drop, VDD             tile 0.381%, slice  tile 0.276%, slice
-                                0.532%              0.102%
-Tile outline, utilization       284,527 um2, 68.2%  149,942 um2, 67.9%
-Slice outline, aspect           3,434,369 um2,      2,776,137 um2,
-                                1.54                1.51
-Top utilization, routed         61.0%               53.8% (listed miss)
-Cells, synthesis                11,563 a tile,      5,914 a tile,
-                                5,402 the top       5,685 the top
-Power, sustained, sign-off      187.28 mW           80.66 mW; 96.75 mW
-                                                    with the SRAMs at
-                                                    the joint duty
-SRAM port A enable duty         0.9993              0.4997
-==============================  ==================  ==================
+==============================  ======================  ========================
+Figure                          Release 1.4             Release 1.5
+==============================  ======================  ========================
+Beams a cycle, latencies        2; 7 and 14 cycles      1 (limit 1), no dropped
+                                                        vector; 7 and 14 cycles
+Setup, func, slow (ns)          tile +0.270, slice      tile +0.303, slice
+                                +0.391                  +0.414
+Setup, typical and fast (ns)    --                      tile +0.535 and +0.660,
+                                                        slice +1.566 and +2.202
+Hold, fast (ns)                 tile +0.092, slice      tile +0.037, slice
+                                +0.045                  +0.038
+Flat setup and hold (ns)        +0.549 and +0.267       +0.548 and +0.201
+Static IR drop, VDD             tile 0.381%, slice      tile 0.276%, slice
+                                0.532%                  0.102%
+Tile outline, utilization       284,527 um2, 68.2%      149,942 um2 (at most
+                                                        190,000), 67.9% (98,355
+                                                        um2 with 64 spares)
+Slice outline, aspect           3,434,369 um2, 1.54     2,776,137 um2 (at most
+                                                        3,200,000), 1.51
+Top utilization, routed         61.0%                   53.8% (listed miss)
+Cells, synthesis                11,563 a tile, 5,402    5,914 a tile (limit 1.5
+                                the top                 times 12,700), 5,685 the
+                                                        top
+Stage spread, tile (ns)         0.878, routed (limit    0.599, placed (limit
+                                2.0)                    2.0)
+Datapath register fanout        8                       8
+SRAM clock lead (ns)            0.32 to 0.65 (aim       0.30 to 0.63 (aim 0.25)
+                                0.25)
+Mutants caught, coverage        slice 28 of 30 and 18   tile 30 of 30 and 20 of
+                                of 20; 100%             20, slice 28 of 30 and
+                                                        18 of 20; 100%
+Scan chains, routed             as release 1.1 (slice   tile 155, 155, 155, 153;
+                                1039 to 1040 and 92);   slice 714 to 715 and 92;
+                                8 spare flip-flops a    8 spare flip-flops a
+                                level on no chain       level on no chain
+Power, sustained, sign-off      187.28 mW (22.30 mW a   80.66 mW (11.20 mW a
+                                tile)                   tile); 96.75 mW with the
+                                                        SRAMs at the joint duty
+SRAM port A enable duty         0.9993                  0.4997
+==============================  ======================  ========================
 
 Weaknesses
 ~~~~~~~~~~
@@ -91,14 +236,19 @@ Weaknesses
 - The top's own cells fill 53.8% of its free rows, below the band of 61 to
   63%. The west channel and the south strip keep the widths that routing
   needs, the row channels already hold each SRAM's output registers beside
-  its pins, and no cell was added, so the miss stands with its figure. The
-  floorplan check reports it as a listed miss and fails on any other fault.
+  its pins, and no cell was added, so the miss stands with its figure (run
+  39). The floorplan check reports it as a listed miss (``--listed-miss
+  utilization``) and fails on any other fault. The band is not a check of
+  sign-off's.
 - Sign-off's power check takes ``A_MEN`` and ``A_REN`` as independent and
   counts the SRAM reads at the product of their duties, 0.2497, where both
   pins are one net with a duty of 0.4997. Its 80.66 mW for the slice reads
   the SRAMs at 16.06 mW; at the joint duty they draw 32.15 mW, and the
-  slice 96.75 mW. The correction rests on the project's own duty script and
-  on the SRAM's typical Liberty alone.
+  slice 96.75 mW (run 38). ``make l1-sram-duty`` (``scripts/sram_duty.py``)
+  measures the joint duty on a dumped workload run. The correction rests on
+  that script and on the SRAM's typical Liberty alone. At two lanes, with
+  both pins high in almost every cycle, the error is below 0.04 mW. No bound
+  on ``power_mw`` rests on it, so nothing in sign-off fails.
 - Four mutants of the slice survive within sign-off's bars (16, 27, 92 and
   93); none can be seen at the slice's ports within what the specification
   states (run 40).
@@ -144,7 +294,8 @@ and the rerouted nets to the 17 that the ECO changes.
 ``dbf_tile_lp`` gives SIGNOFF PASS as before. One ``make signoff`` of all
 five releases from a clean clone of commit 2b35313 gave both verdicts again
 with the same figures, kept releases 1.0 to 1.3's verdicts and recorded
-figures, and ``signoff run --release`` passed on both configurations (run
+figures, with the routed slices of releases 1.0 and 1.1 bit for bit as
+recorded, and ``signoff run --release`` passed on both configurations (run
 37). Release 1.4 is signed off.
 
 .. image:: images/dbf_slice_cancel.png
@@ -159,22 +310,27 @@ and are too fine to show at this scale.
 Against release 1.3
 ~~~~~~~~~~~~~~~~~~~
 
-==============================  ==================  ==================
+==============================  ==================  ======================
 Figure                          Release 1.3         Release 1.4
-==============================  ==================  ==================
+==============================  ==================  ======================
 Setup, func, slow (ns)          slice +0.401        slice +0.391 (the
                                                     cancel's path)
 Hold, func, fast (ns)           slice +0.045        slice +0.045
+Flat setup and hold (ns)        +0.549 and +0.267   +0.549 and +0.267
 Slice power, sustained (mW)     187.279             187.285
 Static IR drop, VDD             0.532%              0.532%
-Cells                           380,882 um2         the same cells in
-                                                    the same places
+Cells                           380,882 um2         the same cells in the
+                                                    same places
+Cells at the top, synthesis     5,411               5,402
+SRAM clock lead (ns)            0.32 to 0.65        0.32 to 0.65
+Mutants caught, coverage        28 of 30 and 18 of  28 of 30 and 18 of 20;
+                                20; 100%            100%
 Spares used                     none                8 of group 0's 12
 Nets rerouted                   --                  17
 Masks changed                   all                 within Metal1 to
                                                     Metal3; Via3 and up
                                                     held
-==============================  ==================  ==================
+==============================  ==================  ======================
 
 Every check of the project's own passes on release 1.4 (``make
 cancel-checks``): floorplan and scan with the spares counted as used and
@@ -226,10 +382,12 @@ frozen table starts from the released routed level and keeps ports, pins,
 pin order and outline.
 
 ``dbf_tile_lp`` gives SIGNOFF PASS. ``dbf_slice_lp`` passes every check
-but its goal on ``power_mw``: 187.28 mW against 180.0 mW. Three attempts
-missed the goal, the recovery (run 28, 2.21 mW), the weight words at double
-spacing (run 30, 0.27 mW) and a fresh top (run 29, a rise), so it stands in
-``signoff/pending`` and release 1.3 is not signed off. Its figures below
+but its goal on ``power_mw``: 187.28 mW against 180.0 mW, which is 95% of
+release 1.1's 189.49 mW in sustained operation. Three attempts missed the
+goal, the recovery (run 28, 2.21 mW), the weight words at double spacing
+(run 30, 0.27 mW) and a fresh top (run 29, a rise), so it stands in
+``signoff/pending`` (``dbf_slice_lp:goals:power_mw``), the slice gives
+SIGNOFF OPEN, and release 1.3 is not signed off. Its figures below
 come from whole sign-off runs in the working tree at commit d6ac2e6 (run
 28). A clean ``make signoff`` of all four releases (run 31) signed off
 releases 1.0 to 1.2 with their recorded figures and unchanged routed DEFs,
@@ -240,7 +398,8 @@ signoff`` after that fix (run 33, commit 4f807d4, 8,617 s) gave the same
 verdicts and figures at every level, with the same routed DEFs, and every
 check of the project's own passed. ``signoff run --release`` gives SIGNOFF
 PASS on ``dbf_tile_lp`` and fails ``dbf_slice_lp`` on its power goal alone
-(runs 31 and 33).
+(runs 31 and 33). Release 1.3's hand-off views are built from its routed
+databases and say that it is not signed off.
 
 .. image:: images/dbf_slice_lp.png
    :alt: Routed slice of release 1.3, the same floorplan as release 1.1's
@@ -262,29 +421,45 @@ Release    Power, typical corner       Measured on
 1.1        189.49 mW                   sustained operation: the slice's traffic window, each
                                        tile by its workload run (22.47 mW), run 26
 1.2        99.88 mW                    as release 1.0, at 6.0 ns (13.81 mW a tile)
-1.3        187.28 mW                   sustained operation, as release 1.1's 189.49 mW
-                                       (22.30 mW a tile)
+1.3        187.28 mW                   sustained operation, as release 1.1's 189.49 mW (22.30
+                                       mW a tile)
+1.4        187.28 mW                   as release 1.3, against a goal of at most 187.4 mW
+1.5        80.66 mW                    sustained operation at a vector every 16 cycles (11.20
+                                       mW a tile); 96.75 mW with the SRAMs read at the joint
+                                       enable duty
 =========  ==========================  ======================================================
 
 Against the baseline
 ~~~~~~~~~~~~~~~~~~~~
 
-==============================  ==================  ==================
-Figure                          Baseline            Release 1.3
-==============================  ==================  ==================
-Slice power, sustained (mW)     189.49              187.28
-Tile power, sustained (mW)      22.472              22.303
-Top's own and SRAMs (mW)        99.603              98.069
-Tile cells, utilization         188,197, 68.1%      188,612, 68.2%
-Top cells, utilization          390,686, 62.6%      380,882, 61.0%
-Setup, slow (ns)                tile +0.268,        tile +0.270,
-                                slice +0.218        slice +0.401
-Hold, fast (ns)                 tile +0.098,        tile +0.092,
-                                slice +0.073        slice +0.045
-Static IR drop, VDD             --                  tile 0.381%,
-                                                    slice 0.532%
-Spare cells                     none                64 a level
-==============================  ==================  ==================
+==============================  ====================  ======================
+Figure                          Baseline              Release 1.3
+==============================  ====================  ======================
+Slice power, sustained (mW)     189.49                187.28
+Tile power, sustained (mW)      22.472                22.303
+Top's own and SRAMs (mW)        99.603                98.069
+Tile cells, utilization         188,197, 68.1%        188,612, 68.2%
+Top cells, utilization          390,686, 62.6%        380,882, 61.0%
+Beams a cycle, latencies        2.0, no dropped       the same
+                                vector; 7 and 14
+                                cycles
+Setup, slow (ns)                tile +0.268, slice    tile +0.270, slice
+                                +0.218                +0.401
+Hold, fast (ns)                 tile +0.098, slice    tile +0.092, slice
+                                +0.073                +0.045
+Flat setup and hold (ns)        +0.547 and +0.226     +0.549 and +0.267
+Static IR drop, VDD             --                    tile 0.381%, slice
+                                                      0.532%
+Stage spread, tile (ns)         0.601, placed         0.878, routed (limit
+                                                      2.0)
+Datapath register fanout        8                     8
+SRAM clock lead (ns)            0.29 to 0.60          0.32 to 0.65 (aim
+                                                      0.25)
+Scan chains, routed             tile 4 x 290, slice   the same; 8 spare
+                                1039 to 1040 and 92   flip-flops a level on
+                                                      no chain
+Spare cells                     none                  64 a level
+==============================  ====================  ======================
 
 Every check of the project's own passes on release 1.3 (``make
 lp-checks``, run 28), and ``make lp-bad-inputs`` fails the floorplan check
@@ -295,8 +470,9 @@ Weaknesses
 
 - The power goal is missed by 7.28 mW. The SRAMs' 62.58 mW are fixed by
   the throughput, and the tiles' registers and logic work in every cycle of
-  sustained operation. Within the bands the recovery buys about 0.3 mW per
-  1,000 um2 at the clock leaves and 0.05 at the data cells.
+  sustained operation, so the recovery within the utilization bands saves
+  2.21 mW of the 9.5 mW needed. Within the bands the recovery buys about
+  0.3 mW per 1,000 um2 at the clock leaves and 0.05 at the data cells.
 - Three register banks of the top are clocked in every cycle of the window
   with an unchanged value: the port B read chain (256 flip-flops), the
   saturation count's upper bits (54) and the control response (32). They
@@ -352,7 +528,19 @@ applicable in a clone. Every check of the project's own passed on all three
 releases. ``signoff run --release`` then gave SIGNOFF PASS on both of the
 grade's configurations (run 25). Releases 1.0 and 1.1 rebuilt with routed
 DEFs, tile views and LEF identical to the checkout's, which equal those of
-commit 43c93d8, before any ECO file existed.
+commit 43c93d8, before any ECO file existed. In run 25 the sustained
+workload gives 2.0 beams a cycle with no dropped vector and latencies of 7
+and 14 cycles, DRC and LVS are clean, and the slice's mutants are caught
+28 of 30 and 18 of 20 with 100% coverage. The cells and the scan chains are
+release 1.1's.
+
+.. image:: images/dbf_slice_167.png
+   :alt: Routed slice of release 1.2, with the SRAM block of two rows of facing pairs in the west and the column of four tiles in the east
+   :width: 500
+
+The picture is release 1.2's routed slice, drawn from its GDS by
+``scripts/layout_picture.py``. The outline and floorplan are the same in
+releases 1.0 to 1.4.
 
 Before and after
 ~~~~~~~~~~~~~~~~
@@ -449,7 +637,8 @@ netlists at 6.0 ns (runs 24 and 25): floorplan and scan at both levels, stage sp
 (0.588 ns placed, limit 1.8 ns) and register fanout (8), reset query, SRAM
 clock lead (32 of 32 pins at 0.45 ns or more), scan shift through every
 chain, the bench in four states (12 runs, and 11 with ``LANES`` = 1), flat
-timing with its boundary classes, and equivalence of both final netlists
+timing with its boundary classes (setup +0.169 ns and hold +0.253 ns
+across the tiles' boundaries), and equivalence of both final netlists
 with release 1.1's sources. ``make grade-checks`` runs them, and ``make
 grade-bad-inputs`` shows the new limits failing on bad inputs.
 
@@ -494,9 +683,9 @@ size of the ECO. Run 16 records the ECO and its sign-off.
    :alt: Routed slice of release 1.1, which looks like release 1.0's
    :width: 600
 
-From a clean clone of commit 099197e, one ``make signoff`` (56 minutes)
-rebuilt release 1.0 and the ECO and signed off every level: SIGNOFF PASS
-dbf_tile (28 passed), dbf_slice (30 passed) and dbf_slice_eco (31 passed),
+From a clean clone of commit 099197e, one ``make signoff`` (56 minutes,
+run 17) rebuilt release 1.0 and the ECO and signed off every level:
+SIGNOFF PASS dbf_tile (28 passed), dbf_slice (30 passed) and dbf_slice_eco (31 passed),
 ``lock`` not applicable in a clone. Every check of the project's own passed
 on both releases. Release 1.0's routed DEFs and the ECO's came out identical
 to those of the project's checkout. ``signoff run --release`` then gave

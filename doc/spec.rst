@@ -1852,6 +1852,431 @@ Slice                           187.28 mW    80.66 mW      96.75 mW
 The tile draws 11.20 mW, against 22.30 mW for the two-lane tile of releases
 1.3 and 1.4.
 
+Release 1.6: single-port SRAMs in the one-lane derivative
+---------------------------------------------------------
+
+At one lane each SRAM is read in at most every second cycle, so its second
+port serves only the control port. Release 1.6 is release 1.5's function
+with a weight store of eight single-port SRAMs
+(``RM_IHPSG13_1P_256x64_c2_bm_bist``, 784.48 by 118.78 um), two elements
+each, in place of sixteen two-port ones, and both levels are laid out
+again in a smaller outline. Its levels are ``dbf_tile_sp`` and
+``dbf_slice_sp``. The tile's RTL is release 1.5's, unchanged. The clocks
+and modes, the port budgets, both latencies, the utilization bands, the
+layers, the IR-drop shares and the slice's ports and their order are
+release 1.5's, and releases 1.0 to 1.5 keep building unchanged.
+
+The derivative's changes to the RTL and the slice bench are one patch,
+``singleport/single_port.patch``, applied after release 1.5's
+(``make sp-src``). It replaces the SRAM wrapper, merges each channel's
+two ports into one with a waiting register, acknowledges a weight write
+only after its SRAM cycle, and stops at elaboration unless ``LANES`` is 1
+(``make sp-lanes2-stop``), because at two lanes the pipeline reads every
+SRAM in every busy cycle.
+
+Weight store
+~~~~~~~~~~~~
+
+SRAM m (0 to 7) holds elements 2m and 2m+1 and stands in channel m, so tile
+n reads SRAMs 2n and 2n+1. The word address is release 1.5's,
+``{bank, subband[3:0], pair[2:0]}``, and one 64-bit word holds both
+elements' weights for the two beams of the pair:
+
+=========  ==========================================
+Bits       Content
+=========  ==========================================
+[15:0]     beam 2 x pair of element 2m
+[31:16]    beam 2 x pair + 1 of element 2m
+[47:32]    beam 2 x pair of element 2m+1
+[63:48]    beam 2 x pair + 1 of element 2m+1
+=========  ==========================================
+
+One read gives a tile two elements for two beam groups, so the read
+schedule, the pin registers and the half selection are release 1.5's, and
+the latencies stay 7 and 14 cycles. The pipeline reads SRAM m only for the
+first group of each two (``read_half`` = 0), in every second cycle of a
+vector, and accepted vectors are at least 16 cycles apart. Two pipeline
+reads of one SRAM are therefore never in adjacent cycles.
+
+A control access to the weights (a write, or a read of the shadow bank)
+uses the same port. When the control block issues an access to channel m,
+the channel loads it into its waiting register (the access, the element's
+half, the address and the data). The pipeline's read takes the port
+whenever it is due, and a waiting access takes the first cycle without
+one. An access issued in cycle c therefore reaches the SRAM at the end of
+cycle c+1, or at the end of cycle c+2 when a pipeline read is due in cycle
+c+1: it waits at most one cycle. A write drives the 32 bits of its
+element's half through the bit mask (``A_BM`` high on those bits) and
+keeps the other half. The SRAM's output follows every access, so the pin
+registers load only in the cycle after a pipeline read, and the capture
+register of a control read loads only in the cycle after that read.
+
+The control block allows for the longest wait. It acknowledges a write
+two cycles later than release 1.5 did, at the end of cycle c+3, one edge
+after the latest SRAM cycle, so that a ``SWAP`` written after the
+acknowledge cannot overtake the write. A read takes its word from the
+channels' read chain one cycle later than in release 1.5, when the word
+of the farthest channel has arrived even after a wait. The bank-busy rule
+stays: a write waits while a vector in flight reads the shadow bank, for
+up to the 21-cycle bank span, before it is issued.
+
+Registers that drive SRAM pins have no asynchronous reset, and every SRAM
+enable is held off while ``scan_en`` is high. The waiting register is
+cleared only by the control reset. A core reset stops the pipeline's
+reads, so an access waiting when it starts takes the SRAM at the next
+edge, once, and a request that has crossed and waits for the core is
+issued when the reset ends, as in Resets. A control reset clears the
+waiting register and the request with it at its third core edge, and no
+acknowledge is given. The minimum lengths (4 core cycles and 5 control
+cycles) therefore still cover an access in flight: the access is carried
+out once or, under a control reset, not acknowledged.
+
+Size at the derivative's RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: First synthesis of the derivative
+   :header-rows: 1
+
+   * - Level
+     - Cells (logic, buffers and inverters, ties)
+     - Flip-flops
+     - Area (um2)
+     - Release 1.5
+   * - Tile (release 1.5's RTL)
+     - 5,914 (5,380, 532, 2)
+     - 618
+     - 81,666
+     - the same
+   * - Top (run 44)
+     - 5,794 (4,637, 1,155, 2)
+     - 2,611
+     - 155,604
+     - 5,685 cells, 2,611 flip-flops, 154,701 um2
+
+The merged port keeps the flip-flop count: each channel's waiting register
+takes the place of release 1.5's port B enable and address registers. A
+channel holds 219 flip-flops, 64 of them pin registers and 64 capture
+registers on its SRAM's outputs, so a pair channel of two SRAMs holds
+about 436 flip-flops, 32,000 um2 once scanned and repaired.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tiles stand in one row above the south strip, tile 0 at the west end,
+all R0. The cascade runs west to east through them: the partial sums enter
+tile 0's west edge, pass from each tile's east edge to the next tile's west
+edge at the same height, and leave tile 3's east edge for the rounding
+stage in the strip. Each tile takes its samples on its south edge from the
+feeder in the strip below and its weights on its north edge. The SRAMs
+stand unturned above the tiles in two columns of two facing pairs, SRAM 2n
+below, mirrored (MX) with its pins north, and SRAM 2n+1 above, R0 with its
+pins south, across a pair channel that holds both channels' registers.
+
+A pair channel opens only at its ends, so each pair's weights leave it at
+the end nearer its tile and run down a vertical channel to the tile's north
+edge without crossing an SRAM. Tiles 1 and 2 take the lower pairs, whose
+weights leave by the spine between the columns, and tiles 0 and 3 the upper
+pairs, whose weights come down the west and east channels. One tile view
+serves all four tiles, so every tile has its weight pins at the west end
+of its north edge. Tiles 0 and 2 meet their buses there, and tiles 1 and 3
+take theirs along the channel over the tiles. The control block stands at
+the west end of the south strip, and its bus climbs the west channel and
+runs along the channel over the tiles to the spine. Signals are routed on
+Metal2 to Metal5, so that no wire crosses an SRAM or a tile on TopMetal1.
+
+The channels were sized from their wires at global route (run 44). The
+first floorplan, with the plan's spine of 65 um, west channel of 50 um,
+east channel of 25 um and pair channels of 60 um, overflowed beside the
+lower SRAMs in all three vertical channels. The released one has the
+sizes below, and its global route has no overflow.
+
+.. list-table:: Floorplan sizes of the derivative
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Size
+     - Derivation
+     - Value
+   * - Pair channel
+     - two SRAMs' registers, about 436 flip-flops, at about 65%
+     - 72.00 um
+   * - Pair pitch
+     - 2 x 118.78 + 72 + 1.98
+     - 311.54 um
+   * - SRAM block height
+     - 2 x 311.54 - 1.98
+     - 621.10 um
+   * - Spine
+     - 128 weight wires, the control bus, the read chain and the address
+       hops, on the tracks
+     - 100.16 um
+   * - SRAM block width
+     - 2 x 784.48 + 100.16
+     - 1669.12 um
+   * - West channel
+     - tile 0's weights, the control bus and the read chain's return, on
+       the tracks
+     - 54.24 um
+   * - East channel
+     - tile 3's weights, and the return of the partial sums beside tile 3
+     - 40.16 um
+   * - Tile row
+     - 4 x 396.00 + 3 x 14.40, tiles 1 and 2 either side of the spine's
+       middle
+     - 1627.20 um
+   * - Channel over the tiles
+     - the control bus and two tiles' weights, the height that the aspect
+       ratio asks for
+     - 58.00 um
+   * - South strip
+     - 18 rows of 3.78 um, release 1.5's
+     - 68.04 um
+   * - North strip
+     - 10 um, up to whole rows
+     - 12.64 um
+
+.. list-table:: Die outline of the derivative
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - Size
+     - Derivation
+     - Value
+   * - Core width
+     - 54.24 + 1669.12 + 40.16
+     - 1763.52 um
+   * - Core height
+     - 68.04 + 378.00 + 58.00 + 621.10 + 12.64, in whole rows
+     - 301 rows, 1137.78 um
+   * - Die
+     - 1763.52 + 2 x 4.80 by 1137.78 + 2 x 3.78
+     - 1773.12 by 1145.34 um
+   * - Die area
+     - 1773.12 x 1145.34
+     - 2.031 mm2
+   * - Aspect ratio
+     - 1773.12 / 1145.34
+     - 1.55
+
+The die lies within the outline ceiling of 2,050,000 um2 and the floorplan
+check's aspect band of 1.45 to 1.55, and takes 0.745 mm2 less than release
+1.5's. The two SRAM columns with the vertical channels fix the width, and
+the height above what the parts need went to the channel over the tiles.
+The outline is fixed at the derivative's RTL freeze at these figures.
+
+.. list-table:: Macro positions (run 45)
+   :header-rows: 1
+
+   * - Macros
+     - x (um)
+     - y (um)
+   * - SRAMs 2 and 3, tile 1's pair (west, lower)
+     - 59.04 to 843.52
+     - 507.82 to 817.38
+   * - SRAMs 0 and 1, tile 0's pair (west, upper)
+     - 59.04 to 843.52
+     - 819.36 to 1128.92
+   * - SRAMs 4 and 5, tile 2's pair (east, lower)
+     - 943.68 to 1728.16
+     - 507.82 to 817.38
+   * - SRAMs 6 and 7, tile 3's pair (east, upper)
+     - 943.68 to 1728.16
+     - 819.36 to 1128.92
+   * - Tile n
+     - from 80.16 + 410.40 n, 396.00 wide
+     - 71.82 to 449.82
+
+The channels between tiles carry only the cascade and take no cells. With
+cells there, the first global route failed at 256% at the channel's top end,
+through which all their nets had to leave (run 44).
+
+Tile outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile is near square. A row of four tiles with three 14 um channels may
+be no wider than the SRAM block's planned 1,634 um, so a tile may be up to
+397.99 um wide. The floorplan takes the fewest whole rows at which the core
+width for the routed area at 68% fits that width, with release 1.5's growth
+of 1.205 from synthesis to routed area.
+
+.. list-table:: Tile outline of the derivative
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Size
+     - Derivation
+     - Value
+   * - Routed cell area
+     - 81,691 um2 x 1.205
+     - 98,438 um2
+   * - Core
+     - 98 rows (370.44 um), width 98,438 / 0.68 / 370.44 up to the sites
+     - 391.20 by 370.44 um
+   * - Die
+     - 391.20 + 2 x 2.40 by 370.44 + 2 x 3.78
+     - 396.00 by 378.00 um
+   * - Die area and aspect ratio
+     - 396.00 x 378.00
+     - 149,688 um2, 1.05
+
+The die lies within the tile's outline ceiling of 175,000 um2. The routed
+tile of run 45 fills 68.0% of its core.
+
+.. list-table:: Tile pins of the derivative
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Pins
+     - Edge, layer
+     - Position
+   * - ``psum_in_valid``, ``psum_in_beam``, ``psum_in_data`` (53)
+     - west, Metal3
+     - two tracks apart, centred on the tile's height, y = 167.16 to
+       210.84 um
+   * - ``psum_out_valid``, ``psum_out_beam``, ``psum_out_data`` (53)
+     - east, Metal3
+     - each at its input's height
+   * - ``weight_data`` (64)
+     - north, Metal4
+     - two tracks apart from the west end, x = 4.80 to 65.28 um
+   * - ``sample_load``, ``sample_data`` (65)
+     - south, Metal4
+     - x = 111.84 to 173.28 um
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``core_clk``, ``rst_n``,
+       ``scan_out`` (12)
+     - south, Metal4
+     - x = 267.84 to 278.40 um, clear of the samples
+
+The tile's Metal4 straps run north to south every 130 um from 72 um, so
+that the north and south pins fall between them, and its Metal5 straps are
+its supply pins, as in release 1.5.
+
+Power grid, clock and spares of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.5's. Over each SRAM three sets of Metal5 straps cross
+its Metal4 stripes 45 um apart from its south edge (15, 60 and 105 um), so
+that in either orientation one VDD strap lies over the periphery supply,
+the 38.8 um at the pin edge, and two over the array supply. They join the
+TopMetal1 straps above, and the tiles' Metal5 straps are joined to the
+TopMetal1 straps over them.
+
+``core_clk`` enters on the west edge and is built as in release 1.5. The
+two SRAMs of a pair share one clock buffer, hung on a tree net of its own
+whose arrival leads the pair's capture registers by the flow's aim of
+0.25 ns (``flow/dbf_slice_sp_cts.tcl``).
+
+Each level carries release 1.3's set of spare cells in four groups, off the
+chains and the tree, with the prefix ``spare_``. The tile's anchors are
+(50, 284), (149, 95), (248, 284) and (347, 95) um, and the top's (250, 37)
+and (1500, 37) in the south strip, (450, 478) in the channel over the tiles
+and (1300, 974) in the east upper pair channel.
+
+Top utilization of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed top's own cells fill 56.5% of its free rows (50.4% when placed),
+below the band of 61 to 63%. The SRAM columns and the vertical channels
+fix the width, and the outline takes the least height inside the aspect
+band, so the rows beside the SRAMs and in the channel over the tiles are
+those that routing needs. The floorplan check reports the figure as a
+listed miss, no channel is narrowed and no cell is added to reach the band.
+
+Verification of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice bench runs release 1.5's runs at one lane on the patched RTL and
+adds the run ``test=single_port``. In every run it watches the pins of
+every SRAM and asserts that no SRAM is read by the pipeline in two adjacent
+cycles, that each control access reaches its SRAM exactly once, one or two
+edges after it is issued, with its address, data and bit mask, and that a
+write is acknowledged only after its SRAM cycle. The run
+``test=single_port`` meets pipeline reads with control writes and reads in
+every slot of a vector at 16 and at 17 cycles' spacing, writes both halves
+of one word, swaps after a write, and applies a core reset and then a
+control reset while an access waits in its channel. The tile bench runs at
+one lane as in release 1.5.
+
+.. list-table:: Checks of the derivative
+   :header-rows: 1
+
+   * - Check
+     - Target
+   * - The slice bench at one lane, and in four states
+     - ``make sp-bench``, ``make sp-bench-sim``
+   * - A stop at elaboration at two lanes
+     - ``make sp-lanes2-stop``
+   * - SRAM enable duty
+     - ``make sp-sram-duty``, and ``make sp-sram-duty-bad`` for the write
+       columns
+   * - Floorplan and scan, stage spread, register fanout, reset query, SRAM
+       clock lead, scan shift, flat timing, equivalence of the final
+       netlists
+     - ``make sp-checks``
+   * - Bench, coverage and mutants
+     - sign-off of ``dbf_tile_sp`` and ``dbf_slice_sp``
+
+Sign-off's frozen start is release 1.5's routed slice without its nets and
+its two-port SRAMs (``make sp-frozen-start``), keeping its ports and their
+order. Sign-off's frozen check reads no start without a cell, so the start
+keeps the tiles and the standard cells, whose masters are among release
+1.6's views.
+
+Release 1.6's figures
+~~~~~~~~~~~~~~~~~~~~~
+
+Run 45 gives the routed build of both levels and its sign-off.
+
+==========================  ===============  ===============
+Figure                      Tile             Slice
+==========================  ===============  ===============
+Setup slack, slow corner    +0.263 ns        +0.424 ns
+Setup slack, typ and fast   +0.501, +0.644   +1.934, +2.571
+Hold slack, fast corner     +0.055 ns        +0.072 ns
+Static IR drop              0.219%           0.163%
+Utilization, routed         68.0%            56.5% (listed)
+Die                         396.00 x 378.00  1773.12 x 1145.34
+==========================  ===============  ===============
+
+The SRAMs' enables in the workload run, measured by ``make sp-sram-duty``
+over the traffic window and averaged over the eight SRAMs, are:
+
+=====================================  ========
+Enable                                 Duty
+=====================================  ========
+``A_MEN``                              0.5042
+``A_REN``                              0.4997
+``A_MEN`` and ``A_REN`` together       0.4997
+``A_WEN``, with ``A_MEN``              0.0045
+Product of ``A_MEN`` and ``A_REN``     0.2519
+=====================================  ========
+
+The writes are the bench's control writes during traffic. Sign-off counts
+the reads at the product of the enables' duties, as in release 1.5, so the
+last column reads the SRAMs at the joint duty, 0.4997 / 0.2519 = 1.98 times
+sign-off's figure (see SRAM reads). The slice's power in sustained
+operation, sign-off at the typical corner in the workload window, split by
+``make sp-power-split`` beside release 1.5's:
+
+==============================  ============  ============  ============
+Part                            Release 1.5,  Release 1.6,  Release 1.6,
+                                sign-off      sign-off      SRAMs at the
+                                                            joint duty
+==============================  ============  ============  ============
+SRAMs                           16.06 mW      15.59 mW      30.93 mW
+Tiles, 4 of them                44.81 mW      45.19 mW      45.19 mW
+Top clock tree                  5.12 mW       4.83 mW       4.83 mW
+Top registers                   10.06 mW      9.90 mW       9.90 mW
+Top logic and long nets         4.61 mW       8.41 mW       8.41 mW
+Slice                           80.66 mW      83.92 mW      99.26 mW
+==============================  ============  ============  ============
+
+Release 1.5 reads 96.75 mW with its SRAMs at the joint duty. Eight
+single-port SRAMs draw about as much as sixteen two-port ones for the same
+reads, and the top's logic and long nets draw 3.8 mW more, because the
+weights now run about 1 mm from the pair channels down to the tiles and
+each write bit drives both halves of a 784 um SRAM edge.
+
 Measured figures
 ----------------
 

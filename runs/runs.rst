@@ -439,3 +439,33 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - 98,355 and 266,628 (release 1.5)
+   * - 43
+     - 0bc6eb6
+     - slice, release 1.6
+     - bench and sign-off's function checks: 12 runs pass with the probes; mutants 29/30 and 19/20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 44
+     - 8614cde
+     - slice, release 1.6
+     - trial synthesis and seven floorplans at global route; the last with no overflow
+     - +0.422 (global route)
+     - 0
+     - +0.183
+     - 0
+     - not run
+     - 155,604 (synthesis)
+   * - 45
+     - 290d7ca
+     - tile and slice, release 1.6
+     - routed build and sign-off; SIGNOFF PASS both
+     - +0.263 tile, +0.424 slice (sign-off)
+     - 0
+     - +0.055 tile, +0.072 slice (sign-off)
+     - 0
+     - 0
+     - 98,536 and 322,726
