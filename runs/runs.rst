@@ -469,3 +469,13 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - 98,536 and 322,726
+   * - 46
+     - e872a19
+     - CI, clean clone
+     - make ci with release 1.6: passed in 1,249 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
