@@ -42,10 +42,13 @@ The routed build's ECO stage changed nothing at either level (run 45).
 
 ``dbf_tile_sp`` and ``dbf_slice_sp`` give SIGNOFF PASS (run 45). The slice's
 frozen table starts from release 1.5's routed slice without its nets and
-its two-port SRAMs and keeps its ports and their order on each edge. Every
-check of the project's own passes on its databases and netlists (``make
-sp-checks``), the floorplan check with one listed miss, the top's
-utilization.
+its two-port SRAMs and keeps its ports and their order on each edge. One
+``make signoff`` of all seven releases from a clean clone of commit e872a19
+gave both verdicts again, kept releases 1.0 to 1.5's verdicts, recorded
+figures and routed DEFs, and ``signoff run --release`` passed on both
+configurations (run 47). Release 1.6 is signed off. Every check of the
+project's own passes on its databases and netlists (``make sp-checks``),
+the floorplan check with one listed miss, the top's utilization (run 47).
 
 .. image:: images/dbf_slice_sp.png
    :alt: Routed slice of release 1.6, two columns of two facing pairs of single-port SRAMs above a row of four tiles

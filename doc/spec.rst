@@ -2186,16 +2186,25 @@ Verification of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice bench runs release 1.5's runs at one lane on the patched RTL and
-adds the run ``test=single_port``. In every run it watches the pins of
-every SRAM and asserts that no SRAM is read by the pipeline in two adjacent
-cycles, that each control access reaches its SRAM exactly once, one or two
-edges after it is issued, with its address, data and bit mask, and that a
-write is acknowledged only after its SRAM cycle. The run
-``test=single_port`` meets pipeline reads with control writes and reads in
-every slot of a vector at 16 and at 17 cycles' spacing, writes both halves
-of one word, swaps after a write, and applies a core reset and then a
-control reset while an access waits in its channel. The tile bench runs at
-one lane as in release 1.5.
+adds the run ``test=single_port``, chained after ``test=both_resets``. Built
+with its probes (``tb/dbf_slice_probes.sv``), as the project's own runs
+build it, it watches the pins of every SRAM in every run and asserts that no
+SRAM is read by the pipeline in two adjacent cycles, that each control
+access reaches its SRAM exactly once, one or two edges after it is issued,
+with its address, data and bit mask, and that a write is acknowledged only
+after its SRAM cycle. Sign-off's runs of the same bench may not reach inside
+the slice and judge the ports alone. The run ``test=single_port`` meets
+pipeline reads with control writes and reads in every slot of a vector at 16
+and at 17 cycles' spacing, writes both halves of one word, swaps after a
+write, and applies a core reset and then a control reset while an access
+waits in its channel. The resets are tested as Resets states them: each
+alone in mid-traffic with an access in the first cycle after it
+(``test=core_reset`` at each of the 16 cycle offsets of a vector,
+``test=ctrl_reset``, ``test=cancel``), both at their minimum lengths from a
+random start state (``test=both_resets``, ``test=random``), and in each
+control cycle of a transfer between the clocks (``test=core_reset`` and
+``test=ctrl_reset`` for a weight write, a weight read and ``SWAP``). The
+tile bench runs at one lane as in release 1.5.
 
 .. list-table:: Checks of the derivative
    :header-rows: 1

@@ -479,3 +479,13 @@ fill. The record titled with a run's number gives its cause and fix.
      - not run
      - not run
      - not run
+   * - 47
+     - e872a19
+     - all seven releases, clean clone
+     - make signoff; release runs of dbf_tile_sp and dbf_slice_sp: SIGNOFF PASS both
+     - +0.263 tile, +0.424 slice (release 1.6, sign-off)
+     - 0
+     - +0.055 tile, +0.072 slice (sign-off)
+     - 0
+     - 0
+     - 98,536 and 322,726 (release 1.6)
