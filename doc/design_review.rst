@@ -50,7 +50,14 @@ the RTL.
      - ``+test=core_reset``, ``+test=ctrl_reset`` and
        ``+test=both_resets``: each reset at its minimum length in every
        control cycle of a write and a read, with the word read back and the
-       next request checked.
+       next request checked. ``+test=core_reset`` also moves ``ctrl_clk``
+       onto the core edges at three core periods and starts a ``CTRL``
+       write while the last handshake is still returning, back to back or
+       one cycle after ``ctl_req`` drops: with ``core_rst_n`` falling 1 to
+       5 ns after its start it must take effect without ``ctl_err``, and
+       with the core more than 3 control cycles in reset at its start and
+       ``core_rst_n`` rising 1 to 5 ns later it must be refused in its
+       first cycle without effect.
    * - R3
      - Latencies of 6 and 12 counted between edges are 7 and 13 cycles
        between the port cycles, so a neighbour aligned to 6 added pair k-1's

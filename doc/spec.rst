@@ -83,6 +83,15 @@ by a four-phase handshake with two-stage synchronizers, and its fields cross
 as data that stay stable for the whole handshake. The registers live in the
 core domain.
 
+The control side judges each request for the core reset at the edge that
+starts it, from the synchronized level that tells whether the core runs. A
+request can start while the handshake of the last one is still returning,
+because the master may present it at the edge that samples ``ctl_ack``. A
+request seen in reset is refused at that edge, with ``ctl_ack`` and
+``ctl_err`` in the next cycle, and never crosses. Any other request is
+accepted, and it is forwarded once the last handshake has returned, whatever
+the core reset does in the meantime.
+
 Pipeline and latency
 --------------------
 

@@ -32,6 +32,8 @@ module dbf_ctrl_port (
   logic   core_running_seen;
   logic   start;
   logic   hold_clk;
+  logic   accepted;
+  logic   new_request;
 
   // Synchronize the core's answer and reset state
   dbf_sync u_ack_sync (
@@ -47,6 +49,10 @@ module dbf_ctrl_port (
   );
 
   assign start = (state == IDLE) && ctl_req;
+
+  // A request that starts while the last handshake is still returning: the edge that samples the last request with
+  // ctl_ack high is not its start
+  assign new_request = (state == RELEASE) && ctl_req && !ctl_ack && !accepted;
 
   // Hold the request fields while they cross
   dbf_clock_gate u_hold_gate (
@@ -70,11 +76,14 @@ module dbf_ctrl_port (
       ctl_ack <= 1'b0;
       ctl_err <= 1'b0;
       ctl_rdata <= '0;
+      accepted <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          // Refuse at once while the core is in reset, without crossing
-          if (ctl_req && !core_running_seen) begin
+          // Refuse at once while the core is seen in reset at the request's start, without crossing; a request
+          // accepted at its start is forwarded whatever the core has done since
+          accepted <= 1'b0;
+          if (ctl_req && !accepted && !core_running_seen) begin
             ctl_ack <= 1'b1;
             ctl_err <= 1'b1;
             state <= RELEASE;
@@ -96,8 +105,18 @@ module dbf_ctrl_port (
           ctl_ack <= 1'b0;
           ctl_err <= 1'b0;
           ctl_rdata <= '0;
-          if (!ack_seen) begin
-            state <= IDLE;
+          // Judge a request that starts here at its start: refuse it at once, or accept it and forward it once
+          // the last handshake has returned
+          if (new_request && !core_running_seen) begin
+            ctl_ack <= 1'b1;
+            ctl_err <= 1'b1;
+          end else begin
+            if (new_request) begin
+              accepted <= 1'b1;
+            end
+            if (!ack_seen) begin
+              state <= IDLE;
+            end
           end
         end
         default: begin

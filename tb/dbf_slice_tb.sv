@@ -1979,6 +1979,125 @@ module dbf_slice_tb;
   // ---------------------------------------------------------------------
   // Core reset alone
 
+  // The control clock's half period, and whether its edges lie on core edges, three core periods apart
+  realtime ctrl_half_t = 10.0;
+  bit      ctrl_on_core = 0;
+  bit      ctrl_on_core_wanted = 0;
+
+  // Move the control clock at the end of a low phase: onto the next core edge, three core periods apart, or back
+  // onto its own grid at 20 ns. Either only lengthens that low phase.
+  task automatic ctrl_regrid();
+    longint now_ps;
+    longint next_ps;
+    if (ctrl_on_core_wanted) begin
+      @(posedge core_clk);
+      ctrl_half_t = 3 * half_t;
+    end else begin
+      now_ps = longint'($realtime * 1000.0);
+      next_ps = ctrl_phase_ps + ((now_ps - ctrl_phase_ps + 19_999) / 20_000) * 20_000;
+      #((next_ps - now_ps) * 1ps);
+      ctrl_half_t = 10.0;
+    end
+    ctrl_on_core = ctrl_on_core_wanted;
+  endtask
+
+  // Wait for the edge at which the slice raises ctl_ack, seen three quarters into the cycle after it
+  task automatic wait_ack_raised(output logic err);
+    do @(ctl_sampled); while (ctl_ack !== 1'b1);
+    err = ctl_err;
+  endtask
+
+  // Check that the request that starts at this edge is the CTRL write
+  function automatic void check_write_presented(string what);
+    check(ctl_req === 1'b1 && ctl_we === 1'b1 && ctl_addr === REG_CTRL,
+          $sformatf("bench: the CTRL write is not presented at its start (%s)", what));
+  endfunction
+
+  // With every control edge on a core edge, three core periods apart, a request is judged for the core reset at
+  // its start, also when it starts while the handshake of the last one is still returning (interface, Core reset
+  // alone). Case 1: the core runs at the start of a CTRL write, presented back to back with a weight write or one
+  // cycle after ctl_req drops, and its reset falls 1 to 5 ns later: the write is carried out once, without
+  // ctl_err. Case 2: a register read is carried out, and a CTRL write presented back to back starts more than 3
+  // control cycles into a core reset that ends 1 to 5 ns later: the write is refused at once, without effect.
+  task automatic refusal_at_start();
+    logic [31:0] original;
+    logic [31:0] current;
+    logic [31:0] rdata;
+    logic        err;
+    realtime     fall;
+    realtime     ctrl_period;
+    ctl_wait_done();
+    ctl_read_ok(REG_CTRL, original);
+    current = original;
+    ctrl_on_core_wanted = 1;
+    wait (ctrl_on_core);
+    ctrl_period = 2 * ctrl_half_t;
+    say($sformatf("control edges on core edges, %0.3f ns apart: requests judged for the core reset at their start",
+                  ctrl_period));
+    for (int gap = 0; gap <= 1; gap++) begin
+      for (int d = 1; d <= 5; d++) begin
+        ctrl_wait(8);
+        ctl_push(1, weight_addr(d, 4, gap), 32'(d * 1000 + gap));
+        if (gap == 0) ctl_push(1, REG_CTRL, current ^ 32'd1);
+        wait_ack_raised(err);
+        check(!err, "weight write refused with the core running");
+        @(posedge ctrl_clk);
+        if (gap == 1) begin
+          #6;
+          ctl_push(1, REG_CTRL, current ^ 32'd1);
+          @(posedge ctrl_clk);
+        end
+        @(posedge ctrl_clk);
+        check_write_presented(pick(gap == 1, "one cycle after ctl_req drops", "back to back"));
+        #(d);
+        core_reset_pulse(4);
+        ctl_wait_done();
+        check(ctl_last_answered && !ctl_last_err,
+              $sformatf("CTRL write that started %0d ns before a core reset (%s) refused", d,
+                        pick(gap == 1, "one cycle after ctl_req drops", "back to back")));
+        ctrl_wait(6);
+        ctl_read_ok(REG_CTRL, rdata);
+        check(rdata == (current ^ 32'd1), $sformatf("CTRL write that started %0d ns before a core reset not carried out", d));
+        current = rdata;
+      end
+    end
+    for (int d = 1; d <= 5; d++) begin
+      ctrl_wait(8);
+      ctl_push(0, REG_ID, 0);
+      ctl_push(1, REG_CTRL, current ^ 32'd1);
+      wait (ctl_req === 1'b1);
+      @(posedge ctrl_clk);
+      repeat (2) @(posedge ctrl_clk);
+      #(ctrl_period * (0.76 + 0.04 * d));
+      core_rst_n = 0;
+      crst_fall_time = $realtime;
+      fall = $realtime;
+      wait_ack_raised(err);
+      check(!err, "register read that started with the core running refused");
+      repeat (2) @(posedge ctrl_clk);
+      check_write_presented("back to back");
+      check($realtime - fall > 3 * ctrl_period,
+            $sformatf("bench: the CTRL write starts %0.2f control cycles into the core reset, not more than 3",
+                      ($realtime - fall) / ctrl_period));
+      #(d);
+      core_rst_n = 1;
+      crst_rise_time = $realtime;
+      @(ctl_sampled);
+      check(ctl_ack === 1'b1 && ctl_err === 1'b1,
+            $sformatf("CTRL write that started %0.2f control cycles into a core reset not refused in its first cycle",
+                      ($realtime - fall - d - 15.0) / ctrl_period));
+      ctl_wait_done();
+      check(ctl_last_answered && ctl_last_err, "CTRL write that started in a core reset not refused");
+      ctrl_wait(6);
+      ctl_read_ok(REG_CTRL, rdata);
+      check(rdata == current, "CTRL write refused in a core reset took effect");
+    end
+    ctl_write_ok(REG_CTRL, original);
+    ctrl_on_core_wanted = 0;
+    wait (!ctrl_on_core);
+    ctrl_wait(2);
+  endtask
+
   task automatic test_core_reset();
     int a;
     int rise;
@@ -2030,6 +2149,8 @@ module dbf_slice_tb;
     core_wait(40);
     ctl_read_ok(REG_CTRL, value);
     check(value == 2, "refused CTRL write took effect");
+
+    refusal_at_start();
 
     reset_in_transfer(0, 0);
     reset_in_transfer(1, 0);
@@ -2531,9 +2652,10 @@ module dbf_slice_tb;
         #(ctrl_phase_ps * 1ps);
         forever begin
           ctrl_clk = 1;
-          #10;
+          #(ctrl_half_t);
           ctrl_clk = 0;
-          #10;
+          #(ctrl_half_t);
+          if (ctrl_on_core_wanted != ctrl_on_core) ctrl_regrid();
         end
       end
       begin
