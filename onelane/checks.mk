@@ -4,9 +4,11 @@ L1_CHECKS ?= $(L1_DIR)/checks
 L1_SLICE_MACRO_LIBS := $(L1_TILE)/dbf_tile_slow.lib $(firstword $(SRAM_LIBS))
 L1_SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix \([A-Za-z0-9_]*\)$$/\1/p' flow/dbf_tile_lp_spares.tcl)
 
-# The routed top's utilization lies below the band, because the channels that routing sized stay as they are and no
-# cell is added to fill them; the floorplan check reports it as a listed miss
-L1_SLICE_LISTED := --listed-miss utilization
+# The top's utilization lies below its band once placed (48.2% against 50%) and once routed (53.7% against 61%),
+# because the channels that routing sized stay as they are and no cell is added to fill them. The floorplan check
+# reports each as a listed miss at that figure, and fails on any other utilization.
+L1_SLICE_PLACED_LISTED := --listed-miss utilization:placed:50:48.2
+L1_SLICE_ROUTED_LISTED := --listed-miss utilization:routed:61:53.7
 
 .PHONY: l1-checks l1-checks-placed l1-checks-routed l1-pipeline l1-reset-query l1-sram-clock l1-scan-shift \
 	l1-flat-timing l1-equivalence-final l1-bad-inputs
@@ -20,7 +22,7 @@ l1-checks-placed: build/dbf_tile_l1_base/4_place.odb build/dbf_slice_l1_base/4_p
 	$(PYTHON) scripts/check_floorplan.py --def build/dbf_tile_l1_base/4_place.def --settings flow/dbf_tile_l1_base.tcl \
 		--stage placed $(CELL_LEFS)
 	$(PYTHON) scripts/check_floorplan.py --def build/dbf_slice_l1_base/4_place.def --settings flow/dbf_slice_l1_base.tcl \
-		--stage placed $(L1_SLICE_LISTED) $(CELL_LEFS) $(L1_SLICE_LEFS)
+		--stage placed $(L1_SLICE_PLACED_LISTED) $(CELL_LEFS) $(L1_SLICE_LEFS)
 
 l1-pipeline: build/dbf_tile_l1_base/4_place.odb build/dbf_slice_l1_base/4_place.odb | $(L1_CHECKS)
 	$(foreach check,stage_spread register_fanout,\
@@ -32,7 +34,7 @@ l1-checks-routed: $(L1_TILE)/final.def $(L1_SLICE)/final.def $(L1_TILE)/dbf_tile
 	$(PYTHON) scripts/check_floorplan.py --def $(L1_TILE)/final.def --settings flow/dbf_tile_l1.tcl --stage routed \
 		$(CELL_LEFS)
 	$(PYTHON) scripts/check_floorplan.py --def $(L1_SLICE)/final.def --settings flow/dbf_slice_l1.tcl --stage routed \
-		$(L1_SLICE_LISTED) $(CELL_LEFS) $(L1_SLICE_LEFS)
+		$(L1_SLICE_ROUTED_LISTED) $(CELL_LEFS) $(L1_SLICE_LEFS)
 
 l1-reset-query: $(L1_TILE)/final.v $(L1_SLICE)/final.v
 	$(PYTHON) scripts/reset_query.py $(L1_TILE)/final.v
@@ -111,7 +113,9 @@ l1-checks: l1-checks-placed l1-pipeline l1-checks-routed l1-reset-query l1-sram-
 	l1-equivalence-final
 
 # The floorplan check on a copy of the routed slice with one SRAM turned to face away from its channel. The
-# utilization stays a listed miss, so the turned SRAM alone must fail the check.
+# routed utilization stays a listed miss, so the turned SRAM alone must fail the check. Then the routed slice itself
+# with its listed miss at another figure, and with a band that its utilization exceeds: each must fail on the
+# utilization.
 L1_BAD := $(L1_CHECKS)/bad
 l1-bad-inputs: $(L1_SLICE)/final.def $(L1_TILE)/dbf_tile.lef
 	@mkdir -p $(L1_BAD)
@@ -121,12 +125,26 @@ l1-bad-inputs: $(L1_SLICE)/final.def $(L1_TILE)/dbf_tile.lef
 	@changed=$$(diff $(L1_SLICE)/final.def $(L1_BAD)/turned_sram.def | grep -c '^<'); \
 	[ "$$changed" -eq 1 ] || { echo "onelane: the SRAM stands on $$changed changed lines of the DEF, not 1"; exit 1; }
 	@status=0; $(PYTHON) scripts/check_floorplan.py --def $(L1_BAD)/turned_sram.def --settings flow/dbf_slice_l1.tcl \
-		--stage routed $(L1_SLICE_LISTED) $(CELL_LEFS) $(L1_SLICE_LEFS) > $(L1_BAD)/turned_sram.log 2>&1 || status=$$?; \
+		--stage routed $(L1_SLICE_ROUTED_LISTED) $(CELL_LEFS) $(L1_SLICE_LEFS) > $(L1_BAD)/turned_sram.log 2>&1 || status=$$?; \
 	grep '^FAULT\|^LISTED\|^FLOORPLAN' $(L1_BAD)/turned_sram.log; \
 	if [ $$status -eq 1 ] && grep -q '^FAULT SRAM .*g_channel\[7\]\.u_channel\.u_ram_east.* is MX with its pins north, not R0 with its pins south$$' \
 		$(L1_BAD)/turned_sram.log; then \
 		echo "onelane: the turned SRAM failed the floorplan check, as expected"; \
 	else echo "onelane: the floorplan check gave $$status on the turned SRAM, not a failure on its orientation"; exit 1; fi
+	@status=0; $(PYTHON) scripts/check_floorplan.py --def $(L1_SLICE)/final.def --settings flow/dbf_slice_l1.tcl \
+		--stage routed --listed-miss utilization:routed:61:40.0 $(CELL_LEFS) $(L1_SLICE_LEFS) \
+		> $(L1_BAD)/other_figure.log 2>&1 || status=$$?; \
+	grep '^FAULT\|^LISTED\|^FLOORPLAN' $(L1_BAD)/other_figure.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAULT utilization .* lies outside 61 to 63%$$' $(L1_BAD)/other_figure.log; then \
+		echo "onelane: the utilization listed at another figure failed the floorplan check, as expected"; \
+	else echo "onelane: the floorplan check gave $$status with the utilization listed at another figure"; exit 1; fi
+	@{ echo "source flow/dbf_slice_l1.tcl"; echo "set routed_utilization {0.40 0.50}"; } > $(L1_BAD)/low_band.tcl
+	@status=0; $(PYTHON) scripts/check_floorplan.py --def $(L1_SLICE)/final.def --settings $(L1_BAD)/low_band.tcl \
+		--stage routed $(L1_SLICE_ROUTED_LISTED) $(CELL_LEFS) $(L1_SLICE_LEFS) > $(L1_BAD)/low_band.log 2>&1 || status=$$?; \
+	grep '^FAULT\|^LISTED\|^FLOORPLAN' $(L1_BAD)/low_band.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAULT utilization .* lies outside 40 to 50%$$' $(L1_BAD)/low_band.log; then \
+		echo "onelane: a utilization above its band failed the floorplan check despite the listed miss, as expected"; \
+	else echo "onelane: the floorplan check gave $$status on a utilization above its band"; exit 1; fi
 
 # The slice's power in sustained operation by class: sign-off's power of every instance, joined with the router's
 # classes of the same instances on sign-off's typical wires and activity. The tiles count as their own sign-off

@@ -472,6 +472,14 @@ def check_tile_row(srams, master, pin_centre, macros, cells, design, die, sites,
             faults.append(f"west pins reach {max(west):.2f} um, above the south strip at {strip_top:.2f} um")
 
 
+def parse_listing(text):
+    """One listed miss, utilization:STAGE:BOUND:FIGURE, as (stage, bound, figure) in the printed forms"""
+    match = re.fullmatch(r"utilization:(placed|routed):(\d+):(\d+\.\d)", text)
+    if not match:
+        raise ParseError(f"listed miss {text!r} is not utilization:STAGE:BOUND:FIGURE, such as utilization:routed:61:56.5")
+    return match.groups()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -479,10 +487,17 @@ def main():
     parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
     parser.add_argument("--spare-use", action="store_true",
                         help="count the spares of each group as used or unused, for a release that connects some")
-    parser.add_argument("--listed-miss", action="append", default=[], choices=["utilization"],
-                        help="a fault of this kind is reported as a listed miss and does not fail the check")
+    parser.add_argument("--listed-miss", action="append", default=[], metavar="utilization:STAGE:BOUND:FIGURE",
+                        help="the utilization at STAGE lies beyond its bound BOUND (%%) at the recorded FIGURE (%%, "
+                        "as printed): that one miss is reported as listed and does not fail the check; any other "
+                        "utilization fault fails, and so does a listed miss that does not occur")
     parser.add_argument("lefs", nargs="+")
     args = parser.parse_args()
+    listings = [parse_listing(text) for text in args.listed_miss]
+    for listing in listings:
+        if listing[0] != args.stage:
+            raise ParseError(f"listed miss {listing} names the {listing[0]} stage, and this check is of the "
+                             f"{args.stage} stage")
 
     print(f"check_floorplan: reading {args.def_file}")
     settings = read_settings(args.settings)
@@ -524,8 +539,19 @@ def main():
     print(f"cell_area_um2 {cell_area:.0f}")
     print(f"free_core_um2 {free_area:.0f}")
     print(f"utilization_pct {100 * utilization:.1f}")
+    listed = []
+    figure = f"{100 * utilization:.1f}"
     if not band[0] <= utilization <= band[1]:
-        faults.append(f"utilization {100 * utilization:.1f}% lies outside {100 * band[0]:.0f} to {100 * band[1]:.0f}%")
+        fault = f"utilization {figure}% lies outside {100 * band[0]:.0f} to {100 * band[1]:.0f}%"
+        bound = f"{100 * (band[0] if utilization < band[0] else band[1]):.0f}"
+        if (args.stage, bound, figure) in listings:
+            listed.append(fault)
+            listings.remove((args.stage, bound, figure))
+        else:
+            faults.append(fault)
+    for stage, bound, recorded in listings:
+        faults.append(f"listed miss of the {stage} utilization beyond {bound}% at {recorded}% does not occur: the "
+                      f"utilization is {figure}% against {100 * band[0]:.0f} to {100 * band[1]:.0f}%")
 
     # Keep-outs: no cell within the halo of a macro
     if macros and "macro_halo_x" in settings:
@@ -900,8 +926,6 @@ def main():
                     faults.append(f"macro {name} is {orientation}, not {wanted}")
     print(f"macros {len(macros)}")
 
-    listed = [fault for fault in faults if fault.split(" ", 1)[0] in args.listed_miss]
-    faults = [fault for fault in faults if fault not in listed]
     for fault in faults:
         print(f"FAULT {fault}")
     for fault in listed:

@@ -4,9 +4,11 @@ SP_CHECKS ?= $(SP_DIR)/checks
 SP_SLICE_MACRO_LIBS := $(SP_TILE)/dbf_tile_slow.lib $(firstword $(SP_SRAM_LIBS))
 SP_SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix \([A-Za-z0-9_]*\)$$/\1/p' flow/dbf_tile_lp_spares.tcl)
 
-# The routed top's utilization lies below the band, because the channels that routing sized stay as they are and no
-# cell is added to fill them; the floorplan check reports it as a listed miss
-SP_SLICE_LISTED := --listed-miss utilization
+# The top's utilization lies below its band once placed (49.8% against 50%) and once routed (58.2% against 61%),
+# because the channels that routing sized stay as they are and no cell is added to fill them. The floorplan check
+# reports each as a listed miss at that figure, and fails on any other utilization.
+SP_SLICE_PLACED_LISTED := --listed-miss utilization:placed:50:49.8
+SP_SLICE_ROUTED_LISTED := --listed-miss utilization:routed:61:58.2
 
 .PHONY: sp-checks sp-checks-placed sp-checks-routed sp-pipeline sp-reset-query sp-sram-clock sp-scan-shift \
 	sp-flat-timing sp-equivalence-final sp-bad-inputs
@@ -20,7 +22,7 @@ sp-checks-placed: build/dbf_tile_sp_base/4_place.odb build/dbf_slice_sp_base/4_p
 	$(PYTHON) scripts/check_floorplan.py --def build/dbf_tile_sp_base/4_place.def --settings flow/dbf_tile_sp_base.tcl \
 		--stage placed $(CELL_LEFS)
 	$(PYTHON) scripts/check_floorplan.py --def build/dbf_slice_sp_base/4_place.def --settings flow/dbf_slice_sp_base.tcl \
-		--stage placed $(SP_SLICE_LISTED) $(CELL_LEFS) $(SP_SLICE_LEFS)
+		--stage placed $(SP_SLICE_PLACED_LISTED) $(CELL_LEFS) $(SP_SLICE_LEFS)
 
 sp-pipeline: build/dbf_tile_sp_base/4_place.odb build/dbf_slice_sp_base/4_place.odb | $(SP_CHECKS)
 	$(foreach check,stage_spread register_fanout,\
@@ -32,7 +34,7 @@ sp-checks-routed: $(SP_TILE)/final.def $(SP_SLICE)/final.def $(SP_TILE)/dbf_tile
 	$(PYTHON) scripts/check_floorplan.py --def $(SP_TILE)/final.def --settings flow/dbf_tile_sp.tcl --stage routed \
 		$(CELL_LEFS)
 	$(PYTHON) scripts/check_floorplan.py --def $(SP_SLICE)/final.def --settings flow/dbf_slice_sp.tcl --stage routed \
-		$(SP_SLICE_LISTED) $(CELL_LEFS) $(SP_SLICE_LEFS)
+		$(SP_SLICE_ROUTED_LISTED) $(CELL_LEFS) $(SP_SLICE_LEFS)
 
 sp-reset-query: $(SP_TILE)/final.v $(SP_SLICE)/final.v
 	$(PYTHON) scripts/reset_query.py $(SP_TILE)/final.v
@@ -111,7 +113,9 @@ sp-checks: sp-checks-placed sp-pipeline sp-checks-routed sp-reset-query sp-sram-
 	sp-equivalence-final
 
 # The floorplan check on a copy of the routed slice with one SRAM turned to face away from its channel. The
-# utilization stays a listed miss, so the turned SRAM alone must fail the check.
+# routed utilization stays a listed miss, so the turned SRAM alone must fail the check. Then the routed slice itself
+# with its listed miss at another figure, and with a band that its utilization exceeds: each must fail on the
+# utilization.
 SP_BAD := $(SP_CHECKS)/bad
 sp-bad-inputs: $(SP_SLICE)/final.def $(SP_TILE)/dbf_tile.lef
 	@mkdir -p $(SP_BAD)
@@ -121,12 +125,26 @@ sp-bad-inputs: $(SP_SLICE)/final.def $(SP_TILE)/dbf_tile.lef
 	@changed=$$(diff $(SP_SLICE)/final.def $(SP_BAD)/turned_sram.def | grep -c '^<'); \
 	[ "$$changed" -eq 1 ] || { echo "singleport: the SRAM stands on $$changed changed lines of the DEF, not 1"; exit 1; }
 	@status=0; $(PYTHON) scripts/check_floorplan.py --def $(SP_BAD)/turned_sram.def --settings flow/dbf_slice_sp.tcl \
-		--stage routed $(SP_SLICE_LISTED) $(CELL_LEFS) $(SP_SLICE_LEFS) > $(SP_BAD)/turned_sram.log 2>&1 || status=$$?; \
+		--stage routed $(SP_SLICE_ROUTED_LISTED) $(CELL_LEFS) $(SP_SLICE_LEFS) > $(SP_BAD)/turned_sram.log 2>&1 || status=$$?; \
 	grep '^FAULT\|^LISTED\|^FLOORPLAN' $(SP_BAD)/turned_sram.log; \
 	if [ $$status -eq 1 ] && grep -q '^FAULT SRAM .*g_channel\[7\]\.u_channel\.u_ram\..* is MX with its pins north, not R0 with its pins south$$' \
 		$(SP_BAD)/turned_sram.log; then \
 		echo "singleport: the turned SRAM failed the floorplan check, as expected"; \
 	else echo "singleport: the floorplan check gave $$status on the turned SRAM, not a failure on its orientation"; exit 1; fi
+	@status=0; $(PYTHON) scripts/check_floorplan.py --def $(SP_SLICE)/final.def --settings flow/dbf_slice_sp.tcl \
+		--stage routed --listed-miss utilization:routed:61:40.0 $(CELL_LEFS) $(SP_SLICE_LEFS) \
+		> $(SP_BAD)/other_figure.log 2>&1 || status=$$?; \
+	grep '^FAULT\|^LISTED\|^FLOORPLAN' $(SP_BAD)/other_figure.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAULT utilization .* lies outside 61 to 63%$$' $(SP_BAD)/other_figure.log; then \
+		echo "singleport: the utilization listed at another figure failed the floorplan check, as expected"; \
+	else echo "singleport: the floorplan check gave $$status with the utilization listed at another figure"; exit 1; fi
+	@{ echo "source flow/dbf_slice_sp.tcl"; echo "set routed_utilization {0.40 0.50}"; } > $(SP_BAD)/low_band.tcl
+	@status=0; $(PYTHON) scripts/check_floorplan.py --def $(SP_SLICE)/final.def --settings $(SP_BAD)/low_band.tcl \
+		--stage routed $(SP_SLICE_ROUTED_LISTED) $(CELL_LEFS) $(SP_SLICE_LEFS) > $(SP_BAD)/low_band.log 2>&1 || status=$$?; \
+	grep '^FAULT\|^LISTED\|^FLOORPLAN' $(SP_BAD)/low_band.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAULT utilization .* lies outside 40 to 50%$$' $(SP_BAD)/low_band.log; then \
+		echo "singleport: a utilization above its band failed the floorplan check despite the listed miss, as expected"; \
+	else echo "singleport: the floorplan check gave $$status on a utilization above its band"; exit 1; fi
 
 # The slice's power in sustained operation by class: sign-off's power of every instance, joined with the router's
 # classes of the same instances on sign-off's typical wires and activity. The tiles count as their own sign-off
