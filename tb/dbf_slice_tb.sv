@@ -2001,6 +2001,20 @@ module dbf_slice_tb;
     ctrl_on_core = ctrl_on_core_wanted;
   endtask
 
+  // Control clock, once the main block has set its phase. It runs in a block of its own, because the
+  // simulator's split of a long block into functions can part a fork from its join.
+  initial begin
+    wait (ctrl_phase_ps != 0);
+    #(ctrl_phase_ps * 1ps);
+    forever begin
+      ctrl_clk = 1;
+      #(ctrl_half_t);
+      ctrl_clk = 0;
+      #(ctrl_half_t);
+      if (ctrl_on_core_wanted != ctrl_on_core) ctrl_regrid();
+    end
+  end
+
   // Wait for the edge at which the slice raises ctl_ack, seen three quarters into the cycle after it
   task automatic wait_ack_raised(output logic err);
     do @(ctl_sampled); while (ctl_ack !== 1'b1);
@@ -2647,16 +2661,6 @@ module dbf_slice_tb;
       forever begin
         #(half_t);
         core_clk = ~core_clk;
-      end
-      begin
-        #(ctrl_phase_ps * 1ps);
-        forever begin
-          ctrl_clk = 1;
-          #(ctrl_half_t);
-          ctrl_clk = 0;
-          #(ctrl_half_t);
-          if (ctrl_on_core_wanted != ctrl_on_core) ctrl_regrid();
-        end
       end
       begin
         #(watchdog_ns);
