@@ -40,7 +40,7 @@ puts "cancel: [dict size $cells_before] cells and [dict size $wires_before] sign
 # Find the nets and the spares, and connect the cancel
 set map [cancel_find $block]
 set group [dict get $map group]
-set gates [cancel_gates $block $group]
+set gates [cancel_gates $block $group [dict get $map strobe_low]]
 lassign [cancel_connect $block $map $gates] new_nets tapped cuts
 foreach gate $gates {
     lassign $gate role spare out_pin inputs
@@ -95,10 +95,11 @@ proc route_free {block names tag} {
     }
 }
 
-# Route the new nets, the given-up nets that are routed again and the tapped nets that lie in the editable layers
-# alone, whose sound wire the router keeps or redraws within those layers. A tapped net with wire in the held layers
-# would be routed anew as a whole, so its branch is routed as a net of its own with that net's wire out of sight,
-# one net at a time, and joined to the wire, which stays exactly as it was.
+# A tapped net with wire in the held layers would be routed anew as a whole, so its branch is routed as a net of its
+# own with that net's wire out of sight, one net at a time, and joined to the wire, which stays exactly as it was.
+# The branches go first, because the wires of the new nets can shut a spare's pin in. Then route the new nets, the
+# given-up nets that are routed again and the tapped nets that lie in the editable layers alone, whose sound wire
+# the router keeps or redraws within those layers.
 set deep {}
 set shallow {}
 foreach net $tapped {
@@ -108,13 +109,13 @@ foreach net $tapped {
         lappend shallow $net
     }
 }
-route_free $block [concat [lmap net $new_nets {$net getName}] [lmap net $rerouted {$net getName}] \
-    [lmap net $shallow {$net getName}]] nets
 foreach net $deep {
     set branches [cancel_branch_out $block [list $net]]
     route_free $block [lmap entry $branches {[lindex $entry 1] getName}] branch_[$net getName]
     cancel_branch_in $branches
 }
+route_free $block [concat [lmap net $new_nets {$net getName}] [lmap net $rerouted {$net getName}] \
+    [lmap net $shallow {$net getName}]] nets
 
 # Check the joined wiring of the whole level once more. The via in the held layers that led to a cut pin stays,
 # and the checker marks its landing as a dead end; that mark is listed, and any other fails.

@@ -1,10 +1,18 @@
 # Swap cancel: netlist edit, wire cuts and held wiring
 
+# The roles of the nets that the cancel taps
+proc cancel_tapped_roles {map} {
+    if {[dict get $map strobe_low]} {
+        return {address_0 address_1 data_1 write_strobe reset_active}
+    }
+    return {address_0 address_1 address_2 data_1 write_strobe config_reset}
+}
+
 # Connect the gates of cancel_gates to the tapped nets and to new nets named after their roles, and hand the
 # clearing gate's reset pin to the last gate. Returns the new nets, the tapped nets and the cuts {net iterm}.
 proc cancel_connect {block map gates} {
     set nets [dict create]
-    foreach role {address_0 address_1 address_2 data_1 write_strobe config_reset} {
+    foreach role [cancel_tapped_roles $map] {
         dict set nets $role [dict get $map $role]
     }
     set new_nets {}
@@ -43,7 +51,7 @@ proc cancel_connect {block map gates} {
     $reset_pin connect [dict get $nets clear_buffered]
     lappend cuts [list $reset_net $reset_pin]
 
-    set tapped [lmap role {address_0 address_1 address_2 data_1 write_strobe config_reset} {dict get $map $role}]
+    set tapped [lmap role [cancel_tapped_roles $map] {dict get $map $role}]
     return [list $new_nets $tapped $cuts]
 }
 
@@ -166,7 +174,8 @@ proc cancel_joined {adjacency pin_groups dropped} {
 }
 
 # Cut a net's wire at a pin that has left the net: drop the pieces on the pin, then every piece in the editable
-# layers next to a dropped one that the net's other pins do not need to stay joined and that no kept via lands on. Returns the number of pieces
+# layers next to a dropped one that the net's other pins and its held wire do not need to stay joined and that no
+# kept via lands on. Returns the number of pieces
 # dropped, 0 where an earlier cut of the same net took the wire to this pin already.
 proc cancel_cut_wire {net iterm editable} {
     set wire [$net getWire]
@@ -210,7 +219,20 @@ proc cancel_cut_wire {net iterm editable} {
     }
     cancel_require {[cancel_joined $adjacency $pin_groups $dropped]} "the pins of [$net getName] fall apart at [$iterm getName /]"
 
-    # Drop the pieces that only led to the cut pin
+    # Drop the pieces that only led to the cut pin. Pieces in the held layers stay, so the pieces that join them to
+    # the pins stay too, or the held metal would be left reaching no pin, which extraction refuses.
+    set kept_groups $pin_groups
+    for {set index 0} {$index < $count} {incr index} {
+        foreach box [lindex $boxes $index] {
+            foreach layer [lindex $box 0] {
+                if {$layer ni $editable && $index ni $kept_groups} {
+                    lappend kept_groups $index
+                }
+            }
+        }
+    }
+    cancel_require {[cancel_joined $adjacency $kept_groups $dropped]} \
+        "the held wire of [$net getName] would reach no pin once cut at [$iterm getName /]"
     set changed 1
     while {$changed} {
         set changed 0
@@ -245,7 +267,7 @@ proc cancel_cut_wire {net iterm editable} {
                     }
                 }
             }
-            if {$inside && $next_to_dropped && !$landing && [cancel_joined $adjacency $pin_groups [concat $dropped $index]]} {
+            if {$inside && $next_to_dropped && !$landing && [cancel_joined $adjacency $kept_groups [concat $dropped $index]]} {
                 lappend dropped $index
                 set changed 1
             }

@@ -81,16 +81,30 @@ proc cancel_find {block} {
     }
     cancel_require {[dict exists $map reset_pin] && $next_pin ne ""} "no input of [$clear_gate getName] comes from the control reset"
 
-    # The other input is the AND-OR of the arm and the held flag; the arm's pair holds request_wdata[0], and its other
-    # input is the write strobe. Its gate's own output is tapped, ahead of the buffer, whose net has wire in the held
-    # layers that the router would draw anew.
+    # The other input is the AND-OR of the arm and the held flag. With an a22oi the arm's pair holds a gate that reads
+    # request_wdata[0], and its other input is the write strobe. With an a21oi the arm is a NOR2 of two NANDs, one
+    # that reads request_wdata[0] and one whose output is the write strobe, low while a write is served. The strobe
+    # is tapped at its gate's own output, ahead of any buffer, whose net has wire in the held layers that the router
+    # would draw anew.
     lassign [cancel_walk_back [$next_pin getNet]] - - and_or
-    cancel_require {$and_or ne "" && [string match sg13g2_a22oi_* [[$and_or getMaster] getName]]} \
+    cancel_require {$and_or ne "" && [string match sg13g2_a2\[12\]oi_* [[$and_or getMaster] getName]]} \
         "the pending flag's next state does not come from an AND-OR gate"
     set arm_data [cancel_find_net $block {u_ctrl_core.request_wdata[0]}]
-    foreach pair {{A1 A2} {B1 B2}} {
+    if {[string match sg13g2_a22oi_* [[$and_or getMaster] getName]]} {
+        set strobe_gate $and_or
+        set pairs {{A1 A2} {B1 B2}}
+        dict set map strobe_low 0
+    } else {
+        lassign [cancel_walk_back [[$and_or findITerm B1] getNet]] - - strobe_gate
+        cancel_require {$strobe_gate ne "" && [string match sg13g2_nor2_* [[$strobe_gate getMaster] getName]]} \
+            "the arm of [$and_or getName] does not come from a NOR2"
+        set pairs {{A B}}
+        dict set map strobe_low 1
+        dict set map reset_active [dict get $map reset_net]
+    }
+    foreach pair $pairs {
         foreach {first second} [list {*}$pair {*}[lreverse $pair]] {
-            lassign [cancel_walk_back [[$and_or findITerm $first] getNet]] - - gate
+            lassign [cancel_walk_back [[$strobe_gate findITerm $first] getNet]] - - gate
             if {$gate eq ""} {
                 continue
             }
@@ -101,11 +115,14 @@ proc cancel_find {block} {
                 }
             }
             if {$reads_data} {
-                dict set map write_strobe [[$and_or findITerm $second] getNet]
+                lassign [cancel_walk_back [[$strobe_gate findITerm $second] getNet]] strobe - strobe_driver
+                cancel_require {![dict get $map strobe_low] || [string match sg13g2_nand* [[$strobe_driver getMaster] getName]]} \
+                    "the write strobe of [$strobe_gate getName] does not come from a NAND"
+                dict set map write_strobe [expr {[dict get $map strobe_low] ? $strobe : [[$strobe_gate findITerm $second] getNet]}]
             }
         }
     }
-    cancel_require {[dict exists $map write_strobe]} "no pair of [$and_or getName] reads request_wdata\[0\]"
+    cancel_require {[dict exists $map write_strobe]} "no pair of [$strobe_gate getName] reads request_wdata\[0\]"
 
     # The request registers, by their RTL names
     foreach {role name} {address_0 {u_ctrl_core.request_addr[0]} address_1 {u_ctrl_core.request_addr[1]}
@@ -150,7 +167,7 @@ proc cancel_spares {block group kind} {
 }
 
 # The cancel on the spares, as a list of gates {role spare output {pin net_role ...}}. Net roles are the tapped nets
-# of cancel_find or the outputs of earlier gates.
+# of cancel_find or the outputs of earlier gates. With a write strobe that is high while a write is served:
 #   data_and  = address_1 & data_1           (multiplexer, A0 stays on its tie-low)
 #   low_nor   = ~(address_0 | address_2)
 #   low_any   = address_0 | address_2
@@ -158,7 +175,15 @@ proc cancel_spares {block group kind} {
 #   decode    = address == COMMAND & data_1
 #   hold_n    = ~(write_strobe & decode)
 #   clear     = reset | cancel, buffered into the reset pin of the flag's clearing gate
-proc cancel_gates {block group} {
+# A strobe that is low while a write is served already holds address_2 low and the upper address bits zero, and
+# the reset pin's own net (reset_active, high in the control reset) is tapped, so that one NAND serves:
+#   data_and  = address_1 & data_1
+#   low_write = ~(address_0 | write_strobe)
+#   hold_n    = ~(low_write & data_and)
+#   cancel    = ~hold_n
+#   clear_n   = ~(reset_active | cancel)
+#   clear     = ~clear_n, buffered into the reset pin of the flag's clearing gate
+proc cancel_gates {block group {strobe_low 0}} {
     lassign [cancel_spares $block $group inv] inv_0 inv_1
     lassign [cancel_spares $block $group nand2] nand_0 nand_1
     lassign [cancel_spares $block $group nor2] nor_0 nor_1
@@ -166,6 +191,16 @@ proc cancel_gates {block group} {
     lassign [cancel_spares $block $group buf] buf_0
     foreach spare [list $inv_0 $inv_1 $nand_0 $nand_1 $nor_0 $nor_1 $mux_0 $buf_0] {
         cancel_require {$spare ne ""} "spare group $group lacks a cell"
+    }
+    if {$strobe_low} {
+        return [list \
+            [list data_and $mux_0 X {S address_1 A1 data_1}] \
+            [list low_write $nor_0 Y {A address_0 B write_strobe}] \
+            [list hold_n $nand_0 Y {A low_write B data_and}] \
+            [list cancel $inv_0 Y {A hold_n}] \
+            [list clear_n $nor_1 Y {A reset_active B cancel}] \
+            [list clear $inv_1 Y {A clear_n}] \
+            [list clear_buffered $buf_0 X {A clear}]]
     }
     return [list \
         [list data_and $mux_0 X {S address_1 A1 data_1}] \

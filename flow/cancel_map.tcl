@@ -61,7 +61,7 @@ cancel_require {$wire_cap ne ""} "$::env(FLOW_RC) gives no capacitance for $canc
 
 set map [cancel_find $block]
 set group [dict get $map group]
-set gates [cancel_gates $block $group]
+set gates [cancel_gates $block $group [dict get $map strobe_low]]
 note "corner $corner, $side paths, wires of $start extracted at this corner"
 note "spare group $group, nearest the request registers"
 
@@ -70,7 +70,7 @@ set clear_pin [dict get $map reset_pin]
 set flag_pin [[dict get $map pending_flop] findITerm D]
 set flag_d [get_pins [$flag_pin getName /]]
 note [format "%-14s %-40s %-16s %6s %s" role net driver fanout "worst slack before"]
-foreach role {address_0 address_1 address_2 data_1 write_strobe config_reset} {
+foreach role [cancel_tapped_roles $map] {
     set net [dict get $map $role]
     set driver [[[cancel_driver $net] getInst] getMaster]
     note [format "%-14s %-40s %-16s %6d %s" $role [$net getName] [$driver getName] [expr {[llength [$net getITerms]] - 1}] \
@@ -86,7 +86,7 @@ proc pin_place {iterm} {
 }
 
 set pins_before [dict create]
-foreach role {address_0 address_1 address_2 data_1 write_strobe config_reset} {
+foreach role [cancel_tapped_roles $map] {
     set net [dict get $map $role]
     dict set pins_before [$net getName] [lmap iterm [$net getITerms] {pin_place $iterm}]
 }

@@ -118,6 +118,26 @@ dict for {pair iterms} $sram_clocks {
             set best_y $net_y
         }
     }
+    # Where no tree net within the reach arrives by the target, the nearest one that does serves, and the wire
+    # from the buffer beside it is longer
+    if {$best eq ""} {
+        set best_distance inf
+        foreach entry $tree_nets {
+            lassign $entry net net_x net_y arrival
+            set distance [expr {double(abs($net_x - $x) + abs($net_y - $y)) / $dbu}]
+            if {$arrival <= $target && $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+                set best_arrival $arrival
+                set best_x $net_x
+                set best_y $net_y
+            }
+        }
+        if {$best ne ""} {
+            puts [format "flow: no tree net within %.0f um of the SRAMs of pair %d arrives by %.3f ns; the nearest that does stands %.1f um away" \
+                $sram_clock_reach $pair $target $best_distance]
+        }
+    }
     if {$best eq ""} {
         set near [lsort -real -index 1 [lmap entry $tree_nets {
             lassign $entry net net_x net_y arrival

@@ -105,19 +105,19 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Rerouted nets: exactly the 17 that the ECO changes, its 8 new nets, the 6 nets tapped for the new gates, the 2
-# spare tie nets that give up pins and are routed again within Metal2 and Metal3, and the reset net that is cut at
-# the pin it gives up (flow/cancel_eco.tcl lists them in 8_cancel_changes.rpt)
+# Rerouted nets: exactly the 14 that the ECO changes, its 7 new nets, the 4 nets tapped for the new gates, the reset
+# net that one of them taps and that is cut at the pin it gives up, and the 2 spare tie nets that give up pins
+# (flow/cancel_eco.tcl lists them in 8_cancel_changes.rpt)
 [[goal]]
 figure = "nets_rerouted"
-min = 17
-max = 17
+min = 14
+max = 14
 
-# Release 1.3's power in the same window (187.28 mW) with a margin of 0.12 mW: the connected spares must not
+# Release 1.3's power in the same window (186.83 mW) with a margin of 0.12 mW: the connected spares must not
 # switch with the traffic
 [[goal]]
 figure = "power_mw"
-max = 187.4
+max = 186.95
 
 # Power in sustained operation: release 1.3's window of the workload run and its feed points on the TopMetal1 straps
 [power]
