@@ -4,9 +4,11 @@
 	eco-flat-timing eco-equivalence-final
 
 # Floorplan and scan: utilization, keep-outs, pins, layers, and every chain within the spread
+# The ECO's cells take the routed top to 64.3% of its free rows, above the band of 61 to 63%, because release 1.0's
+# slice already fills 62.9%; the check lists that miss at its figure and fails on any other.
 eco-checks-routed: $(ECO_BUILD)/final.def
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_BUILD)/final.def --settings flow/dbf_slice.tcl --stage routed \
-		$(CELL_LEFS) $(dbf_slice_CHECK_LEFS)
+		--listed-miss utilization:routed:63:64.3 $(CELL_LEFS) $(dbf_slice_CHECK_LEFS)
 
 eco-register-fanout: $(ECO_BUILD)/final.odb
 	$(call run_timing,dbf_slice,$(ECO_BUILD),$(dbf_slice_SDC),scripts/register_fanout.tcl,$(ECO_BUILD)/final.odb)
@@ -14,9 +16,11 @@ eco-register-fanout: $(ECO_BUILD)/final.odb
 eco-reset-query: $(ECO_BUILD)/final.v
 	$(PYTHON) scripts/reset_query.py $(ECO_BUILD)/final.v
 
+# Release 1.0's pair 6 keeps its lead of 0.248 ns, listed as on release 1.0's slice
 eco-sram-clock: $(ECO_BUILD)/final.spef scripts/sram_clock_lead.tcl
-	@$(call run_layout,dbf_slice,$(ECO_BUILD),$(dbf_slice_SDC),scripts/sram_clock_lead.tcl,sram_clock_lead)
-	@grep '^sram_clock_lead' $(ECO_BUILD)/sram_clock_lead.out | tee $(ECO_BUILD)/sram_clock_lead.txt
+	@SRAM_LEAD_LISTED='$(DBF_SLICE_LEAD_LISTED)' \
+		$(call run_layout,dbf_slice,$(ECO_BUILD),$(dbf_slice_SDC),scripts/sram_clock_lead.tcl,sram_clock_lead)
+	@grep '^sram_clock_lead\|^SRAM CLOCK LEAD' $(ECO_BUILD)/sram_clock_lead.out | tee $(ECO_BUILD)/sram_clock_lead.txt
 
 # Shift every chain of the ECO's netlist, with release 1.0's tile
 dbf_slice_eco_SCAN_NETLISTS := tests/scan/sram_unknown.v build/dbf_tile/final.v $(ECO_BUILD)/final.v

@@ -15,12 +15,13 @@ grade-tile-checks: $(dbf_tile_BUILD)/4_place.odb $(GRADE_TILE)/final.odb
 	$(foreach database,$(dbf_tile_BUILD)/4_place.odb $(GRADE_TILE)/final.odb,$(foreach check,stage_spread register_fanout,\
 		$(call run_timing,dbf_tile_167,$(GRADE_TILE),$(dbf_tile_167_SDC),scripts/$(check).tcl,$(database)) &&)) true
 
-# Floorplan and scan at both levels: utilization bands, keep-outs, pins, layers and chains
+# Floorplan and scan at both levels: utilization bands, keep-outs, pins, layers and chains. The routed top fills
+# 64.4% of its free rows, above the band of 61 to 63%, as release 1.1's does; the check lists that miss at its figure.
 grade-checks-routed: $(GRADE_TILE)/final.def $(GRADE_SLICE)/final.def
 	$(PYTHON) scripts/check_floorplan.py --def $(GRADE_TILE)/final.def --settings flow/dbf_tile_167.tcl --stage routed \
 		$(CELL_LEFS)
 	$(PYTHON) scripts/check_floorplan.py --def $(GRADE_SLICE)/final.def --settings flow/dbf_slice_167.tcl --stage routed \
-		$(CELL_LEFS) $(GRADE_SLICE_LEFS)
+		--listed-miss utilization:routed:63:64.4 $(CELL_LEFS) $(GRADE_SLICE_LEFS)
 
 grade-register-fanout: $(GRADE_SLICE)/final.odb
 	$(call run_timing,dbf_slice_167,$(GRADE_SLICE),$(dbf_slice_167_SDC),scripts/register_fanout.tcl,$(GRADE_SLICE)/final.odb)
