@@ -184,7 +184,8 @@ A normal start takes this order:
 1. Assert both resets, and release them.
 2. Wait 3 ``ctrl_clk`` cycles after ``core_rst_n`` rises, because a request
    that starts while the control side still sees the core in reset is
-   refused with ``ctl_err``.
+   refused with ``ctl_err``. Its ``ctl_ack`` comes in the ``ctrl_clk`` cycle
+   after its start.
 3. Write ``CTRL`` (``FIRST`` and ``LAST``), then the weights of the shadow
    bank, then ``COMMAND`` with ``SWAP`` set.
 4. Send vectors. The next vector with ``smp_sync`` set makes the swap and

@@ -35,7 +35,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 150 MHz
+     - core clock
    * - ``core_rst_n``
      - in
      - 1
@@ -45,7 +45,7 @@ Ports
      - in
      - 1
      -
-     - control clock, 50 MHz, asynchronous to ``core_clk``
+     - control clock
    * - ``ctrl_rst_n``
      - in
      - 1
@@ -156,6 +156,10 @@ Ports
      - 8
      - shift
      - scan chain outputs, not defined in functional mode
+
+In functional mode ``core_clk`` runs at 150 MHz (166.7 MHz in release 1.2)
+and ``ctrl_clk`` at 50 MHz, each within the tolerance of its oscillator and
+at any phase to the other. Other rates are not supported.
 
 Every output other than ``scan_out`` is defined in every cycle once its
 reset has acted. Data outputs are zero while their valid is low:
@@ -326,8 +330,9 @@ four-phase handshake, so an access takes about six ``ctrl_clk`` cycles,
 and a weight write can take up to 14 core cycles longer while vectors in
 flight still read the bank that it writes. With one lane a vector reads its
 bank for 21 cycles instead of 13, so the wait is up to 22 core cycles. The
-testbench should allow 40 ``ctrl_clk`` cycles before it calls a request
-lost.
+testbench should allow 40 ``ctrl_clk`` cycles from the start of a request,
+or from the end of a core reset that holds it, before it calls the request
+lost (see Core reset alone).
 
 A request completes with ``ctl_err`` = 1 and no effect when:
 
@@ -574,10 +579,11 @@ Where requests meet
        reached the SRAM, as for any request that the control reset cuts
        short
 
-To swap all slices of a chain on the same frame, read ``FRAMES``, write
-``SWAP`` and read ``FRAMES`` again in each slice. If ``SYNCS`` is unchanged
-between the two reads in every slice, all of them swap at the next frame,
-and ``SWAP_FRAME`` shows the frame afterwards.
+To swap all slices of a chain on the same frame, read ``FRAMES`` in every
+slice, then write ``SWAP`` in every slice, then read ``FRAMES`` again in
+every slice, so that each slice's two reads enclose all the ``SWAP`` writes.
+If ``SYNCS`` is unchanged between the two reads in every slice, all of them
+swap at the same frame, and ``SWAP_FRAME`` shows the frame afterwards.
 
 A chain is cancelled in the same way. Read ``FRAMES`` in every slice, then
 write ``CANCEL`` in every slice, then read ``FRAMES`` and ``STATUS`` in every
@@ -617,11 +623,12 @@ accept a vector is the third edge that samples ``core_rst_n`` high.
 
 The control side learns that the core is in reset through a synchronizer.
 A request that starts while the control side sees the core in reset
-completes at once with ``ctl_err`` and no effect. A request that starts
-otherwise is always carried out exactly once. When ``core_rst_n`` has been
-low for 3 ``ctrl_clk`` cycles, a request that starts then is sure to be
-refused, and a request that starts 3 ``ctrl_clk`` cycles or more after
-``core_rst_n`` rises is not refused for the core reset.
+completes with ``ctl_err`` and no effect, and its ``ctl_ack`` comes in the
+``ctrl_clk`` cycle after its start. A request that starts otherwise is
+always carried out exactly once. When ``core_rst_n`` has been low for 3
+``ctrl_clk`` cycles, a request that starts then is sure to be refused, and a
+request that starts 3 ``ctrl_clk`` cycles or more after ``core_rst_n`` rises
+is not refused for the core reset.
 
 Control reset alone
 ~~~~~~~~~~~~~~~~~~~
@@ -631,12 +638,18 @@ control domain is in reset, ``ctl_ack``, ``ctl_err`` and ``ctl_rdata`` are
 low and no request is taken; the first edge that can take one is the third
 edge that samples ``ctrl_rst_n`` high. The control reset ends any request
 in progress: a request that the core had not yet carried out has no
-effect. In the core domain the configuration returns to its reset values
-at the third ``core_clk`` edge that samples ``ctrl_rst_n`` low, so ``RUN``
-falls and vectors from the next edge on are ignored until the next swap. Vectors
-already in flight finish with the settings they were accepted with.
-Counters and sticky errors are kept. From release 1.1 this includes
-``SATURATED``, to which vectors in flight still add their clipped fields.
+effect. The master may hold or drop ``ctl_req`` during the reset. A request
+that is still held is taken as a new one at the third edge that samples
+``ctrl_rst_n`` high, and a ``ctl_ack`` that comes before the control side
+is in reset completes its request.
+
+In the core domain the configuration returns to its reset values at the
+third ``core_clk`` edge that samples ``ctrl_rst_n`` low, so ``RUN`` falls
+and vectors from the next edge on are ignored until the next swap. A vector
+at that edge is still taken with the old settings. Vectors already in
+flight finish with the settings they were accepted with. Counters and sticky
+errors are kept. From release 1.1 this includes ``SATURATED``, to which
+vectors in flight still add their clipped fields.
 
 Both resets
 ~~~~~~~~~~~
