@@ -446,9 +446,9 @@ the RTL.
        one lane's 53 return wires (21.12 um), no channel that routing sized
        is narrowed and no cell is added, and a routed top below 61% is
        listed with its figure.
-     - ``make l1-checks-routed`` on the routed derivative (run 40): the
-       top's own cells fill 53.8% of 495,190 um2 of free rows, listed as a
-       miss.
+     - ``make l1-checks-routed`` on the routed derivative (run 49): the
+       top's own cells fill 53.7% of 495,190 um2 of free rows, listed as a
+       miss at that figure.
    * - R35
      - The tile bench stopped at once unless ``LANES`` was 2, drove a
        128-bit weight port and expected both lanes' valids, so the one-lane
@@ -526,8 +526,8 @@ the RTL.
      - Peridotite-DBF specification, Release 1.6: the derivation of the
        1773.12 by 1145.34 um outline (aspect 1.55, 2.031 mm2) from the
        first synthesis (run 44) and the placed trial. ``make
-       sp-checks-routed``: the routed top fills 56.5% of its free rows,
-       listed as a miss (run 45).
+       sp-checks-routed``: the routed top fills 58.2% of its free rows,
+       listed as a miss at that figure (run 49).
    * - R40
      - The slice's frozen start is release 1.5's routed slice, whose sixteen
        two-port SRAMs and whose nets to their second ports and to release

@@ -457,9 +457,9 @@ What the views leave out
   release's figure was measured on: releases 1.0 to 1.2 over the slice's
   whole workload run with each tile at its bench's first run, releases 1.3
   and 1.4 in sustained operation (a vector every 8 cycles). Release 1.1
-  takes 90.08 mW on the
-  first measure and 189.49 mW in sustained operation, release 1.3
-  187.28 mW and release 1.4 187.28 mW; budget
+  takes 90.32 mW on the first measure, and took 189.49 mW in sustained
+  operation on its first layout; release 1.3 takes 186.83 mW and release
+  1.4 186.83 mW. Budget
   your supply for the sustained figure. Release 1.5 is measured in sustained
   operation at its own rate, a vector every 16 cycles. Sign-off counts its
   SRAMs' reads at about half their energy, because it takes the two enables

@@ -1170,7 +1170,8 @@ Release 1.3's figures
 
 Run 28 built release 1.3 as a power-recovery ECO on release 1.0's routed
 tile and release 1.1's routed slice, and run 29 gives why not afresh. Its
-power in sustained operation, sign-off at the typical corner:
+power in sustained operation on that first layout, sign-off at the typical
+corner:
 
 ==================  ===========  ===========  ===========  ===========
 Class (mW)          Tile, 1.0    Tile, 1.3    Slice, 1.1   Slice, 1.3
@@ -1184,15 +1185,15 @@ SRAMs               --           --           62.58        62.58
 Total               22.472       22.303       189.49       187.28
 ==================  ===========  ===========  ===========  ===========
 
-The slice's figure misses the target of 180.0 mW by 7.28 mW and stands
-open in ``signoff/pending``. Gating the three banks that hold their
-value would save at most 2.82 mW and leave about 184.5 mW, so release 1.3
-does not make that RTL change. The recovery stops at each level's
-utilization band: the tile recovered 543 um2 (68.41% with spares to
-68.21%), the top 10,790 um2 (62.78% to 61.05%). Each level holds 64 spare
-cells and 8 spare flip-flops. Setup at the slow corner is +0.270 ns in the
-tile and +0.401 ns in the slice, hold at the fast corner +0.092 ns and
-+0.045 ns.
+The slice laid out again with the control port's fix draws 186.83 mW
+(run 49). It misses the target of 180.0 mW by 6.83 mW and stands open in
+``signoff/pending``. Gating the three banks that hold their value would
+save at most 2.82 mW and leave about 184.0 mW, so release 1.3 does not make
+that RTL change. The recovery stops at each level's utilization band: the
+tile recovered 543 um2 (68.41% with spares to 68.21%), and the top ends at
+62.0%. Each level holds 64 spare cells and 8 spare flip-flops. Setup at the
+slow corner is +0.270 ns in the tile and +0.424 ns in the slice, hold at the
+fast corner +0.092 ns and +0.082 ns.
 
 Release 1.4: swap cancel
 ------------------------
@@ -1700,7 +1701,7 @@ The top's utilization is its own cell area over the rows that the tiles, the
 SRAMs, their keep-outs and the cascade blockages leave free, with a routed
 band of 61 to 63%.
 
-.. list-table:: Top utilization at one lane (run 40)
+.. list-table:: Top utilization at one lane (run 49)
    :header-rows: 1
    :widths: 44 30 26
 
@@ -1724,10 +1725,10 @@ band of 61 to 63%.
      - 495,190 um2
    * - Top's own cells, routed
      - measured by the floorplan check
-     - 266,628 um2
+     - 266,016 um2
    * - Utilization
-     - 266,628 / 495,190
-     - 53.8%
+     - 266,016 / 495,190
+     - 53.7%
 
 The rows are cut 2.40 um from every macro's east and west edges, as in
 release 1.0, and 2.40 um from the SRAMs' north and south edges, where
@@ -1737,9 +1738,9 @@ keep-out that clears the NWell spacing of 1.8 um beside a pin edge in
 release 1.0 now stands above and below. At 2.00 um the first routed slice
 had two NW.b1 markers under the pin edge of the top row's SRAMs (run 40).
 
-The routed top fills 53.8% of its free rows (48.8% when placed), below the
-band. The floorplan check reports it as a listed miss, and the README lists
-it with its figure; it is not a check of sign-off's. The channels and
+The routed top fills 53.7% of its free rows (48.2% when placed), below the
+bands. The floorplan check lists each miss by stage, bound and figure, and
+the README lists both; it is not a check of sign-off's. The channels and
 strips are the widths that routing needs, and none of them is narrowed to
 raise the figure, because the west channel and the south strip failed
 global route at smaller widths (run 14) and the spine and the row channels
@@ -1825,23 +1826,25 @@ derivative keeps the fabric's pins in their order.
 Release 1.5's figures
 ~~~~~~~~~~~~~~~~~~~~~
 
-Run 40 gives the routed build of both levels and its sign-off, SIGNOFF PASS
+Run 40 gives the first routed build of both levels and its sign-off, and
+run 49 the slice laid out again with the control port's fix, SIGNOFF PASS
 at both levels.
 
 ==========================  ===============  ===============
 Figure                      Tile             Slice
 ==========================  ===============  ===============
-Setup slack, slow corner    +0.303 ns        +0.414 ns
-Hold slack, fast corner     +0.037 ns        +0.038 ns
-Static IR drop, VDD, VSS    0.276%, 0.293%   0.102%, 0.148%
-Utilization, routed         67.9%            53.8% (listed)
+Setup slack, slow corner    +0.303 ns        +0.465 ns
+Hold slack, fast corner     +0.037 ns        +0.041 ns
+Static IR drop, VDD, VSS    0.276%, 0.293%   0.148%, 0.148%
+Utilization, routed         67.9%            53.7% (listed)
 Die                         495.84 x 302.40  2045.76 x 1357.02
 ==========================  ===============  ===============
 
 The slice's power in sustained operation, sign-off at the typical corner in
 the workload window, is split by ``make l1-power-split`` beside release
-1.4's. Release 1.4's split is release 1.3's (run 28), whose cells release
-1.4 keeps, and its total is 187.28 mW in both. Sign-off counts the SRAMs at
+1.4's. Release 1.4's split is release 1.3's on its first layout (run 28),
+whose cells release 1.4 keeps, 187.28 mW in both; laid out again, both draw
+186.83 mW (run 49). Sign-off counts the SRAMs at
 the product of the enable duties, and the last column reads them at the
 joint duty, twice the product (SRAM reads above):
 
@@ -1850,12 +1853,12 @@ Part                            Release 1.4  Release 1.5,  Release 1.5,
                                              sign-off      SRAMs at the
                                                            joint duty
 ==============================  ===========  ============  ============
-SRAMs                           62.58 mW     16.06 mW      32.15 mW
+SRAMs                           62.58 mW     16.07 mW      32.15 mW
 Tiles, 4 of them                89.21 mW     44.81 mW      44.81 mW
-Top clock tree                  6.04 mW      5.12 mW       5.12 mW
-Top registers                   13.14 mW     10.06 mW      10.06 mW
-Top logic and long nets         16.31 mW     4.61 mW       4.61 mW
-Slice                           187.28 mW    80.66 mW      96.75 mW
+Top clock tree                  6.04 mW      5.14 mW       5.14 mW
+Top registers                   13.14 mW     10.07 mW      10.07 mW
+Top logic and long nets         16.31 mW     4.66 mW       4.66 mW
+Slice                           187.28 mW    80.74 mW      96.82 mW
 ==============================  ===========  ============  ============
 
 The tile draws 11.20 mW, against 22.30 mW for the two-lane tile of releases
@@ -2179,17 +2182,19 @@ Each level carries release 1.3's set of spare cells in four groups, off the
 chains and the tree, with the prefix ``spare_``. The tile's anchors are
 (50, 284), (149, 95), (248, 284) and (347, 95) um, and the top's (250, 37)
 and (1500, 37) in the south strip, (450, 478) in the channel over the tiles
-and (1300, 974) in the east upper pair channel.
+and (1750, 1010) in the east strip beside the upper east pair, whose
+channel the logic fills.
 
 Top utilization of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The routed top's own cells fill 56.5% of its free rows (50.4% when placed),
-below the band of 61 to 63%. The SRAM columns and the vertical channels
+The routed top's own cells fill 58.2% of its free rows (49.8% when placed),
+below the bands of 61 to 63% and 50 to 70%. The SRAM columns and the vertical channels
 fix the width, and the outline takes the least height inside the aspect
 band, so the rows beside the SRAMs and in the channel over the tiles are
-those that routing needs. The floorplan check reports the figure as a
-listed miss, no channel is narrowed and no cell is added to reach the band.
+those that routing needs. The floorplan check lists each miss by stage,
+bound and figure, no channel is narrowed and no cell is added to reach the
+band.
 
 Verification of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2243,16 +2248,17 @@ keeps the tiles and the standard cells, whose masters are among release
 Release 1.6's figures
 ~~~~~~~~~~~~~~~~~~~~~
 
-Run 45 gives the routed build of both levels and its sign-off.
+Run 45 gives the first routed build of both levels and its sign-off, and
+run 49 the slice laid out again with the control port's fix.
 
 ==========================  ===============  ===============
 Figure                      Tile             Slice
 ==========================  ===============  ===============
-Setup slack, slow corner    +0.263 ns        +0.424 ns
-Setup slack, typ and fast   +0.501, +0.644   +1.934, +2.571
-Hold slack, fast corner     +0.055 ns        +0.072 ns
+Setup slack, slow corner    +0.263 ns        +0.581 ns
+Setup slack, typ and fast   +0.501, +0.644   +1.991, +2.604
+Hold slack, fast corner     +0.055 ns        +0.071 ns
 Static IR drop              0.219%           0.163%
-Utilization, routed         68.0%            56.5% (listed)
+Utilization, routed         68.0%            58.2% (listed)
 Die                         396.00 x 378.00  1773.12 x 1145.34
 ==========================  ===============  ===============
 
@@ -2281,17 +2287,17 @@ Part                            Release 1.5,  Release 1.6,  Release 1.6,
                                 sign-off      sign-off      SRAMs at the
                                                             joint duty
 ==============================  ============  ============  ============
-SRAMs                           16.06 mW      15.59 mW      30.93 mW
+SRAMs                           16.07 mW      15.59 mW      30.93 mW
 Tiles, 4 of them                44.81 mW      45.19 mW      45.19 mW
-Top clock tree                  5.12 mW       4.83 mW       4.83 mW
-Top registers                   10.06 mW      9.90 mW       9.90 mW
-Top logic and long nets         4.61 mW       8.41 mW       8.41 mW
-Slice                           80.66 mW      83.92 mW      99.26 mW
+Top clock tree                  5.14 mW       5.12 mW       5.12 mW
+Top registers                   10.07 mW      9.95 mW       9.95 mW
+Top logic and long nets         4.66 mW       8.83 mW       8.83 mW
+Slice                           80.74 mW      84.68 mW      100.02 mW
 ==============================  ============  ============  ============
 
-Release 1.5 reads 96.75 mW with its SRAMs at the joint duty. Eight
+Release 1.5 reads 96.82 mW with its SRAMs at the joint duty. Eight
 single-port SRAMs draw about as much as sixteen two-port ones for the same
-reads, and the top's logic and long nets draw 3.8 mW more, because the
+reads, and the top's logic and long nets draw 4.2 mW more, because the
 weights now run about 1 mm from the pair channels down to the tiles and
 each write bit drives both halves of a 784 um SRAM edge.
 

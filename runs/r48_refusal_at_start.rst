@@ -59,10 +59,10 @@ commit 1a34e6a:
 ============================  ==========================================================
 Control port                  ``test=core_reset`` at 6.666 ns
 ============================  ==========================================================
-commit 1a34e6a                BENCH FAIL at the first case: ``write 0001: answered err 1
-                              rdata 00000000, expected err 0``
-commit 1a34e6a, the first     BENCH FAIL: ``CTRL write that started 3.15 control cycles
-case left out of a copy       into a core reset not refused in its first cycle``
+commit 1a34e6a                BENCH FAIL at the first case: write 0001: answered err 1
+                              rdata 00000000, expected err 0
+commit 1a34e6a, the first     BENCH FAIL: CTRL write that started 3.15 control cycles
+case left out of a copy       into a core reset not refused in its first cycle
 this commit                   BENCH PASS, and at 6.0 ns too
 ============================  ==========================================================
 

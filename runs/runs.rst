@@ -489,3 +489,33 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - 98,536 and 322,726 (release 1.6)
+   * - 48
+     - 2728dc2
+     - slice bench, every release
+     - control port judging a request at its start; test=core_reset fails on the old port and passes on the new one
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 49
+     - 49993f9
+     - the seven slices
+     - routed build of every slice with the fixed port and sign-off with --record; SIGNOFF PASS but release 1.3's, open on its power goal
+     - +0.038 (release 1.2) to +0.603 (release 1.0), sign-off
+     - 0
+     - +0.041 (release 1.5) to +0.082 (releases 1.3 and 1.4), sign-off
+     - 0
+     - 0
+     - 266,016 (release 1.5) to 401,538 (release 1.2)
+   * - 50
+     - 7d68451
+     - all seven releases, clean clone
+     - own checks on the new slices (four misses listed); make signoff: every verdict as in run 49, exit 2 on two hand-off read-backs
+     - as run 49
+     - 0
+     - as run 49
+     - 0
+     - 0
+     - as run 49
