@@ -519,3 +519,13 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - as run 49
+   * - 51
+     - 7d07744
+     - CI, clean clone
+     - make ci with every slice laid out again: passed in 1,442 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
