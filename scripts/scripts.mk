@@ -145,8 +145,7 @@ SRAM_LEAD_BAD := build/sram_clock_bad
 sram-clock-listing-bad: $(dbf_slice_BUILD)/final.spef scripts/sram_clock_lead.tcl
 	@mkdir -p $(SRAM_LEAD_BAD)
 	@status=0; SRAM_LEAD_LISTED='$(patsubst %/A_CLK:0.248,%/A_CLK:0.249,$(DBF_SLICE_LEAD_LISTED))' \
-		FLOW_LEVEL=dbf_slice FLOW_BUILD=$(dbf_slice_BUILD) FLOW_SDC=$(dbf_slice_SDC) FLOW_THREADS=$(TOOL_THREADS) \
-		FLOW_RC=$(PLATFORM_RC) $(LAYPNR) -threads $(TOOL_THREADS) -no_splash -exit scripts/sram_clock_lead.tcl \
+		$(call run_timing,dbf_slice,$(dbf_slice_BUILD),$(dbf_slice_SDC),scripts/sram_clock_lead.tcl,) \
 		> $(SRAM_LEAD_BAD)/listing.log 2>&1 || status=$$?; \
 	grep '^sram_clock_lead: \|^SRAM CLOCK LEAD' $(SRAM_LEAD_BAD)/listing.log; \
 	if [ $$status -ne 0 ] && grep -q '^SRAM CLOCK LEAD FAIL$$' $(SRAM_LEAD_BAD)/listing.log \
