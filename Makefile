@@ -124,7 +124,7 @@ BAD_INPUTS := check-floorplan-bad reset-query-bad check-pipeline-bad check-equiv
 	dbf_tile-scan-shift-bad dbf_slice-scan-shift-bad flat-timing-bad bench-stage-bad handoff-check-bad eco-bad-inputs \
 	grade-bad-inputs lp-bad-inputs lp-handoff-check-bad lp-toggles-bad cancel-bad-inputs cancel-handoff-check-bad \
 	l1-bad-inputs l1-sram-duty-bad l1-equivalence-bad congestion-picture-bad l1-handoff-check-bad sp-bad-inputs \
-	sp-handoff-check-bad sp-lanes2-stop sp-sram-duty-bad sram-clock-listing-bad
+	sp-handoff-check-bad sp-lanes2-stop sp-sram-duty-bad sram-clock-listing-bad handoff-rules-bad
 .PHONY: bad-inputs
 bad-inputs: $(BAD_INPUTS)
 
@@ -193,7 +193,7 @@ ci-timing:
 CI_BAD_INPUTS := check-floorplan-bad reset-query-bad check-pipeline-bad check-equivalence-bad dbf_tile-scan-shift-bad \
 	dbf_slice-scan-shift-bad flat-timing-bad bench-stage-bad eco-bad-inputs lp-bad-inputs lp-toggles-bad \
 	cancel-bad-inputs cancel-handoff-check-bad l1-bad-inputs l1-sram-duty-bad l1-equivalence-bad congestion-picture-bad \
-	sp-bad-inputs sp-lanes2-stop sp-sram-duty-bad sram-clock-listing-bad
+	sp-bad-inputs sp-lanes2-stop sp-sram-duty-bad sram-clock-listing-bad handoff-rules-bad
 SIGNOFF_BAD_INPUTS := $(filter-out $(CI_BAD_INPUTS),$(BAD_INPUTS))
 .PHONY: ci-bad-inputs
 ci-bad-inputs: $(CI_BAD_INPUTS)

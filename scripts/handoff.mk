@@ -93,6 +93,25 @@ handoff: handoff-views
 handoff-check:
 	$(call handoff_read_back,$(HANDOFF),$(HANDOFF_CHECK),$(HANDOFF_WORK))
 
+# The read-back's netlist and arc rules must fail on their bad inputs, each with the faults that the input holds
+.PHONY: handoff-rules-bad
+handoff-rules-bad:
+	@mkdir -p build
+	@status=0; $(PYTHON) scripts/handoff_check.py port-nets --netlist tests/cases/handoff_port_nets_bad.v \
+		--module dbf_slice --cell-lib $(firstword $(HANDOFF_CELL_LIBS)) > build/handoff_port_nets_bad.log 2>&1 || status=$$?; \
+	cat build/handoff_port_nets_bad.log; \
+	if [ $$status -eq 1 ] && grep -qF 'scan_out[7] reaches ctl_rdata[30] through rebuffer' build/handoff_port_nets_bad.log \
+		&& grep -qF 'ctl_ack, ctl_err share the net ctl_ack' build/handoff_port_nets_bad.log; \
+	then echo "handoff: the bad netlist failed the port-net rule with both faults, as expected"; \
+	else echo "handoff: the bad netlist gave status $$status without both faults"; exit 1; fi
+	@status=0; $(PYTHON) scripts/handoff_check.py arcs --liberty tests/cases/handoff_arcs_bad.lib \
+		> build/handoff_arcs_bad.log 2>&1 || status=$$?; \
+	cat build/handoff_arcs_bad.log; \
+	if [ $$status -eq 1 ] && grep -qF 'ctl_rdata[30] (rising_edge ctrl_clk: 1.402, 3.065 ns)' build/handoff_arcs_bad.log \
+		&& ! grep -qF 'ctl_rdata[29]' build/handoff_arcs_bad.log; \
+	then echo "handoff: the bad view failed the arc rule on ctl_rdata[30] alone, as expected"; \
+	else echo "handoff: the bad view gave status $$status without the one fault"; exit 1; fi
+
 # A copy of the views with a broken abstract and stale constraints must fail the read-back on each. The copy
 # links the good views, so each replaced file is removed before the bad one takes its name.
 HANDOFF_BAD := build/handoff_bad

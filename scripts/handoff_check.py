@@ -442,6 +442,30 @@ def is_idle(args, name):
     return any(port_pattern(pattern).match(name.removeprefix("u_slice/")) for pattern in args.idle_ports)
 
 
+def disagreeing_arcs(view):
+    """Outputs whose arcs of one kind from one pin differ at the least load and slew by more than the tolerance.
+    A view gives an output a second arc from the same clock edge where the output's delay depends on another
+    output's load, which a cell of one Liberty file cannot express; that arc then bounds it at the heaviest load."""
+    found = []
+    for name, pin in view["pins"].items():
+        if pin["direction"] != "output":
+            continue
+        kinds = {}
+        for related, kind, first in pin["arcs"]:
+            if first is not None:
+                kinds.setdefault((related, kind), []).append(first)
+        for (related, kind), values in kinds.items():
+            if max(values) - min(values) > BOUNDARY_TOLERANCE:
+                found.append(f"{name} ({kind} {related}: {', '.join(f'{value:.3f}' for value in values)} ns)")
+    return found
+
+
+def check_arcs_agree(verdict, label, view):
+    found = disagreeing_arcs(view)
+    return verdict.check(not found, f"{label} every output's arcs from one clock edge agree within {BOUNDARY_TOLERANCE} ns",
+                         f"{label} outputs whose arcs from one clock edge disagree: {', '.join(found[:4])}")
+
+
 def check_liberty(args, verdict, macros, corner_points):
     budgets, constants, unbounded = budgets_of(f"{args.views}/dbf_slice_func.sdc")
     figures = {}
@@ -454,6 +478,7 @@ def check_liberty(args, verdict, macros, corner_points):
                           f"{label} holds {view['cell']}, not {level}")
             verdict.check(view["corner"] == corner_points[corner], f"{label} at {view['corner'][0]} V, {view['corner'][1]} C",
                           f"{label} at {view['corner']}, the cells' {corner} corner is {corner_points[corner]}")
+            check_arcs_agree(verdict, label, view)
             macro = macros.get(level)
             if macro:
                 signals = {name for name, pin in macro["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
@@ -669,6 +694,119 @@ def compare_boundary(args, verdict, corner, boundary, netlist, references):
 
 # Constraints, parasitics and netlists
 
+# Output ports with nets of their own
+
+def read_cell_library(path):
+    """Each cell of a Liberty file with its output pins and whether it holds state."""
+    with open(path) as handle:
+        text = handle.read()
+    cells = {}
+    for name, body in find_groups(text, "cell"):
+        outputs = {pin for pin, pin_body in find_groups(body, "pin")
+                   if re.search(r"direction\s*:\s*\"?output\b", pin_body)}
+        state = re.search(r"\b(ff|latch|ff_bank|latch_bank|statetable)\s*\(", body) is not None \
+            or "clock_gating_integrated_cell" in body
+        cells[name] = {"outputs": outputs, "state": state}
+    if not cells:
+        raise ValueError(f"{path}: no cells")
+    return cells
+
+
+def net_name(text):
+    text = text.strip()
+    return text[1:].strip() if text.startswith("\\") else text
+
+
+def read_module(netlist, module):
+    """Output ports, port aliases and instances of one module of a structural netlist."""
+    with open(netlist) as handle:
+        text = handle.read()
+    found = re.search(rf"\bmodule\s+{module}\b(.*?)\bendmodule\b", text, re.S)
+    if not found:
+        raise ValueError(f"{netlist}: no module {module}")
+    body = found.group(1)
+    outputs = set()
+    for bus, names in re.findall(r"^\s*output\s+(\[\d+:\d+\]\s*)?([^;]+);", body, re.M):
+        bits = [int(value) for value in re.findall(r"\d+", bus)]
+        for name in (word.strip() for word in names.split(",")):
+            if bits:
+                outputs.update(f"{name}[{index}]" for index in range(min(bits), max(bits) + 1))
+            else:
+                outputs.add(name)
+    aliases = {}
+    for port, net in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", body, re.M):
+        aliases.setdefault(net_name(net), set()).add(net_name(port))
+    instances = []
+    for cell, name, pins in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", body, re.M | re.S):
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        connections = [(pin, net_name(net)) for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^()\s]*)\s*\)", pins)]
+        instances.append((cell, net_name(name), connections))
+    if not outputs:
+        raise ValueError(f"{netlist}: {module} has no outputs")
+    return outputs, aliases, instances
+
+
+def coupled_ports(netlist, module, cells):
+    """Output ports that share a net, and output ports whose net reaches another output port through cells that
+    hold no state, with the first cell on the way. Blocks and cells outside the library end the search."""
+    outputs, aliases, instances = read_module(netlist, module)
+    ports_on = {}
+    for net, ports in aliases.items():
+        ports_on.setdefault(net, set()).update(ports & outputs)
+    for port in outputs:
+        ports_on.setdefault(port, set()).add(port)
+    loads = {}
+    for cell, name, connections in instances:
+        entry = cells.get(cell)
+        if entry is None or entry["state"]:
+            continue
+        driven = [net for pin, net in connections if pin in entry["outputs"] and net]
+        for pin, net in connections:
+            if pin not in entry["outputs"] and net:
+                loads.setdefault(net, []).append((name, driven))
+    found = [f"{', '.join(sorted(ports))} share the net {net}" for net, ports in sorted(ports_on.items()) if len(ports) > 1]
+    for net, ports in sorted(ports_on.items()):
+        for first, driven in loads.get(net, []):
+            reached, pending, seen = set(), list(driven), set(driven)
+            while pending:
+                current = pending.pop()
+                reached |= ports_on.get(current, set())
+                for _, further in loads.get(current, []):
+                    for nxt in further:
+                        if nxt not in seen:
+                            seen.add(nxt)
+                            pending.append(nxt)
+            others = reached - ports
+            if others:
+                found.append(f"{'/'.join(sorted(ports))} reaches {', '.join(sorted(others))} through {first}")
+    return found, len(outputs)
+
+
+def check_port_nets(args, verdict):
+    cells = read_cell_library(args.cell_libs[0])
+    for level in ("dbf_slice", "dbf_tile"):
+        found, count = coupled_ports(f"{args.views}/{level}.v", level, cells)
+        verdict.check(not found, f"netlist {level} none of its {count} outputs drives another output through its net",
+                      f"netlist {level} outputs whose delay hangs on the chip's load on another output: "
+                      f"{'; '.join(found[:4])}")
+
+
+def check_one_netlist(args):
+    verdict = Verdict()
+    found, count = coupled_ports(args.netlist, args.module, read_cell_library(args.cell_lib))
+    verdict.check(not found, f"netlist {args.netlist}: none of its {count} outputs drives another output through its net",
+                  f"netlist {args.netlist}: outputs whose delay hangs on the chip's load on another output: "
+                  f"{'; '.join(found)}")
+    return 1 if verdict.faults else 0
+
+
+def check_one_view(args):
+    verdict = Verdict()
+    check_arcs_agree(verdict, f"liberty {args.liberty}", read_liberty(args.liberty))
+    return 1 if verdict.faults else 0
+
+
 def check_files(args, verdict, corner_wires):
     for mode in args.modes:
         path = f"{args.views}/dbf_slice_{mode}.sdc"
@@ -737,6 +875,8 @@ def judge(args):
         results["ran"].append(f"timing: unclocked register pins allowed only on the spare cells ({args.spare_prefix}*), "
                               "whose clock inputs are tied low")
     check_files(args, verdict, manifest.get("parasitics") == "corner")
+    check_port_nets(args, verdict)
+    results["ran"].append("netlist: every output's net traced through the cells that hold no state to the other outputs")
 
     results["faults"] = verdict.faults
     results["passes"] = verdict.passes
@@ -771,7 +911,17 @@ def main():
     step.add_argument("--idle-ports", nargs="+", default=[],
                       help="ports that carry nothing in this build; their budgets need no arcs, and an idle output alone "
                            "may have no timing group")
+    step = steps.add_parser("port-nets", help="the netlist rule of the read-back on one netlist")
+    step.add_argument("--netlist", required=True)
+    step.add_argument("--module", required=True)
+    step.add_argument("--cell-lib", required=True)
+    step = steps.add_parser("arcs", help="the arc rule of the read-back on one timing view")
+    step.add_argument("--liberty", required=True)
     args = parser.parse_args()
+    if args.step == "port-nets":
+        return check_one_netlist(args)
+    if args.step == "arcs":
+        return check_one_view(args)
     return prepare(args) if args.step == "prepare" else judge(args)
 
 
