@@ -44,8 +44,9 @@ l1-handoff-views: l1-layout l1-slice-views l1-power-sources $(L1_SLICE)/dbf_slic
 		|| { echo "onelane: the pin order of release 1.5's slice differs from doc/pin_order_l1.rst"; exit 1; }
 	@echo "onelane: the pin order of release 1.5's slice equals doc/pin_order_l1.rst"
 
-# The derivative is built by the whole flow, and its ECO stage on the routed database changed nothing, so no
-# change report goes with the views
+# The derivative is built by the whole flow, not by an ECO on an earlier release, so no change report goes with
+# the views. Its ECO on the routed database repairs nothing and moves one gate input, so that each output port has
+# a net of its own (flow/port_nets.tcl); the layout's log lists that move.
 l1-handoff: l1-handoff-views
 	$(call handoff_read_back,$(L1_HANDOFF),$(L1_HANDOFF_CHECK),$(L1_HANDOFF_WORK))
 	@$(call handoff_readme,$(L1_HANDOFF),$(L1_HANDOFF_WORK),$(L1_HANDOFF_CHECK),--release 1.5 \

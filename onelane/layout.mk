@@ -18,6 +18,8 @@ l1-synth: build/dbf_tile_l1_base/1_synth.v
 # A level takes its routed base, lays in the spares, and repairs setup at the slow corner, setup again on the
 # slow corner's extraction, and hold at the fast corner, each session on the wires extracted at its corner. The
 # ECO script reads a stage's SPEF under the stage's name, so each session's extraction is copied there first.
+# A level with LEVEL_PORT_NETS set ends the ECO with a session that gives its output ports nets of their own
+# (flow/port_nets.tcl).
 define l1_level
 $(1)_BUILD := build/$(1)
 $(1)_SDC := $(3)
@@ -40,7 +42,7 @@ $$($(1)_BUILD)/8_0_spares.odb $$($(1)_BUILD)/8_0_spares_slow.spef &: $$($(1)_BUI
 	@grep -h '^flow:' $$(addprefix $$($(1)_BUILD)/,8_0_spares.out 8_0_spares_slow.out)
 
 $$($(1)_BUILD)/8_eco.stamp: $$($(1)_BUILD)/8_0_spares.odb $$($(1)_BUILD)/8_0_spares_slow.spef flow/eco.tcl \
-		flow/lowpower_extract.tcl $$($(1)_FLOW) FORCE
+		flow/lowpower_extract.tcl $$($(1)_FLOW) $$(if $$($(1)_PORT_NETS),flow/port_nets.tcl) FORCE
 	$$(write_stamp)
 
 $$($(1)_BUILD)/8_eco.odb $$($(1)_BUILD)/8_eco.def $$($(1)_BUILD)/8_eco_slow.spef $$($(1)_BUILD)/8_eco_fast.spef &: \
@@ -55,10 +57,12 @@ $$($(1)_BUILD)/8_eco.odb $$($(1)_BUILD)/8_eco.def $$($(1)_BUILD)/8_eco_slow.spef
 	@echo "onelane: hold repair of $(1) at the fast corner"
 	@$$(call corner_step,$(1),lowpower_extract,8_2_eco,fast)
 	@cp $$($(1)_BUILD)/8_2_eco_fast.spef $$($(1)_BUILD)/8_2_eco.spef
-	@$$(call corner_step,$(1),eco,8_2_eco,fast,extraction,8_eco)
+	@$$(call corner_step,$(1),eco,8_2_eco,fast,extraction,$$(if $$($(1)_PORT_NETS),8_3_eco,8_eco))
+	$$(if $$($(1)_PORT_NETS),@echo "onelane: output ports of $(1) on nets of their own")
+	$$(if $$($(1)_PORT_NETS),@$$(call corner_step,$(1),port_nets,8_3_eco,slow,,8_eco))
 	@for corner in slow fast; do $$(call corner_step,$(1),lowpower_extract,8_eco,$$$$corner); done
 	@grep -h '^flow:\|^Total wire length =' $$(addprefix $$($(1)_BUILD)/,8_1_eco.out 8_1_eco_slow.out 8_2_eco.out \
-		8_2_eco_fast.out 8_eco.out 8_eco_slow.out 8_eco_fast.out)
+		8_2_eco_fast.out $$(if $$($(1)_PORT_NETS),8_3_eco.out) 8_eco.out 8_eco_slow.out 8_eco_fast.out)
 
 $$($(1)_BUILD)/final.stamp: $$($(1)_BUILD)/8_eco.odb flow/finish.tcl flow/lowpower_extract.tcl scripts/stream_gds.py \
 		scripts/layout_picture.py $$($(1)_FLOW) $(5) $(6) FORCE
@@ -128,6 +132,9 @@ dbf_slice_l1_base_SYNTH_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V
 $(eval $(call level_rules,dbf_slice_l1_base,$(L1_SLICE_RTL),core_clk ctrl_clk,core_rst_n ctrl_rst_n,$(L1_TILE)/dbf_tile_slow.lib $(firstword $(SRAM_LIBS)),dbf_tile))
 
 build/dbf_slice_l1_base/1_synth.stamp build/dbf_slice_l1_base/2_floorplan.stamp: constraints/dbf_slice_crossings.sdc
+
+# Chain 6 ends on the register of pso_data[33], and repair fed scan_out[6]'s inverters from that port's net
+dbf_slice_l1_PORT_NETS := 1
 
 $(eval $(call l1_level,dbf_slice_l1,build/dbf_slice_l1_base,constraints/dbf_slice.sdc,flow/plan.tcl flow/plan_l1.tcl \
 	flow/dbf_slice.tcl flow/dbf_slice_l1_base.tcl flow/dbf_slice_l1.tcl flow/dbf_slice_lp_spares.tcl \

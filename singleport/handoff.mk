@@ -44,8 +44,9 @@ sp-handoff-views: sp-layout sp-slice-views sp-power-sources $(SP_SLICE)/dbf_slic
 		|| { echo "singleport: the pin order of release 1.6's slice differs from doc/pin_order_sp.rst"; exit 1; }
 	@echo "singleport: the pin order of release 1.6's slice equals doc/pin_order_sp.rst"
 
-# The derivative is built by the whole flow, and its ECO stage on the routed database changed nothing, so no
-# change report goes with the views
+# The derivative is built by the whole flow, not by an ECO on an earlier release, so no change report goes with
+# the views. Its ECO on the routed database repairs nothing and moves one gate input, so that each output port has
+# a net of its own (flow/port_nets.tcl); the layout's log lists that move.
 sp-handoff: sp-handoff-views
 	$(call handoff_read_back,$(SP_HANDOFF),$(SP_HANDOFF_CHECK),$(SP_HANDOFF_WORK))
 	@$(call handoff_readme,$(SP_HANDOFF),$(SP_HANDOFF_WORK),$(SP_HANDOFF_CHECK),--release 1.6 \

@@ -25,6 +25,9 @@ $(eval $(call level_rules,dbf_slice_sp_base,$(SP_SLICE_RTL),core_clk ctrl_clk,co
 
 build/dbf_slice_sp_base/1_synth.stamp build/dbf_slice_sp_base/2_floorplan.stamp: constraints/dbf_slice_crossings.sdc
 
+# The control chain ends on the register of ctl_rdata[30], and repair fed that port's buffer from scan_out[7]'s net
+dbf_slice_sp_PORT_NETS := 1
+
 $(eval $(call l1_level,dbf_slice_sp,build/dbf_slice_sp_base,constraints/dbf_slice.sdc,flow/plan.tcl flow/plan_l1.tcl \
 	flow/dbf_slice.tcl flow/dbf_slice_l1_base.tcl flow/dbf_slice_sp_base.tcl flow/dbf_slice_sp.tcl \
 	flow/dbf_slice_lp_spares.tcl flow/dbf_slice_sp_spares.tcl constraints/dbf_slice.sdc constraints/dbf_slice_common.sdc \
