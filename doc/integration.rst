@@ -233,6 +233,18 @@ gives, for each port group, its budget, its arcs and its slack on the
 routed netlist and through the timing view, and the read-back fails if the
 two differ by more than 0.15 ns.
 
+No output's delay depends on the load that you put on another output: in
+every release's routed netlist each output port has a net of its own, which
+reaches no other output through the slice's gates, and each output's arcs
+from one clock edge agree. The read-back fails on either fault. An
+output's net may still feed gates inside the slice: the control port's
+logic on 13 control outputs in releases 1.0 to 1.4, on 27 in release 1.6
+and on 34 in release 1.5, whose scan chains also take their scan inputs
+from those 34 nets and from 52 of the ``pso`` outputs' nets. Your load on
+such an output slows those internal paths (within a ``ctrl_clk`` period of
+20 ns, or in scan shift), which no timing view can show; sign-off timed
+them at the 0.020 pF that the slice's constraints put on every output.
+
 The timing views carry the slice's 5% on-chip variation derate in their
 arcs. Give the slice instance a derate of 1.0 in your constraints, or it is
 derated twice.

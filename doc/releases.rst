@@ -10,14 +10,17 @@ README's table of targets holds the main figures of releases 1.0 and 1.6.
 
 Every release's slice has the control port that judges a request for the
 core reset at the edge that starts it (Peridotite-DBF specification, Control
-port), and ``make`` lays each slice out by its own flow from commit 7d68451:
-releases 1.0, 1.5 and 1.6 from synthesis, releases 1.1 to 1.4 by their ECOs
-on the new slices that they start from. The five tiles are unchanged. Each
-slice's sign-off figures below come from run 49, where each configuration
-ran with ``--record``, and one ``make signoff`` of all seven releases from a
-clean clone of commit 7d68451 gave every verdict again (run 50). The earlier
-runs that a section names built the release's first layout; their records
-keep its figures.
+port), and ``make`` lays each slice out by its own flow: releases 1.0, 1.5
+and 1.6 from synthesis, releases 1.1 to 1.4 by their ECOs on the new slices
+that they start from. The five tiles are unchanged. The slices of releases
+1.0 to 1.4 are those of commit 7d68451, whose sign-off figures below come
+from run 49, where each configuration ran with ``--record``. The slices of
+releases 1.5 and 1.6 come from commit b7f38ff, whose ECO on the routed
+slice ends by giving each output port a net of its own, and their figures
+from run 52. One ``make signoff`` of all seven releases from a clean clone
+of commit b7f38ff gave every verdict again (run 53). The earlier runs that
+a section names built the release's first layout; their records keep its
+figures.
 
 Release 1.6: single-port SRAMs in the one-lane derivative
 ---------------------------------------------------------
@@ -53,21 +56,28 @@ Where no tree net within 400 um of a pair's SRAMs arrives early enough for
 their clock lead, the clock tree stage takes the nearest one that does
 (pair 0, at 467.6 um), and the fourth spare group stands in the east strip
 beside the upper east pair, whose channel the logic fills (run 49). The
-routed build's ECO stage changes nothing at either level.
+routed build's ECO repairs nothing at either level. Its last session
+(``flow/port_nets.tcl``) moves one gate input on the slice: the control
+chain ends on the register of ``ctl_rdata[30]``, and setup repair had fed
+that port's buffer from ``scan_out[7]``'s net, so that the timing view gave
+``ctl_rdata[30]`` a second arc at the heaviest load on ``scan_out[7]``. The
+buffer now takes the register's own net, and two nets are routed again
+(run 52).
 
-``dbf_tile_sp`` and ``dbf_slice_sp`` give SIGNOFF PASS (runs 45 and 49).
+``dbf_tile_sp`` and ``dbf_slice_sp`` give SIGNOFF PASS (runs 45 and 52).
 The slice's frozen table starts from release 1.5's routed slice without its
 nets and its two-port SRAMs and keeps its ports and their order on each
 edge. Release 1.6 is signed off. Every check of the project's own passes on
 its databases and netlists (``make sp-checks``), the floorplan check with
-two listed misses, the top's utilization placed and routed (run 50).
+two listed misses, the top's utilization placed and routed, and its
+hand-off views read back (runs 52 and 53).
 
 .. image:: images/dbf_slice_sp.png
    :alt: Routed slice of release 1.6, two columns of two facing pairs of single-port SRAMs above a row of four tiles
    :width: 500
 
 The picture is release 1.6's routed slice, drawn from its GDS by
-``scripts/layout_picture.py`` in run 49.
+``scripts/layout_picture.py`` in run 52.
 
 Against release 1.5
 ~~~~~~~~~~~~~~~~~~~
@@ -83,7 +93,7 @@ Control port, weight access     --                        write +2, read +1 core
 Setup, func, slow (ns)          tile +0.303, slice        tile +0.263, slice
                                 +0.465                    +0.581
 Setup, typical and fast (ns)    tile +0.535 and +0.660,   tile +0.501 and +0.644,
-                                slice +1.646 and +2.258   slice +1.991 and +2.604
+                                slice +1.680 and +2.279   slice +1.991 and +2.604
 Hold, fast (ns)                 tile +0.037, slice        tile +0.055, slice
                                 +0.041                    +0.071
 Flat setup and hold (ns)        +0.279 and +0.027         +0.553 and +0.043
@@ -109,7 +119,7 @@ Mutants caught, coverage        tile 30 of 30 and 20 of   tile as release 1.5,
                                 18 of 20; 100%            20; 100%
 Scan chains, routed             tile 155, 155, 155, 153;  the same; 8 spare flip-
                                 slice 714 to 715 and 93   flops a level on no chain
-Power, sustained, sign-off      80.74 mW (11.20 mW a      84.68 mW (11.30 mW a
+Power, sustained, sign-off      80.73 mW (11.20 mW a      84.68 mW (11.30 mW a
                                 tile); 96.82 mW with the  tile); 100.02 mW with the
                                 SRAMs at the joint duty   SRAMs at the joint duty
 SRAM read duty, window          0.4997                    0.4997, writes 0.0045
@@ -151,16 +161,6 @@ Weaknesses
   release 1.5's tiles and standard cells, and the plan's start without
   components could not be used (design review R40).
 - A release 1.6 slice chains only with one-lane slices, as release 1.5's.
-- The read-back of release 1.6's hand-off views fails on one arc (``make
-  sp-handoff``). The slice's timing view gives ``ctl_rdata[30]``, the
-  output whose flip-flop ends the control scan chain, a second arc from
-  ``ctrl_clk`` of 3.06 ns at the least load, against 1.40 ns for its first
-  arc and about 1.3 to 1.5 ns for both arcs of every other control output,
-  so the view reads that output's setup slack up to 1.545 ns below the
-  netlist's (the check allows 0.15 ns). The view errs on the safe side,
-  and the port still meets its budget with 7.13 ns to spare through it.
-  The cause was not traced (run 50). The read-backs of releases 1.0 to 1.5
-  pass.
 
 Release 1.5: one-lane derivative
 --------------------------------
@@ -197,21 +197,28 @@ measures 2045.76 by 1357.02 um. Its floorplan was judged at global route
 with its congestion picture (run 39), and its first routed build led to five
 fixes: a spare group moved, lane 1 listed in sign-off's structure check,
 every port buffered, and the frozen check's start read without its nets,
-and the rows cut 2.40 um from the SRAMs' pin edges (run 40).
+and the rows cut 2.40 um from the SRAMs' pin edges (run 40). The ECO on
+the routed slice repairs nothing. Its last session (``flow/port_nets.tcl``)
+moves one gate input: chain 6 ends on the register of ``pso_data[33]``, and
+setup repair had hung ``scan_out[6]``'s inverters on that port's net, so
+that the timing view gave ``scan_out[6]`` a second arc at the heaviest load
+on ``pso_data[33]``. The inverters now take the net ahead of the port's
+buffer, and two nets are routed again (run 52).
 
-``dbf_tile_l1`` and ``dbf_slice_l1`` give SIGNOFF PASS (runs 40 and 49). The
+``dbf_tile_l1`` and ``dbf_slice_l1`` give SIGNOFF PASS (runs 40 and 52). The
 slice's frozen table starts from release 1.4's routed slice and keeps its
 ports and their order on each edge. Release 1.5 is signed off. Every check
 of the project's own passes on its databases and netlists (``make
 l1-checks``), the floorplan check with two listed misses, the top's
-utilization placed and routed (run 50).
+utilization placed and routed, and its hand-off views read back (runs 52
+and 53).
 
 .. image:: images/dbf_slice_l1.png
    :alt: Routed slice of release 1.5, two columns of four rows of unturned SRAM pairs and the column of four tiles
    :width: 500
 
 The picture is release 1.5's routed slice, drawn from its GDS by
-``scripts/layout_picture.py`` in run 49.
+``scripts/layout_picture.py`` in run 52.
 
 Against release 1.4
 ~~~~~~~~~~~~~~~~~~~
@@ -224,7 +231,7 @@ Beams a cycle, latencies        2; 7 and 14 cycles      1 (limit 1), no dropped
 Setup, func, slow (ns)          tile +0.270, slice      tile +0.303, slice
                                 +0.423                  +0.465
 Setup, typical and fast (ns)    --                      tile +0.535 and +0.660,
-                                                        slice +1.646 and +2.258
+                                                        slice +1.680 and +2.279
 Hold, fast (ns)                 tile +0.092, slice      tile +0.037, slice
                                 +0.082                  +0.041
 Flat setup and hold (ns)        +0.271 and +0.077       +0.279 and +0.027
@@ -252,7 +259,7 @@ Scan chains, routed             as release 1.1 (slice   tile 155, 155, 155, 153;
                                 1039 to 1040 and 93);   slice 714 to 715 and 93;
                                 8 spare flip-flops a    8 spare flip-flops a
                                 level on no chain       level on no chain
-Power, sustained, sign-off      186.83 mW (22.30 mW a   80.74 mW (11.20 mW a
+Power, sustained, sign-off      186.83 mW (22.30 mW a   80.73 mW (11.20 mW a
                                 tile)                   tile); 96.82 mW with the
                                                         SRAMs at the joint duty
 SRAM port A enable duty         0.9993                  0.4997
@@ -271,9 +278,9 @@ Weaknesses
   The band is not a check of sign-off's.
 - Sign-off's power check takes ``A_MEN`` and ``A_REN`` as independent and
   counts the SRAM reads at the product of their duties, 0.2497, where both
-  pins are one net with a duty of 0.4997. Its 80.74 mW for the slice reads
+  pins are one net with a duty of 0.4997. Its 80.73 mW for the slice reads
   the SRAMs at 16.07 mW; at the joint duty they draw 32.15 mW, and the
-  slice 96.82 mW (runs 38 and 49). ``make l1-sram-duty`` (``scripts/sram_duty.py``)
+  slice 96.82 mW (runs 38 and 52). ``make l1-sram-duty`` (``scripts/sram_duty.py``)
   measures the joint duty on a dumped workload run. The correction rests on
   that script and on the SRAM's typical Liberty alone. At two lanes, with
   both pins high in almost every cycle, the error is below 0.04 mW. No bound
@@ -446,7 +453,7 @@ Release    Power, typical corner       Measured on
 1.3        186.83 mW                   sustained operation, as release 1.1's 189.49 mW (22.30
                                        mW a tile)
 1.4        186.83 mW                   as release 1.3, against a goal of at most 186.95 mW
-1.5        80.74 mW                    sustained operation at a vector every 16 cycles (11.20
+1.5        80.73 mW                    sustained operation at a vector every 16 cycles (11.20
                                        mW a tile); 96.82 mW with the SRAMs read at the joint
                                        enable duty
 =========  ==========================  ======================================================

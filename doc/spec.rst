@@ -1826,9 +1826,10 @@ derivative keeps the fabric's pins in their order.
 Release 1.5's figures
 ~~~~~~~~~~~~~~~~~~~~~
 
-Run 40 gives the first routed build of both levels and its sign-off, and
-run 49 the slice laid out again with the control port's fix, SIGNOFF PASS
-at both levels.
+Run 40 gives the first routed build of both levels and its sign-off, run 49
+the slice laid out again with the control port's fix, and run 52 that
+slice with its output ports on nets of their own, SIGNOFF PASS at both
+levels.
 
 ==========================  ===============  ===============
 Figure                      Tile             Slice
@@ -1858,7 +1859,7 @@ Tiles, 4 of them                89.21 mW     44.81 mW      44.81 mW
 Top clock tree                  6.04 mW      5.14 mW       5.14 mW
 Top registers                   13.14 mW     10.07 mW      10.07 mW
 Top logic and long nets         16.31 mW     4.66 mW       4.66 mW
-Slice                           187.28 mW    80.74 mW      96.82 mW
+Slice                           187.28 mW    80.73 mW      96.82 mW
 ==============================  ===========  ============  ============
 
 The tile draws 11.20 mW, against 22.30 mW for the two-lane tile of releases
@@ -2248,8 +2249,9 @@ keeps the tiles and the standard cells, whose masters are among release
 Release 1.6's figures
 ~~~~~~~~~~~~~~~~~~~~~
 
-Run 45 gives the first routed build of both levels and its sign-off, and
-run 49 the slice laid out again with the control port's fix.
+Run 45 gives the first routed build of both levels and its sign-off, run 49
+the slice laid out again with the control port's fix, and run 52 that
+slice with its output ports on nets of their own.
 
 ==========================  ===============  ===============
 Figure                      Tile             Slice
@@ -2292,7 +2294,7 @@ Tiles, 4 of them                44.81 mW      45.19 mW      45.19 mW
 Top clock tree                  5.14 mW       5.12 mW       5.12 mW
 Top registers                   10.07 mW      9.95 mW       9.95 mW
 Top logic and long nets         4.66 mW       8.83 mW       8.83 mW
-Slice                           80.74 mW      84.68 mW      100.02 mW
+Slice                           80.73 mW      84.68 mW      100.02 mW
 ==============================  ============  ============  ============
 
 Release 1.5 reads 96.82 mW with its SRAMs at the joint duty. Eight

@@ -529,3 +529,13 @@ fill. The record titled with a run's number gives its cause and fix.
      - not run
      - not run
      - not run
+   * - 52
+     - b7f38ff
+     - slices of releases 1.5 and 1.6
+     - cause of release 1.6's failing read-back (an output fed from another output's net), the read-back's new rules, the port-net ECO on both routed slices, sign-off with --record: SIGNOFF PASS
+     - +0.465 (release 1.5), +0.581 (release 1.6), sign-off
+     - 0
+     - +0.041 (release 1.5), +0.071 (release 1.6), sign-off
+     - 0
+     - 0
+     - as run 49

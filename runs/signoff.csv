@@ -89,11 +89,11 @@ dbf_slice_l1,exceptions,14
 dbf_slice_l1,hold_slack_ns,0.040597
 dbf_slice_l1,max_delays_ns,46.666
 dbf_slice_l1,period_ns,6.666
-dbf_slice_l1,power_mw,80.7359
-dbf_slice_l1,setup_slack_ns,0.465378
+dbf_slice_l1,power_mw,80.7338
+dbf_slice_l1,setup_slack_ns,0.465343
 dbf_slice_l1,synth_cells,5664
 dbf_slice_l1,timed_endpoints,13541
-dbf_slice_l1,wire_length_um,1.74066e+06
+dbf_slice_l1,wire_length_um,1.74067e+06
 dbf_slice_lp,bench_beams_per_cycle,2
 dbf_slice_lp,bench_dropped_vectors,0
 dbf_slice_lp,bench_psum_latency_cycles,7
@@ -131,7 +131,7 @@ dbf_slice_sp,power_mw,84.6834
 dbf_slice_sp,setup_slack_ns,0.581399
 dbf_slice_sp,synth_cells,5794
 dbf_slice_sp,timed_endpoints,13285
-dbf_slice_sp,wire_length_um,1.5638e+06
+dbf_slice_sp,wire_length_um,1.56383e+06
 dbf_tile,cell_area_um2,188197
 dbf_tile,core_area_um2,276500
 dbf_tile,die_area_um2,284527
