@@ -539,3 +539,13 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - as run 49
+   * - 53
+     - b7f38ff
+     - all seven releases, clean clone
+     - make signoff ended with status 0 in 8,031 s: every verdict PASS but release 1.3's slice, open on its power goal; every read-back passes
+     - as runs 49 and 52
+     - 0
+     - as runs 49 and 52
+     - 0
+     - 0
+     - as run 49
