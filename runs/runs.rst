@@ -549,3 +549,13 @@ fill. The record titled with a run's number gives its cause and fix.
      - 0
      - 0
      - as run 49
+   * - 54
+     - 533c3ce
+     - CI, clean clone
+     - make ci with the port-net ECO and the read-back's new rules: passed in 1,170 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
