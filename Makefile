@@ -80,7 +80,9 @@ early: $(addprefix early-,$(EARLY_LEVELS))
 $(foreach level,$(EARLY_LEVELS),$(eval early-$(level): $(early_input_$(level))))
 # Release 1.1's configuration includes the ECO's list of removed cells
 early-dbf_slice_eco: $(ECO_BUILD)/frozen_except.toml
-$(addprefix early-,$(EARLY_LEVELS)): early-%:
+# The grade's slice reads the grade tile's views where they stand, so they are built first
+early-dbf_slice_167: $(GRADE_TILE_VIEWS)
+$(addprefix early-,$(EARLY_LEVELS)): early-%: eco-src lp-src cancel-src l1-src sp-src
 	@mkdir -p build/signoff
 	@status=0; $(SIGNOFF) run -j $(CI_CORES) signoff/$*.toml --early $(early_input_$*) --out build/signoff/$*.early \
 		> build/signoff/$*.early.log 2>&1 || status=1; cat build/signoff/$*.early.log; exit $$status
@@ -149,8 +151,8 @@ CI_OWN_CHECKS := dbf_tile-checks dbf_slice-checks dbf_tile-checks-routed dbf_sli
 	cancel-checks-routed dbf_tile-equivalence-final dbf_slice-equivalence-final lp-equivalence-final \
 	cancel-equivalence-final dbf_tile-scan-shift dbf_slice-scan-shift cancel-scan-shift flat-timing cancel-flat-timing \
 	reset-query cancel-reset-query dbf_slice-sram-clock cancel-sram-clock cancel-handoff l1-checks sp-checks
-CI_STEPS := $(CI_MODELS) $(addprefix function-,$(CI_CONFIGS)) $(CI_BUILDS) early routed-signoff $(CI_OWN_CHECKS) \
-	ci-bad-inputs
+CI_STEPS := $(CI_MODELS) $(addprefix function-,$(CI_CONFIGS)) $(CI_BUILDS) $(addprefix ci-early-,$(EARLY_LEVELS)) \
+	routed-signoff $(CI_OWN_CHECKS) ci-bad-inputs
 # The function checks, the longest first
 CI_FUNCTION := function-dbf_slice_cancel function-dbf_slice_sp function-dbf_slice_l1 function-dbf_slice function-dbf_tile_l1 \
 	function-dbf_tile_sp function-dbf_tile_lp function-dbf_tile

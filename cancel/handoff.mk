@@ -20,7 +20,7 @@ $(CANCEL_HANDOFF_TARGETS): HANDOFF_SPARE_PREFIX := $(CANCEL_SPARE_PREFIX)
 
 # Timing views of the slice, each in a session with one corner and that corner's wires
 $(CANCEL_BUILD)/views.stamp: $(CANCEL_BUILD)/final.odb $(CANCEL_BUILD)/final_slow.spef flow/lowpower_views.tcl \
-		$(CANCEL_FLOW) FORCE
+		constraints/dbf_slice_views.sdc $(CANCEL_FLOW) FORCE
 	$(write_stamp)
 
 $(CANCEL_BUILD)/dbf_slice_%.lib: $(CANCEL_BUILD)/views.stamp

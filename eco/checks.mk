@@ -49,7 +49,7 @@ eco-checks: eco-tile-check eco-checks-routed eco-register-fanout eco-reset-query
 # tile check must refuse a patched copy that changes a tile source.
 ECO_BAD := build/eco_bad
 .PHONY: eco-bad-inputs
-eco-bad-inputs: $(dbf_slice_BUILD)/1_synth.v scripts/eco_cones.py scripts/eco_frozen.py $(ECO_SRC)/patched
+eco-bad-inputs: $(dbf_slice_BUILD)/1_synth.v $(ECO_BUILD)/8_eco.odb scripts/eco_cones.py scripts/eco_frozen.py $(ECO_SRC)/patched
 	@rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
 	@sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(dbf_slice_BUILD)/1_synth.v > $(ECO_BAD)/changed.v
 	@! cmp -s $(dbf_slice_BUILD)/1_synth.v $(ECO_BAD)/changed.v

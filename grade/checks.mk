@@ -44,10 +44,13 @@ dbf_slice_167_SCAN_NETLISTS := tests/scan/sram_unknown.v $(GRADE_TILE)/final.v $
 dbf_slice_167_SCAN_DEFINES := SCAN_SLICE
 dbf_slice_167_SCAN_BOUND := 2048
 
-$(SCAN_OUT)/dbf_tile_167/files.f: $(dbf_tile_167_SCAN_NETLISTS) $(SCAN_BENCH) scripts/scripts.mk grade/checks.mk
+# The scan flip-flops of each tile instance are counted in release 1.0's tile netlist
+$(SCAN_OUT)/dbf_tile_167/files.f: $(dbf_tile_167_SCAN_NETLISTS) $(dbf_tile_SCAN_NETLISTS) $(SCAN_BENCH) scripts/scripts.mk \
+		grade/checks.mk
 	$(call scan_file_list,dbf_tile_167,$(dbf_tile_167_SCAN_NETLISTS),$@)
 
-$(SCAN_OUT)/dbf_slice_167/files.f: $(dbf_slice_167_SCAN_NETLISTS) $(SCAN_BENCH) scripts/scripts.mk grade/checks.mk
+$(SCAN_OUT)/dbf_slice_167/files.f: $(dbf_slice_167_SCAN_NETLISTS) $(dbf_tile_SCAN_NETLISTS) $(SCAN_BENCH) scripts/scripts.mk \
+		grade/checks.mk
 	$(call scan_file_list,dbf_slice_167,$(dbf_slice_167_SCAN_NETLISTS),$@)
 
 grade-scan-shift: $(SCAN_OUT)/dbf_tile_167/files.f $(SCAN_OUT)/dbf_slice_167/files.f
@@ -83,7 +86,7 @@ grade-checks: grade-tile-checks grade-checks-routed grade-register-fanout grade-
 # The grade's own limits on bad inputs. The stage spread check must fail a placed tile whose spread lies between
 # the grade's limit and release 1.0's, which passes release 1.0's limit, and the SRAM clock check must fail release
 # 1.1's slice, whose leads were built for 0.25 ns.
-grade-bad-inputs: $(dbf_tile_BUILD)/4_place.odb $(ECO_BUILD)/final.spef tests/cases/spread_grade.sdc
+grade-bad-inputs: $(dbf_tile_BUILD)/4_place.odb $(ECO_BUILD)/final.spef $(GRADE_TILE_VIEWS) tests/cases/spread_grade.sdc
 	@mkdir -p $(GRADE_OUT)/sram_bad
 	@for level in dbf_tile dbf_tile_167; do \
 		$(call run_timing,$$level,$(GRADE_TILE),tests/cases/spread_grade.sdc,scripts/stage_spread.tcl,$(dbf_tile_BUILD)/4_place.odb) \

@@ -102,7 +102,8 @@ GRADE_SLICE_GDS := $(dbf_slice_167_fresh_MACRO_GDS)
 
 # The repair starts from sign-off's own parasitics of release 1.1's slice at the slow corner. The flow's extraction
 # is nominal, and on the long wires of the late paths it read release 1.1 up to 0.25 ns more kindly at 6.0 ns.
-$(GRADE_SLICE)/7_release.stamp: $(ECO_BUILD)/8_eco.odb $(ECO_BUILD)/final.def signoff/dbf_slice_167.toml FORCE
+# Sign-off's configuration reads the grade tile's abstract and Liberty views there.
+$(GRADE_SLICE)/7_release.stamp: $(ECO_BUILD)/8_eco.odb $(ECO_BUILD)/final.def signoff/dbf_slice_167.toml $(GRADE_TILE_VIEWS) FORCE
 	$(write_stamp)
 
 $(GRADE_SLICE)/7_release.odb $(GRADE_SLICE)/7_release.spef &: $(GRADE_SLICE)/7_release.stamp

@@ -69,7 +69,8 @@ $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final.def $$($(1)_BUILD)/final.v $$($(1)
 		-rd png=$$($(1)_BUILD)/final.png > $$($(1)_BUILD)/final_png.log 2>&1 || { tail -20 $$($(1)_BUILD)/final_png.log; exit 1; }
 	@grep '^flow:' $$($(1)_BUILD)/final_png.log
 
-$$($(1)_BUILD)/views.stamp: $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final_slow.spef flow/lowpower_views.tcl $$($(1)_FLOW) FORCE
+$$($(1)_BUILD)/views.stamp: $$($(1)_BUILD)/final.odb $$($(1)_BUILD)/final_slow.spef flow/lowpower_views.tcl \
+		constraints/dbf_$(7)_views.sdc $$($(1)_FLOW) FORCE
 	$$(write_stamp)
 
 # Timing views for the parent level, each in a session with one corner and that corner's wires

@@ -153,7 +153,8 @@ L1_POWER := $(L1_CHECKS)/power
 L1_POWER_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_VIEWS)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib \
 	$(L1_TILE)/dbf_tile_typ.lib
 .PHONY: l1-power-split
-l1-power-split: build/signoff/dbf_slice_l1/report.json build/signoff/dbf_tile_l1/report.json | $(L1_CHECKS)
+l1-power-split: build/signoff/dbf_slice_l1/report.json build/signoff/dbf_tile_l1/report.json $(L1_SLICE)/final.odb \
+		$(L1_TILE)/dbf_tile_typ.lib | $(L1_CHECKS)
 	@mkdir -p $(L1_POWER)
 	@POWER_RUN=build/signoff/dbf_slice_l1 POWER_TABLE=$(L1_POWER)/slice.tsv POWER_LIBERTY="$(L1_POWER_LIBERTY)" \
 		POWER_DATABASE=$(L1_SLICE)/final.odb $(call run_timing,dbf_slice_l1,$(L1_POWER),constraints/dbf_slice.sdc,scripts/power_classes.tcl,) \

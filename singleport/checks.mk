@@ -153,7 +153,8 @@ SP_POWER := $(SP_CHECKS)/power
 SP_POWER_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_VIEWS)/lib/$(SP_SRAM_NAME)_typ_1p20V_25C.lib \
 	$(SP_TILE)/dbf_tile_typ.lib
 .PHONY: sp-power-split
-sp-power-split: build/signoff/dbf_slice_sp/report.json build/signoff/dbf_tile_sp/report.json | $(SP_CHECKS)
+sp-power-split: build/signoff/dbf_slice_sp/report.json build/signoff/dbf_tile_sp/report.json $(SP_SLICE)/final.odb \
+		$(SP_TILE)/dbf_tile_typ.lib | $(SP_CHECKS)
 	@mkdir -p $(SP_POWER)
 	@POWER_RUN=build/signoff/dbf_slice_sp POWER_TABLE=$(SP_POWER)/slice.tsv POWER_LIBERTY="$(SP_POWER_LIBERTY)" \
 		POWER_DATABASE=$(SP_SLICE)/final.odb $(call run_timing,dbf_slice_sp,$(SP_POWER),constraints/dbf_slice.sdc,scripts/power_classes.tcl,) \
