@@ -97,6 +97,7 @@ Setup, typical and fast (ns)    tile +0.535 and +0.660,   tile +0.501 and +0.644
 Hold, fast (ns)                 tile +0.037, slice        tile +0.055, slice
                                 +0.041                    +0.071
 Flat setup and hold (ns)        +0.279 and +0.027         +0.553 and +0.043
+                                                          without the SRAMs
 Static IR drop                  tile 0.276%, slice        tile 0.219%, slice
                                 0.148%                    0.163%
 Tile outline, utilization       495.84 x 302.40,          396.00 x 378.00,
@@ -161,6 +162,10 @@ Weaknesses
   release 1.5's tiles and standard cells, and the plan's start without
   components could not be used (design review R40).
 - A release 1.6 slice chains only with one-lane slices, as release 1.5's.
+- The flat timing runs read the two-port SRAM's Liberty files, so the
+  single-port SRAMs stay empty boxes there, and the flat figures leave out
+  every path that starts or ends at an SRAM pin. Sign-off's slice run times
+  those paths with the tiles' views.
 
 Release 1.5: one-lane derivative
 --------------------------------

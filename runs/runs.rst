@@ -559,3 +559,23 @@ fill. The record titled with a run's number gives its cause and fix.
      - not run
      - not run
      - not run
+   * - 55
+     - 6290e1c
+     - all seven releases, clean clone
+     - make handoff ended with status 0 in 689 s: every release's views READ-BACK PASS (121 checks, 124 for 1.5 and 1.6); the grade tile's views are now built ahead of the grade slice's start
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 56
+     - 6290e1c
+     - all seven releases, clean clone
+     - make --shuffle=20261226 handoff, prerequisites in random order: status 0 in 650 s, every read-back PASS, DEFs as run 55
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
