@@ -1,5 +1,5 @@
-Runs 55 and 56: make handoff from a clean clone
-===============================================
+Runs 55 to 57: make handoff from a clean clone
+==============================================
 
 ``make handoff`` writes the hand-off views of every release and reads each
 back. From a fresh clone of commit d064765 it stopped at release 1.2's
@@ -89,6 +89,10 @@ Run 56 repeated the test with make's prerequisites in a random order
 ``/var/cache/rel56/dbf``). It read the releases back in the order 1.3,
 1.2, 1.4, 1.6, 1.5, 1.1, 1.0, each with READ-BACK PASS at the counts
 above, ended with status 0 in 650 s, and built the same routed DEFs.
+
+Run 57 ran CI (``.ci/run``, empty HOME) on a clean clone of commit
+57f378e, alone on the machine. It passed in 1,241 s, against 1,170 s in
+run 54. The mend changes none of the steps that ``make ci`` runs.
 
 Not run
 -------

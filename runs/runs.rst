@@ -579,3 +579,13 @@ fill. The record titled with a run's number gives its cause and fix.
      - not run
      - not run
      - not run
+   * - 57
+     - 57f378e
+     - CI, clean clone
+     - make ci with the completed prerequisites: passed in 1,241 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
